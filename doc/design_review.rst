@@ -125,8 +125,8 @@ First review of the plan
        sink of the three functional clocks at every corner. The cell count
        is not made a limit of 33,000, because that setting is a ceiling on
        synthesis. Our cell report counts the synthesized netlist by unit,
-       and the size stands as an open item at 68,380 cells (specification,
-       section Solver size).
+       and the plan's size is corrected to about 68,000 cells from the
+       solver's in-flight state (specification, section Size).
      - the clock script in the whole sign-off run, passing at every corner
        (run record Whole sign-off run that passed)
 

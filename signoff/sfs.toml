@@ -1,6 +1,7 @@
 include = "signoff/sfs.limits.toml"
 design = "design.json"
-patience = 3
+# The kit's extra DRC rules take about 46 minutes on one core over this die.
+patience = 6
 
 [files]
 synth = "build/synth/sfs_synth.v"
@@ -44,11 +45,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-
-# The extra rules run on one core and take over an hour on this die; a release of
-# this size leaves them out too.
-[decks]
-extra_rules = false
 
 # The register port decodes word addresses: the byte within a 32-bit register is given
 # by the write strobes, so the two low address bits are not read.
