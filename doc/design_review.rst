@@ -202,6 +202,18 @@ Second review of the plan
      - The reference is taken after the ``out_gain`` multiplication, aligned
        with the receive samples, with 0x100 as unity.
      - model test test_review_case5_loop_settles_at_15_db
+   * - 6
+     - When the transmit reference is the repeater's own output, a single beat
+       reads its tone with the donor signal that reaches y divided by \|s\|,
+       about 1/G too high. G then stays at GAIN_MIN, so the loop gain stays
+       below -15 dB but the repeater's gain never rises in its own loop.
+     - serious
+     - Open, planned after release 1.0: average y s* coherently over several
+       symbols per tone or per group of tones, in a store of about 5,800 bits
+       that the eight SRAMs do not have (specification, section Gain unit,
+       Limits of the rule).
+     - model test test_repeater_own_output_loop_settles_below_15_db, an
+       expected failure on the frozen design
 
 Three later changes alter the architecture, so each is checked again against
 the cases above:

@@ -147,3 +147,15 @@ settling                 with the weights frozen at e0 and the reference after t
 ingress rules            symbol starts and ends for repeated and lost tones
 bench vectors            every case folder is what the generator writes
 =======================  ==========================================================
+
+``model/tests/test_repeater_loop.py`` closes the loop through the repeater
+itself. Each tone's transmit reference is G times that tone's combiner output
+of the previous symbol, and the receive samples carry it through a coupling
+whose -15 dB point lies at G = 0x100, with a 16-QAM donor 6.5 dB above the
+transmit signal before the gain. It passes when G rises from GAIN_MIN and the
+largest loop gain of each of the last eight of 48 symbols lies between -21 dB
+and -15 dB. The frozen design fails it, as the section Gain unit, Limits of the
+rule, expects. G stays at GAIN_MIN because the largest residual is read about
+120 times too high, so the test is marked as an expected failure (strict, so
+that a pass is reported). A second test shows that the judgement rejects G
+held at GAIN_MIN, a loop gain above -15 dB and one more than 6 dB below it.

@@ -44,9 +44,11 @@ failing test.
 
 Open:
 
-- The gain rule reads the residual from the combiner output correlated with the transmit reference. When a strong donor
-  signal dominates the receive samples, its leakage floor holds G at GAIN_MIN (specification, section Gain unit,
-  Limits of the rule).
+- The gain unit's known limit. When the transmit reference is the repeater's own output, a single beat reads its tone
+  with the donor signal divided by |s|, about 1/G too high, so G stays at GAIN_MIN: the loop gain stays below -15 dB,
+  but the repeater's gain does not rise in its own loop. The model test `test_repeater_own_output_loop_settles_below_15_db`
+  shows it and stands as an expected failure (specification, section Gain unit, Limits of the rule). Its fix, a coherent
+  average of y s* over several symbols, is planned after release 1.0.
 - The kit's density rules have not been run on the layout (no fill is placed yet), and DRC and LVS take the SRAMs as
   black boxes.
 - Power is given without glitches, because the workload's activity comes from a simulation without cell delays.
