@@ -70,11 +70,3 @@ from = ["s_axi_aresetn"]
 to = ["u_clkgen.u_sync_phase.stage1", "u_clkgen.u_sync_phase.stage2"]
 modes = ["func"]
 reason = "the phase counter's reset, released through a two-stage synchronizer on clk_core"
-
-# The rtl check pairs the solver's take flag and its copies along the schedule with the
-# wrong RTL registers, one stage apart. The equivalence checker proves the netlist
-# against the RTL (make equiv); what these registers feed rests on the random runs of
-# the rtl check.
-[[retimed]]
-registers = ["u_solver.u_input.valid", "u_solver.g_schedule.u_schedule.valid_copy*"]
-reason = "the take flag and its copies along the schedule are paired apart from their RTL names by synthesis"
