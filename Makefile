@@ -147,3 +147,6 @@ signoff: final
 
 # HAND-OFF
 include flow/handoff.mk
+
+# INTEGRATION NOTES (pin table, metal density and clock figures)
+include scripts/integration.mk
