@@ -126,10 +126,13 @@ test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 
 # SIGN-OFF
-# Rebuilds the block to GDS, runs the sign-off command, then the project's own checks on
-# the same layout: clock insertion and skew with the extracted parasitics, the scan shift
-# through the final netlist, the outline and the four-state check. Every step runs; the
-# target fails if any of them failed.
+# Rebuilds the block to GDS and writes the hand-off views, which the sign-off compares with the committed
+# ones. Then it runs the sign-off command and the project's own checks on the same layout: clock insertion
+# and skew with the extracted parasitics, the scan shift through the final netlist, the outline, the
+# four-state check, the hand-off SDC timed alone against the sign-off's slacks, and the crossing report.
+# The hand-off's equivalence proof of the final netlist stands in for the sign-off's rtl check, whose
+# pairing of the solver's take flag is listed in signoff/pending. Every step runs; the target fails if
+# any of them failed.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/sfs
 # --record renews runs/signoff.csv, which is then committed.
 FINAL_NETLIST ?= $(RESULTS_DIR)/7_eco.v
@@ -137,16 +140,23 @@ FINAL_NETLIST ?= $(RESULTS_DIR)/7_eco.v
 .PHONY: signoff
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	cmp -s $(FINAL_NETLIST) $(HANDOFF_DIR)/sfs.v && echo "the hand-off netlist is the final netlist $(FINAL_NETLIST)" \
+	    || { echo "the hand-off netlist differs from $(FINAL_NETLIST)"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-check CLOCK_CHECK_DEF=$(FINAL_DIR)/sfs_final.def \
 	    CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory outline-check || status=1; \
 	$(MAKE) --no-print-directory test-xcheck || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
+	$(MAKE) --no-print-directory crossing-report || status=1; \
 	exit $$status
 
 # HAND-OFF
 include flow/handoff.mk
+include flow/handoff_sdc.mk
+include flow/handoff_checks.mk
 
 # INTEGRATION NOTES (pin table, metal density and clock figures)
 include scripts/integration.mk

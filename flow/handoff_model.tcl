@@ -17,6 +17,6 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
 # MODEL
-set corner $::env(HANDOFF_CORNER)
-write_timing_model -library_name sfs_$corner -cell_name sfs $::env(HANDOFF_DIR)/sfs_$corner.lib
+set name $::env(HANDOFF_MODEL)
+write_timing_model -library_name $name -cell_name sfs $::env(HANDOFF_DIR)/$name.lib
 report_checks -path_delay min_max -format end -group_path_count 1

@@ -1,0 +1,3 @@
+# expect helper
+# The sign-off's helper, which a chip team does not have.
+source /opt/signoff/sdc.tcl

@@ -1,0 +1,4 @@
+# No abstract at all.
+# view: lef
+# file: absent
+# expect: unparsed

@@ -1,0 +1,5 @@
+# A statement that the check does not read.
+# view: lef
+# expect: unparsed
+/^  CLASS BLOCK ;$/a\
+  EEQ sfs_spare ;
