@@ -14,12 +14,29 @@ Clock and sync strobe
 
 ``clk_core`` comes from the chip clock tree at 120 MHz. The insertion delay
 from the ``clk_core`` pin to any sink in the block is at most 2.7 ns for all
-three functional clocks, dividers included, so the neighbours' trees are
-balanced to that figure.
+three functional clocks, dividers included. The table below gives what the
+signed-off layout measures, from the project's clock check with the sign-off's
+parasitics. Its times are late arrivals, with the 5% derate and the port's
+driving cell, and the insertion limit is judged on them.
+
+Every port budget counts from the clock's mean arrival at the block's
+registers, taken midway between early and late as the sign-off takes it. The
+hand-off SDC names a reference register for each clock and gives that mean in
+its comments: 1.655 ns after the ``clk_core`` pin edge at the slow corner,
+0.659 ns at the fast corner and 1.021 ns at the typical corner for clk_core,
+and within 17 ps of those for clk_half and clk_qtr. The chip's tree should
+clock the neighbours' port registers at that arrival.
+
+.. include:: clock_figures.rst
+
+The SRAM clock pins are taken ahead of the register leaves on purpose (the
+SRAM lead column), because the SRAM's clock-to-output is long. The chip needs
+no allowance for that lead, because no SRAM pin is a port.
 
 ``sync_in`` is an ordinary input on ``clk_core``, sampled by a register on a
-balanced leaf of the core tree, with the input budget that the ports and
-registers document gives. The chip must drive it as a strobe one ``clk_core``
+balanced leaf of the core tree. It may arrive up to 4.0 ns after the block's
+mean register arrival, so the chip has 4.3 ns of the period for its own
+launch and wiring. The chip must drive it as a strobe one ``clk_core``
 cycle wide, from the same strobe that phases the neighbours' dividers.
 
 A strobe is required after every block reset, because the clk_half and clk_qtr
@@ -80,6 +97,13 @@ register traffic. An accepted transfer still gets its response, and the
 configuration need not be written again.
 
 
+``rst_n`` is asserted asynchronously. The constraints bound it at 4.0 ns from
+the pin to every reset input of the block, so that its assertion reaches every
+synchronizer within one core cycle, and the chip must route it so that it
+arrives at the pin at most one core half-period after its source. Its release
+is taken up by the synchronizers and needs no timing.
+
+
 Test pins
 =========
 
@@ -90,17 +114,111 @@ function, and ``scan_clk`` may then be held low. ``scan_in[7:0]`` and
 placement, and the hand-off netlist gives their order.
 
 
-Supplies and IR drop
-====================
+Outline and pins
+================
 
-The block's supply pins are the vertical TopMetal1 straps, VDD and VSS. The
-chip grid feeds them from TopMetal2 where it crosses them, and every strap must
-be fed. TopMetal2 over the block is kept free for the chip. The block routes
-signals on Metal2 to Metal5 only.
+The block's abstract is a LEF macro of class BLOCK, 2,334.24 x 1,867.32 um,
+with its origin at the lower-left corner of the die. Signal pins are on three
+edges only. The ingress bus is on the west edge and the egress bus on the east
+edge, both on Metal3, and the register port, clock, reset, sync and test pins
+are on the south edge on Metal2. The tables below are generated from the final
+DEF.
+
+.. include:: pins.rst
+
+Pins must be reached from outside the block's edge on their own layer, because
+the abstract obstructs every layer up to TopMetal1 over the whole outline,
+including the area around the pins.
+
+
+Supplies and routing over the block
+===================================
+
+The block's supply pins are the vertical TopMetal1 straps, 25 for VDD and 25
+for VSS, 3.2 um wide at a pitch of 91.2 um (supply table above). The chip grid
+crosses them with TopMetal2 and connects through TopVia2 where it crosses, and
+every strap must be fed. TopMetal2 and TopVia2 over the block are free for the
+chip, and the chip may route signals on TopMetal2 there. Metal1 to Metal5 and
+TopMetal1 belong to the block. The block routes signals on Metal2 to Metal5
+and its own grid on Metal1, Metal5 and TopMetal1.
 
 The static IR-drop limit of 3% per rail applies to the block's own drop,
 measured from its TopMetal1 pins. The chip's drop up to those pins adds to it,
 so the chip budget must leave the block its 3% out of the chip's total.
+
+
+Fill and density
+================
+
+The block carries no metal fill and no filler beyond its standard-cell rows.
+The chip fills it with the rest of the die. The table below is measured from
+the hand-off GDS with the SRAM layouts merged, by ``make metal-density``. Every
+layer is below the kit's global minimum density without fill, and the windows
+that lie over the SRAMs' Metal2 to Metal5 are nearly empty, so the chip's fill
+must reach into the block on every metal layer. TopMetal2 is empty, as the
+chip's layer.
+
+.. include:: density.rst
+
+The sign-off's DRC of the block does not run the density rules, so density is
+judged only at the chip level.
+
+
+Views and constraints
+=====================
+
+``make handoff`` writes every view from the routed database. The LEF, the four
+timing models and the two SDC files are also kept in the repository under
+``handoff/``, and the sign-off run proves them equal to the ones rebuilt from
+the design.
+
+==========================  ======================================  ==============================
+View                        Files                                   Used for
+==========================  ======================================  ==============================
+Layout                      ``sfs.gds``, SRAM layouts merged        chip GDS merge, DRC and LVS
+Abstract                    ``sfs.lef``                             chip floorplan, placement and
+                                                                    routing
+Timing, functional mode     ``sfs_func_slow.lib``,                  chip timing in func mode
+                            ``sfs_func_fast.lib``
+Timing, shift mode          ``sfs_shift_slow.lib``,                 chip timing in shift mode
+                            ``sfs_shift_fast.lib``
+Netlist                     ``sfs.v``                               chip LVS and gate-level
+                                                                    simulation, flat timing
+Parasitics                  ``sfs_slow.spef``, ``sfs_fast.spef``    flat timing with the netlist
+Constraints                 ``sfs_func.sdc``, ``sfs_shift.sdc``     the block's own timing with
+                                                                    the netlist and parasitics
+==========================  ======================================  ==============================
+
+The timing models are written at the slow corner (1.08 V, 125 C) and the fast
+corner (1.32 V, -40 C; the SRAM's fast view is at -55 C), each from one mode's
+constraints, with the cell libraries that the sign-off reads. A typical model
+is not delivered. The hand-off SDC files are the block's constraints with every
+clock, case analysis, port delay, derate and exception written out with its
+value. Each port delay counts from the arrival of its clock at one reference
+register of the block, named by ``-reference_pin``, and the file's comments give
+the mean arrival that the register stands for at each corner. Timed alone on
+the final netlist and the sign-off's parasitics, these files give the sign-off's
+worst slacks within 2 ps in both modes and at every corner.
+
+Three things the timing models can't say must be carried by the chip's own
+constraints:
+
+- Every arc of the func models counts from the rising edge at the ``clk_core``
+  pin. A port on clk_qtr is launched and captured at the ``clk_core`` edge at
+  which clk_qtr rises, every fourth edge counted from the sync strobe, and a
+  port on clk_half at every second edge. The chip's SDC must give the ingress,
+  egress and ``in_ready``/``out_ready`` paths a multicycle of 4 for setup and 3
+  for hold against ``clk_core``, and the register port's paths 2 and 1.
+- The models' clock-to-output and clock-tree arcs carry no on-chip variation
+  derate, while their setup and hold arcs do. The chip's derate must be applied
+  to the model's arcs as to its own cells.
+- The budgets hold with the chip's port registers clocked within a window
+  around the block's reference registers: at the slow corner up to 0.36 ns
+  earlier or 0.17 ns later, at the fast corner up to 0.10 ns earlier or
+  0.03 ns later. The fast window is set by the hold of the AXI read data.
+
+DRC and LVS of the block take the SRAMs as the kit's black boxes: their pins,
+spacing and shorts to their metal are checked, and their insides are the kit's.
 
 
 Port drivers and loads
