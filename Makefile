@@ -129,7 +129,8 @@ test-signoff:
 # Rebuilds the block to GDS and writes the hand-off views, which the sign-off compares with the committed
 # ones. Then it runs the sign-off command and the project's own checks on the same layout: clock insertion
 # and skew with the extracted parasitics, the scan shift through the final netlist, the outline, the
-# four-state check, the hand-off SDC timed alone against the sign-off's slacks, and the crossing report.
+# four-state check, the hand-off SDC timed alone against the sign-off's slacks, the crossing report, and
+# the integration notes' tables against the layout.
 # The hand-off's equivalence proof of the final netlist stands in for the sign-off's rtl check, whose
 # pairing of the solver's take flag is listed in signoff/pending. Every step runs; the target fails if
 # any of them failed.
@@ -151,6 +152,7 @@ signoff: final
 	$(MAKE) --no-print-directory test-xcheck || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	$(MAKE) --no-print-directory crossing-report || status=1; \
+	$(MAKE) --no-print-directory integration-check || status=1; \
 	exit $$status
 
 # HAND-OFF

@@ -17,7 +17,7 @@ PIN_TABLE := doc/pins.rst
 DENSITY_TABLE := doc/density.rst
 CLOCK_TABLE := doc/clock_figures.rst
 
-.PHONY: pin-table pin-table-check pin-table-cases metal-density clock-figures integration-figures
+.PHONY: pin-table pin-table-check pin-table-cases metal-density clock-figures integration-figures integration-check
 
 integration-figures: pin-table-check pin-table-cases metal-density clock-figures
 
@@ -65,3 +65,15 @@ clock-figures:
 	$(MAKE) --no-print-directory -f Makefile clock-check CLOCK_CHECK_DEF=$(INTEGRATION_DEF) \
 	    CLOCK_CHECK_SPEF_DIR=$(INTEGRATION_SPEF_DIR) CHECKS_DIR=$(INTEGRATION_DIR)/checks
 	$(PYTHON) scripts/clock_figures.py --checks $(INTEGRATION_DIR)/checks/clock -o $(CLOCK_TABLE)
+
+# The committed tables must be what the layout gives now: each is written again into the build folder
+# and compared.
+integration-check: pin-table-check
+	@$(MAKE) --no-print-directory -f Makefile metal-density clock-figures \
+	    DENSITY_TABLE=$(INTEGRATION_DIR)/density.rst CLOCK_TABLE=$(INTEGRATION_DIR)/clock_figures.rst
+	@status=0; \
+	for table in density clock_figures; do \
+	    diff -u doc/$$table.rst $(INTEGRATION_DIR)/$$table.rst \
+	        && echo "doc/$$table.rst matches the layout" \
+	        || { echo "doc/$$table.rst differs from the layout: run make metal-density clock-figures"; status=1; }; \
+	done; exit $$status
