@@ -23,8 +23,8 @@ Every port budget counts from the clock's mean arrival at the block's
 registers, taken midway between early and late as the sign-off takes it. The
 hand-off SDC names a reference register for each clock and gives that mean in
 its comments: 1.655 ns after the ``clk_core`` pin edge at the slow corner,
-0.659 ns at the fast corner and 1.021 ns at the typical corner for clk_core,
-and within 17 ps of those for clk_half and clk_qtr. The chip's tree should
+0.719 ns at the fast corner and 1.059 ns at the typical corner for clk_core,
+and within 60 ps of those for clk_half and clk_qtr. The chip's tree should
 clock the neighbours' port registers at that arrival.
 
 .. include:: clock_figures.rst
@@ -213,9 +213,12 @@ constraints:
   derate, while their setup and hold arcs do. The chip's derate must be applied
   to the model's arcs as to its own cells.
 - The budgets hold with the chip's port registers clocked within a window
-  around the block's reference registers: at the slow corner up to 0.36 ns
-  earlier or 0.17 ns later, at the fast corner up to 0.10 ns earlier or
-  0.03 ns later. The fast window is set by the hold of the AXI read data.
+  around the block's reference registers. In func mode that is up to 0.36 ns
+  earlier or 0.25 ns later at the slow corner, and up to 0.10 ns earlier or
+  0.07 ns later at the fast corner. In shift mode the fast corner allows
+  0.13 ns earlier and only 2 ps later, set by the hold of the AXI read data,
+  which the scan chains also reach. Outputs are judged at the 20 fF load of
+  the constraints.
 
 DRC and LVS of the block take the SRAMs as the kit's black boxes: their pins,
 spacing and shorts to their metal are checked, and their insides are the kit's.

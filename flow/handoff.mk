@@ -11,6 +11,10 @@ HANDOFF_DEF = $(FINAL_DIR)/sfs_final.def
 HANDOFF_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_THREADS = $(THREADS)
 HANDOFF_STA ?= sta
+# The router's own extraction put the divided clocks' arrivals up to 60 ps away from the sign-off's
+# (run record Release 1.0). OpenROAD's, with the same rules and the technology LEF's via resistances,
+# writes the sign-off's parasitics exactly.
+HANDOFF_EXTRACTOR ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
 HANDOFF_SDC_func = $(FUNC_SDC)
@@ -65,6 +69,8 @@ handoff-parasitics:
 	$(handoff_inputs)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(call handoff_step,views,env $(HANDOFF_ENV) $(PNR) flow/handoff_views.tcl)
+	$(call handoff_step,parasitics,env HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_WORK=$(HANDOFF_WORK) \
+	    HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) $(HANDOFF_EXTRACTOR) flow/handoff_parasitics.tcl)
 	@$(call handoff_header,$(HANDOFF_DIR)/sfs.lef,$(HANDOFF_LEF_HEADER))
 	@for corner in slow fast; do \
 	    case $$corner in slow) scale=$(HANDOFF_CAP_SCALE_slow);; fast) scale=$(HANDOFF_CAP_SCALE_fast);; esac; \

@@ -14,8 +14,3 @@ write_abstract_lef -bloat_occupied_layers $out/sfs.lef
 
 # NETLIST
 write_verilog $out/sfs.v
-
-# PARASITICS
-# One nominal extraction; the corners' files differ only in their capacitance unit.
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
-write_spef $::env(HANDOFF_WORK)/sfs_nominal.spef

@@ -1065,13 +1065,12 @@ class Check:
                             self.reported.add((model.path, port, kind))
                             self.problem("arc_order", f"{model.library.name()}: the early {kind} of {port} is "
                                                       f"later than the late one")
-            # The lightest load of the table stands for any chip load.
+            # The SDC's load stands for the chip's, as in the block's own timing.
             for arc in early:
                 table = arc["tables"][kind]
-                lightest = min(table.indices[table.variables.index("total_output_net_capacitance")])
                 for point, _ in table.points():
                     t = point["input_net_transition"]
-                    value = early_derate * table.at(input_net_transition=t, total_output_net_capacitance=lightest)
+                    value = early_derate * table.at(input_net_transition=t, total_output_net_capacitance=load)
                     margin = value - arrival_late(t) - hold_uncertainty + budget.get("min", 0.0)
                     worse("hold", margin, f"{port} {kind.split('_')[1]}")
         return result
