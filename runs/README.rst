@@ -183,6 +183,11 @@ sign-off run on the same layout then passed all 29 checks that apply (`signoff_p
 stage passes its channel check, with the tightest gcells still at the west pair's mouth
 (`die_outline.rst`).
 
+The release run of commit c585f9e rebuilt the same layout from a clean checkout with an empty build
+folder: its final DEF is byte for byte the DEF of the last row (`release_1_0.rst`). The whole sign-off
+with the kit's extra DRC rules inside the run, on that layout, is in `drc_extra_rules.rst`, and the
+take flag chain of the rtl check in `retimed.rst`.
+
 The picture `sfs_layout.png` shows the last routed design: the west column of three pairs with the
 ingress corridor between the west and south-west pairs, the weight pair in the north-east corner, the
 TopMetal1 straps, and the signal wires, of which Metal5 crosses the SRAMs.
