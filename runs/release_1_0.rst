@@ -86,6 +86,11 @@ integration tables                     pin table, metal density and clock figure
                                        to the committed ones
 =====================================  ===================================================
 
+The project's own checks were each seen to fail on their bad inputs, run on the same layout
+in the working folder after the release run: 26 of 26 cases of the LEF and model checks
+(``make handoff-view-cases``), 5 of 5 of the hand-off SDC timing (``make handoff-sdc-cases``),
+2 of 2 of the crossing report and 2 of 2 of the pin table.
+
 Hand-off
 --------
 
