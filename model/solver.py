@@ -707,6 +707,10 @@ def latency(mults=7):
 # write_rtl() emits rtl/sfs_solver_schedule<M>.sv: the value store, the operand and control
 # selection of every unit by frame offset, and the reciprocal and scaling hookups.
 META_VALUES = (("tone", 9), ("valid", 1))
+# The take flag's copies form a packed vector of registers whose first bit loads from in_valid. As
+# an unpacked one-bit array, the sign-off's RTL reader numbered its elements in reverse, so that its
+# register names met the netlist's on the wrong copies (run record Take flag chain in the rtl check).
+PACKED_CHAINS = ("valid",)
 
 
 def _sv(name):
@@ -832,6 +836,8 @@ def write_rtl(mults, path):
     def ref(name, time):
         index = (time - written[name] - 1) // period
         assert 0 <= index < depth[name], (name, time, index, depth[name])
+        if index == 0 and name in PACKED_CHAINS:
+            return f"in_{name}"
         return f"{_sv(name)}_copy[{index}]"
 
     def held_ref(name, copy_name=None):
@@ -901,7 +907,10 @@ def write_rtl(mults, path):
     emit("  // VALUE STORE")
     names = sorted(depth)
     for name in names:
-        emit(f"  logic [{_width(name) - 1}:0] {_sv(name)}_copy [{depth[name]}];")
+        if name in PACKED_CHAINS:
+            emit(f"  logic [{depth[name] - 1}:1] {_sv(name)}_copy;")
+        else:
+            emit(f"  logic [{_width(name) - 1}:0] {_sv(name)}_copy [{depth[name]}];")
     emit("")
 
     # units
@@ -1086,8 +1095,12 @@ def write_rtl(mults, path):
     for name in names:
         kind, source = sources[name]
         start = 1 if kind == "input" else 0
-        if kind == "input":
+        if kind == "input" and name not in PACKED_CHAINS:
             emit(f"  assign {_sv(name)}_copy[0] = {source};")
+
+        def previous(k):
+            return source if k == 1 and name in PACKED_CHAINS else f"{_sv(name)}_copy[{k - 1}]"
+
         if depth[name] > start and name == "valid":
             emit("  always_ff @(posedge clk or negedge rst_n) begin")
             emit("    if (!rst_n) begin")
@@ -1095,7 +1108,7 @@ def write_rtl(mults, path):
                 emit(f"      {_sv(name)}_copy[{k}] <= 1'b0;")
             emit(f"    end else if (slot[{written[name] % period}]) begin")
             for k in range(1, depth[name]):
-                emit(f"      {_sv(name)}_copy[{k}] <= {_sv(name)}_copy[{k - 1}];")
+                emit(f"      {_sv(name)}_copy[{k}] <= {previous(k)};")
             emit("    end")
             emit("  end")
         elif depth[name] > start:
@@ -1104,7 +1117,7 @@ def write_rtl(mults, path):
             if kind != "input":
                 emit(f"      {_sv(name)}_copy[0] <= {source};")
             for k in range(1, depth[name]):
-                emit(f"      {_sv(name)}_copy[{k}] <= {_sv(name)}_copy[{k - 1}];")
+                emit(f"      {_sv(name)}_copy[{k}] <= {previous(k)};")
             emit("    end")
             emit("  end")
         emit("")
@@ -1157,7 +1170,7 @@ def write_rtl(mults, path):
     emit(f"  assign out_weights = {{{', '.join(held_ref(f'w{k}.{p}') for k in (3, 2, 1, 0) for p in 'ir')}}};")
     for meta, _ in META_VALUES:
         emit(f"  assign out_{meta} = {held_ref(meta)};")
-    assert ref("valid", sched.output_time) != "valid_copy[0]"
+    assert ref("valid", sched.output_time) != "in_valid"
     emit(f"  assign out_keep = {held_ref('valid', 'keep_copy')};")
     emit(f"  assign out_slot = slot[{ot % period}];")
     emit("")

@@ -92,7 +92,7 @@ module sfs_solver_schedule8 (
   logic [16:0] v2_r_copy [1];
   logic [16:0] v3_i_copy [4];
   logic [16:0] v3_r_copy [3];
-  logic [0:0] valid_copy [10];
+  logic [9:1] valid_copy;
   logic [16:0] w0_i_copy [1];
   logic [16:0] w0_r_copy [1];
   logic [16:0] w1_i_copy [1];
@@ -1294,7 +1294,6 @@ module sfs_solver_schedule8 (
     end
   end
 
-  assign valid_copy[0] = in_valid;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_copy[1] <= 1'b0;
@@ -1307,7 +1306,7 @@ module sfs_solver_schedule8 (
       valid_copy[8] <= 1'b0;
       valid_copy[9] <= 1'b0;
     end else if (slot[4]) begin
-      valid_copy[1] <= valid_copy[0];
+      valid_copy[1] <= in_valid;
       valid_copy[2] <= valid_copy[1];
       valid_copy[3] <= valid_copy[2];
       valid_copy[4] <= valid_copy[3];

@@ -244,3 +244,15 @@ def test_schedule_is_legal(mults):
     assert len(used) == solver.PRODUCTS
     starts = [start % period for start in sched.recip_starts.values()]
     assert len(set(starts)) == len(starts)
+
+
+# GENERATED RTL
+
+@pytest.mark.parametrize("mults", [7, 8])
+def test_schedule_rtl_is_generated(mults, tmp_path):
+    root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    committed = os.path.join(root, "rtl", f"sfs_solver_schedule{mults}.sv")
+    written = tmp_path / f"sfs_solver_schedule{mults}.sv"
+    solver.write_rtl(mults, str(written))
+    with open(committed) as handle:
+        assert handle.read() == written.read_text(), f"{committed} differs from write_rtl({mults})"
