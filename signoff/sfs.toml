@@ -1,7 +1,9 @@
 include = "signoff/sfs.limits.toml"
 design = "design.json"
-# The kit's extra DRC rules take about 46 minutes on one core over this die.
-patience = 6
+# Over 1 mm2 each KLayout deck job may run 180 minutes times patience. The longest, the extra
+# rules on one core, took 39 minutes in the release 1.0 run and would take about 65 on a machine
+# 1.65 times slower, so patience 2 gives it over five times that.
+patience = 2
 
 [files]
 synth = "build/synth/sfs_synth.v"
