@@ -3,16 +3,13 @@ import time
 import numpy as np
 import pytest
 
-from model import gain as gain_model
 from model import sfs_model
-from model.channel import ANTENNAS, complex_normal, dbfs, multipath, to_sample
-from model.gen_vectors import loop_gain, residual_coupling
+from model.repeater import (DELAY_SYMBOLS, DONOR_LEVEL, LIMIT_GAIN, LOOP_LIMIT_DB, RepeaterLoop, db,
+                            learned_floor_db, rule_reading)
 
 TONE_COUNT = 32
 SYMBOLS = 48
 SETTLED_SYMBOLS = 8
-DELAY_SYMBOLS = 1              # the repeater sends tone k of symbol n - 1 in symbol n
-LOOP_LIMIT_DB = -15.0
 LOOP_FLOOR_DB = -21.0
 
 # Register reset values. GAIN_STEP 0x010 takes G from GAIN_MIN to the -15 dB
@@ -21,16 +18,13 @@ GAIN_MIN = 0x010
 GAIN_MAX = 0x400
 GAIN_STEP = 0x010
 
-# The coupling of the worst tone is scaled so that G = 0x100 gives -15 dB,
-# 24 dB above GAIN_MIN and 12 dB below GAIN_MAX.
-LIMIT_GAIN = 0x100
-DONOR_LEVEL = dbfs(-14.0)      # rms of h_d d at an antenna
-NOISE_LEVEL = dbfs(-60.0)
-QAM_LEVELS = np.array([-3.0, -1.0, 1.0, 3.0]) / np.sqrt(10.0)
-
-
-def db(value):
-    return 20.0 * np.log10(max(value, 1e-12))
+# Own loop with the weights learning, G held by GAIN_MIN = GAIN_MAX. AVG_COUP 6
+# learns in about 40 symbols, so the second half of 200 symbols is settled.
+HELD_GAINS = (0x100, 0x400)
+HELD_AVG = 6
+HELD_SYMBOLS = 200
+GAIN_SPREAD_DB = 1.0           # settled rms loop gain alike at every held G
+FLOOR_TOLERANCE_DB = 1.5       # and near 1 / sqrt(2^(AVG_COUP + 1) - 1)
 
 
 def rms_db(values):
@@ -53,83 +47,66 @@ def judge_loop(gains, loop_db, gain_min, settled=SETTLED_SYMBOLS):
     return loop_db[first:]
 
 
+def judge_held_gain(rms_by_gain, avg_coup):
+    """The settled rms loop gain does not depend on G and lies near the floor that AVG_COUP sets."""
+    values = list(rms_by_gain.values())
+    spread = max(values) - min(values)
+    assert spread <= GAIN_SPREAD_DB, f"rms loop gain spreads {spread:.1f} dB over G"
+    floor = learned_floor_db(avg_coup)
+    for gain, value in rms_by_gain.items():
+        assert abs(value - floor) <= FLOOR_TOLERANCE_DB, \
+            f"G {gain:#05x}: rms loop gain {value:.1f} dB, floor {floor:.1f} dB"
+    return spread
+
+
 # REPEATER LOOP
 
-def qam16(rng, size):
-    return rng.choice(QAM_LEVELS, size) + 1j * rng.choice(QAM_LEVELS, size)
-
-
 def repeater_run(seed=401):
-    rng = np.random.default_rng(seed)
-    block = sfs_model.Block()
-
     # FREEZE_WEIGHTS keeps e0 weights, so the -15 dB point stays at LIMIT_GAIN
     # and the full -15 dB target applies with no write margin.
-    writes = [(sfs_model.ADDR_TONE_COUNT, TONE_COUNT), (sfs_model.ADDR_CTRL, 1),
-              (sfs_model.ADDR_GAIN_MIN, GAIN_MIN), (sfs_model.ADDR_GAIN_MAX, GAIN_MAX),
-              (sfs_model.ADDR_GAIN_STEP, GAIN_STEP)]
-    for addr, data in writes:
-        block.write(addr, data)
+    writes = [(sfs_model.ADDR_CTRL, 1), (sfs_model.ADDR_GAIN_MIN, GAIN_MIN),
+              (sfs_model.ADDR_GAIN_MAX, GAIN_MAX), (sfs_model.ADDR_GAIN_STEP, GAIN_STEP)]
+    loop = RepeaterLoop(TONE_COUNT, writes, seed)
+    symbols = [loop.symbol() for _ in range(SYMBOLS)]
+    return loop.block, symbols
 
-    # coupling and donor paths
-    coupling = multipath(rng, 1.0, delay_spread_ns=50.0)[:TONE_COUNT]
-    coupling *= 10.0 ** (LOOP_LIMIT_DB / 20.0) * 256.0 / LIMIT_GAIN / np.max(np.abs(coupling[:, 0]))
-    donor_path = multipath(rng, 1.0, taps=6, delay_spread_ns=1000.0)[:TONE_COUNT]
-    donor_path *= DONOR_LEVEL / np.sqrt(np.mean(np.abs(donor_path) ** 2))
 
-    # The first symbol receives the donor alone, so its s is 0 on every tone.
-    outputs = []
-    references = []
-    loop_table = []
-    for symbol in range(SYMBOLS):
-        earlier = outputs[symbol - DELAY_SYMBOLS] if symbol >= DELAY_SYMBOLS else np.zeros(TONE_COUNT)
-        donor = qam16(rng, TONE_COUNT)
-        output = np.zeros(TONE_COUNT, dtype=complex)
-        sent = np.zeros(TONE_COUNT, dtype=complex)
-        loops = []
-        for tone in range(TONE_COUNT):
-            gain = block.out_gain(block.next_time())
-            s = to_sample(gain / 256.0 * earlier[tone])
-            sent[tone] = complex(*s)
-            received = (coupling[tone] * sent[tone] + donor_path[tone] * donor[tone]
-                        + complex_normal(rng, ANTENNAS) * NOISE_LEVEL)
-            result = block.beat(tone, [to_sample(value) for value in received], s)
-
-            # y is 4 w^H x, so the transmit chain takes y / 4 and the loop gain is G |w^H h|
-            output[tone] = complex(*result.y) / 4.0
-            loops.append((loop_gain(result, coupling[tone]), residual_coupling(result, coupling[tone])))
-        outputs.append(output)
-        references.append(sent)
-        loop_table.append(loops)
-    return block, loop_table, references, outputs
+def held_gain_rms(gain, avg_coup, symbols, ctrl=0, seed=401):
+    """rms of G |w^H h| over the tones and the second half of the symbols, G held."""
+    writes = [(sfs_model.ADDR_CTRL, ctrl), (sfs_model.ADDR_AVG_COV, avg_coup),
+              (sfs_model.ADDR_AVG_COUP, avg_coup), (sfs_model.ADDR_GAIN_MIN, gain),
+              (sfs_model.ADDR_GAIN_MAX, gain)]
+    loop = RepeaterLoop(TONE_COUNT, writes, seed)
+    loops = [loop.symbol().loops for _ in range(symbols)]
+    settled = np.concatenate(loops[symbols // 2:])
+    return db(np.sqrt(np.mean(settled ** 2)))
 
 
 # TESTS
 
 @pytest.mark.xfail(strict=True, raises=AssertionError, reason=(
-    "A single beat reads its tone with the donor over |s|, about 1/G too high when s is the "
-    "repeater's own output, so G stays at GAIN_MIN; averaging y s* coherently over symbols "
-    "is the planned fix after release 1.0."))
+    "With s the repeater's own output a single beat reads G r_max at +2.3 dB against a true "
+    "-39.1 dB, so G stays at GAIN_MIN, and a coherent average of y s* still falls 6 dB short "
+    "after 1,000 symbols. With the weights learning the loop gain does not depend on G at all, "
+    "and AVG_COUP sets it."))
 def test_repeater_own_output_loop_settles_below_15_db():
     start = time.monotonic()
-    block, loop_table, references, outputs = repeater_run()
-    ends = block.symbol_ends
-    gains = [end.gain for end in ends]
-    loop_db = [db(max(value for value, _ in loops)) for loops in loop_table]
+    block, symbols = repeater_run()
+    gains = [symbol.end.gain for symbol in symbols]
+    loop_db = [db(max(symbol.loops)) for symbol in symbols]
 
     # r_max before the RESIDUAL saturation, against the true largest residual of the counted tones
     reads = []
-    for end, loops in zip(ends, loop_table):
-        values = [value for value in end.tones if value is not None]
-        truths = [true for (_, true), value in zip(loops, end.tones) if value is not None]
-        if values:
-            reads.append((gain_model.residual_value(max(values)), max(truths)))
+    for symbol in symbols:
+        truths = [true for true, value in zip(symbol.residuals, symbol.end.tones) if value is not None]
+        if truths:
+            reads.append((rule_reading(symbol.end), max(truths)))
 
     print()
     print(f"repeater loop: {TONE_COUNT} tones, {SYMBOLS} symbols, delay {DELAY_SYMBOLS} symbol, "
           f"-15 dB at G {LIMIT_GAIN:#05x}")
-    print(f"donor {db(DONOR_LEVEL / 2048.0):.1f} dBFS per antenna, u {rms_db(outputs[-1]):.1f} dBFS, "
-          f"s {rms_db(references[1]):.1f} dBFS in symbol 1 and {rms_db(references[-1]):.1f} dBFS in the last")
+    print(f"donor {db(DONOR_LEVEL / 2048.0):.1f} dBFS per antenna, u {rms_db(symbols[-1].outputs / 4.0):.1f} dBFS, "
+          f"s {rms_db(symbols[1].sent):.1f} dBFS in symbol 1 and {rms_db(symbols[-1].sent):.1f} dBFS in the last")
     print(f"G after each symbol: {' '.join(f'{gain:03x}' for gain in gains)}")
     print(f"largest loop gain per symbol: {' '.join(f'{value:.1f}' for value in loop_db)} dB")
     print(f"r_max read against true, last symbols: "
@@ -174,3 +151,21 @@ def test_loop_judgement_rejects_bad_sequences():
     low_db = [value - 7.0 for value in good_db]
     with pytest.raises(AssertionError, match="below"):
         judge_loop(rising, low_db, GAIN_MIN)
+
+
+def test_own_loop_gain_does_not_depend_on_held_gain():
+    rms_by_gain = {gain: held_gain_rms(gain, HELD_AVG, HELD_SYMBOLS) for gain in HELD_GAINS}
+    print()
+    print(f"own loop, AVG_COV and AVG_COUP {HELD_AVG}, {TONE_COUNT} tones, {HELD_SYMBOLS} symbols: "
+          + ", ".join(f"G {gain:#05x} {value:.1f} dB" for gain, value in rms_by_gain.items())
+          + f", floor {learned_floor_db(HELD_AVG):.1f} dB")
+    judge_held_gain(rms_by_gain, HELD_AVG)
+
+
+def test_held_gain_judgement_rejects_frozen_weights():
+    # with e0 weights nothing is nulled, so the loop gain follows G
+    rms_by_gain = {gain: held_gain_rms(gain, HELD_AVG, 20, ctrl=1) for gain in HELD_GAINS}
+    with pytest.raises(AssertionError, match="spreads") as error:
+        judge_held_gain(rms_by_gain, HELD_AVG)
+    print()
+    print(f"e0 weights: {error.value}")
