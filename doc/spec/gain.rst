@@ -203,13 +203,138 @@ Limits of the rule
 
   The earlier average over eight tones held the -15 dB target up to -20 dB and
   reached GAIN_MIN at 0 dB. When the transmit signal is the repeater's own
-  output, sigma_u is about sigma_y and G stays at GAIN_MIN. Weights with a
-  large norm (\|w\| of 3 to 7 while the solver learns) raise the floor by the
-  same factor. Averaging each group's sums over several symbols would lower the
-  floor, but it needs a store of about 90 bits per group (5,800 bits for 512
-  tones), which this unit does not have.
+  output, sigma_u is about sigma_y and G stays at GAIN_MIN. With the weights
+  learning, G r_max then reads about +10 dB at every G. Weights with a large
+  norm (\|w\| of 3 to 7 while the solver learns) raise the floor by the same
+  factor. In that loop a longer reading does not help, because the loop gain
+  itself does not depend on G (section Own loop).
 - The margin of 3 dB covers the weight writes seen in the model runs. A write
   that raises a tone's residual by more than that can take the loop gain of
   that tone above -15 dB for the one symbol before G is cut.
 - A tone below a quarter of the reference power is left out of its symbol.
   The target of the previous symbol covers it unless it is left out twice.
+
+
+Own loop
+~~~~~~~~
+
+In the repeater the transmit reference is the block's own output, s = G y of
+the symbol before, and y is mostly donor signal. The coupling vector p
+averages x s* with the factor 2^-AVG_COUP, which holds about
+N = 2^(AVG_COUP + 1) - 1 symbols of independent products. Its error is the
+donor and noise in x that correlate with s by chance. The solver nulls the
+estimate with its error, so the coupling left after nulling is that error
+divided by sigma_s^2. Because sigma_s is G sigma_y, G cancels, and the loop
+gain after nulling, G \|w^H h\|, is about 1 / sqrt(N) rms per tone whatever G
+is. This is -14.9, -21.0 and -27.1 dB at AVG_COUP 4, 6 and 8. The gain unit's
+reading does not depend on G either, so in this loop no rule on G can hold
+the loop gain at a target. G only scales the coupling that the weights have
+not learned yet.
+
+We ran the block model in the loop of the repeater-loop test (section Model
+tests), with the weights learning, G held by GAIN_MIN = GAIN_MAX and AVG_COV
+equal to AVG_COUP. Each run starts from reset, and the table judges its second
+half (100, 200 and 500 symbols at AVG_COUP 4, 6 and 8). A cell gives the
+figure for 300 and for 512 tones. The worst tone is the largest
+G \|w^H h\| of any tone in those symbols, and the next column counts the
+symbols that had a tone above -15 dB. The donor column is the donor path
+through the weights, rms \|w^H a\| against e0, and the last column the median
+G r_max that the gain unit read. All figures of this section are from
+``python3 -m model.loop_gain_table`` (seed 401, block model of commit 158fa15,
+17 minutes on four threads).
+
+========  =====  ============  ============  ==========  ============  ============
+AVG_COUP  G      rms (dB)      worst (dB)    above -15   donor (dB)    G r_max (dB)
+========  =====  ============  ============  ==========  ============  ============
+4         0x010  -40.1, -40.7  -30.9, -30.2  0, 0        -28.8, -27.1  none counts
+4         0x040  -24.7, -26.3  -13.6, -13.8  97, 89      -13.1, -15.3  +9.7, +10.3
+4         0x100  -15.5, -15.5  -6.2, -7.0    100, 100    -0.7, -0.7    +10.5, +12.2
+4         0x400  -14.8, -14.9  -5.5, -5.0    100, 100    -0.1, -0.1    +10.4, +11.3
+6         0x010  -38.3, -38.9  -30.0, -27.0  0, 0        -25.2, -23.1  none, -1.6
+6         0x040  -23.7, -24.2  -14.7, -13.4  2, 52       -4.9, -5.9    +10.3, +10.9
+6         0x100  -20.9, -21.0  -11.5, -10.8  199, 200    -0.3, -0.3    +10.4, +10.9
+6         0x400  -20.9, -21.0  -10.6, -8.6   200, 200    -0.1, -0.1    +10.3, +10.9
+8         0x010  -36.0, -36.7  -25.9, -26.1  0, 0        -13.7, -14.8  +6.0, +6.6
+8         0x040  -25.8, -25.9  -17.0, -15.7  0, 0        -1.6, -1.9    +10.2, +10.5
+8         0x100  -26.4, -26.1  -15.0, -13.2  0, 47       -0.1, -0.1    +10.0, +10.4
+8         0x400  -26.5, -26.3  -16.1, -13.8  0, 8        -0.1, -0.1    +10.0, +10.4
+========  =====  ============  ============  ==========  ============  ============
+
+The runs show the following:
+
+- Once the weights have learned the coupling, the rms loop gain is the same
+  at 0x100 and 0x400, within 0.7 dB at AVG_COUP 4 and within 0.2 dB at 6 and
+  8, and it lies within 1 dB of 1 / sqrt(N). At AVG_COUP 8, 0x040 comes
+  within 0.7 dB of them too. The model test
+  ``test_own_loop_gain_does_not_depend_on_held_gain`` checks both at
+  AVG_COUP 6.
+- At a lower G the coupling is weak against the error of its own estimate.
+  That error lies along the donor path, so the weights null the donor instead,
+  by 5 to 29 dB. The loop gain is lower there, but the repeater loses the
+  signal that it repeats. At GAIN_MIN with AVG_COUP 4 its output fell until no
+  tone counted. G must therefore be high enough for the coupling to be
+  learned. At AVG_COUP 8 a G at which the strongest tone's coupling before
+  nulling gives -27 dB (0x040) cost the donor less than 2 dB, and -39 dB
+  (0x010) cost it 14 to 15 dB.
+- The worst tone lies 9 to 13 dB above the rms. Only AVG_COUP 8 keeps it at
+  or below -15 dB, and only with 300 tones (-15.0 and -16.1 dB, no symbol
+  above in 500). With 512 tones it reaches -13.2 dB, and 8 or 47 of 500
+  symbols have a tone above -15 dB. AVG_COUP 8 is the largest value, so no
+  register setting keeps every tone of 512 below -15 dB in this loop.
+- AVG_COV plays no part, because the solver makes w^H p = 0 whatever R is.
+  At 0x400 with 300 tones, AVG_COV 4 with AVG_COUP 8 gave -26.5 dB rms and
+  -15.2 dB worst, and AVG_COV 8 with AVG_COUP 4 gave -14.9 and -5.5 dB, as
+  with both equal.
+- From reset at 0x100 and 0x400 the rms fell below -15 dB for good after 36 to
+  45 symbols at AVG_COUP 6 and 8. At AVG_COUP 8 the worst of 300 tones stayed
+  below -15 dB from symbol 255 to 262 on, about 18.7 ms. The first estimates
+  hold few products, and weights solved from them leave more coupling than e0,
+  so while the weights learn the loop gain does depend on G. The worst tone
+  peaked at -13.4 to -13.7, -3.5 to -3.7 and +3.4 to +3.9 dB at 0x040, 0x100
+  and 0x400, 6 to 14 dB above the strongest tone's coupling before nulling and
+  above unity at 0x400.
+- The gain unit read G r_max at +9.7 to +12.2 dB at every G from 0x040, 16 to
+  27 dB above the true worst tone, so its rule keeps G at GAIN_MIN.
+
+The plan was to read the residual from a coherent average of y s* over
+several symbols. We tried it in the model's loop as a rule in place of the
+unit's. For every tone it averages y s* and \|s\|^2 with the factor
+2^-AVG_COUP and reads r = \|avg y s*\| / (4 avg \|s\|^2). G follows from the
+largest r of the counting tones with the present target, limit and step, and
+applies from the next symbol without the unit's latency. A tone counts while
+its average \|s\|^2 is at least 64 and a quarter of the mean. The \|s\|^2
+average is what sigma_t^2 keeps already, so the store is the average of y s*,
+two 16-bit mantissas and a 4-bit exponent per tone (18,432 bits for 512
+tones, one more 512x64 memory).
+
+- At a held G the coherent reading does not depend on G either, and it reads
+  low. With the factor 2^-AVG_COUP the median of its largest G r was -10.1,
+  -16.0 and -21.1 dB at AVG_COUP 4, 6 and 8 (0x100, 512 tones), 3 to 8 dB
+  below the true worst tone, and a factor four times longer reads lower still,
+  because the weights null the correlation that it averages. A factor four
+  times shorter reads its own noise (-2.2, -8.2 and -13.7 dB).
+- As a rule with 300 tones from GAIN_MIN, G stayed at 0x010 at AVG_COUP 4 and
+  reached 0x028 at most at AVG_COUP 8, because the weights nulled the donor
+  (by 29 and 11 dB) before G could rise.
+- From GAIN_MIN 0x100 at AVG_COUP 8, G rose to 0x370, but the worst tone
+  reached -9.3 dB in the last 100 of 1,000 symbols. We take this to be the
+  rise itself, which gives the newest products of the coupling average more
+  power and so shortens the average.
+- With GAIN_STEP 0x001 instead, G rose to 0x362 in 1,500 symbols and the
+  worst tone of the last 100 stayed at -15.4 dB or below, which a held G
+  gives as well at AVG_COUP 8 with 300 tones.
+- With FREEZE_WEIGHTS and the 32 tones of the repeater-loop test, G reached
+  0x07A in 1,000 symbols, 6 dB short of the -15 dB point, and the loop gain
+  stayed at -21.4 to -23.5 dB in the last 100. Within the test's 48 symbols an
+  average holds at most 48 products per tone, and its noise alone, about
+  -17 dB rms per tone, is above the target on the largest of 32 tones.
+
+No rule for G lets G rise while it holds the loop gain at a target in this
+loop, because neither the loop gain nor any reading of it depends on G. The
+one trial in which G rose with the worst tone below -15 dB owes that to
+AVG_COUP 8 and the slow step, not to the reading. We therefore drop the
+coherent average. In the repeater's own loop G must be
+held at an operating value high enough for the coupling to be learned, and
+AVG_COUP set to 8. The -15 dB bound then holds on up to 300 tones once the
+weights have learned. The integration notes, section Loop gain in the
+repeater's own loop, give the settings.

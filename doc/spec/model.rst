@@ -7,7 +7,10 @@ unit has its own bit-exact model (``cov.py``, ``solver.py``, ``combiner.py``,
 numpy is used for the stimulus alone (``channel.py``). ``gen_vectors.py`` runs
 the block model on fixed-seed stimulus and writes the bench vectors into
 ``tests/cases/NAME/``. ``python3 -m model.gen_vectors`` rewrites every set,
-and ``python3 -m model.gen_vectors NAME`` one set.
+and ``python3 -m model.gen_vectors NAME`` one set. ``repeater.py`` closes the
+loop through the repeater's own output for the repeater-loop tests, and
+``python3 -m model.loop_gain_table`` runs the block model in that loop and
+prints the table of the section Gain unit, Own loop.
 
 
 Block model
@@ -69,8 +72,8 @@ the receive samples are x = h s + a d + n and the reference is s = G u:
 The loop is closed through ``out_gain``, so the vectors carry the reference
 after the gain. The transmit signal u is drawn independently of the donor and
 well above it. That keeps the gain unit's estimate close to the true residual.
-The limits of the gain rule explain why a repeater whose transmit signal is its
-own output does not have this property.
+The gain unit's sections Limits of the rule and Own loop explain why a
+repeater whose transmit signal is its own output does not have this property.
 
 
 Bench vectors
@@ -149,13 +152,35 @@ bench vectors            every case folder is what the generator writes
 =======================  ==========================================================
 
 ``model/tests/test_repeater_loop.py`` closes the loop through the repeater
-itself. Each tone's transmit reference is G times that tone's combiner output
-of the previous symbol, and the receive samples carry it through a coupling
-whose -15 dB point lies at G = 0x100, with a 16-QAM donor 6.5 dB above the
-transmit signal before the gain. It passes when G rises from GAIN_MIN and the
-largest loop gain of each of the last eight of 48 symbols lies between -21 dB
-and -15 dB. The frozen design fails it, as the section Gain unit, Limits of the
-rule, expects. G stays at GAIN_MIN because the largest residual is read about
-120 times too high, so the test is marked as an expected failure (strict, so
-that a pass is reported). A second test shows that the judgement rejects G
-held at GAIN_MIN, a loop gain above -15 dB and one more than 6 dB below it.
+itself with ``repeater.py``, on 32 tones. Each tone's transmit reference is G
+times that tone's combiner output of the previous symbol, and the receive
+samples carry it through a coupling whose -15 dB point lies at G = 0x100 with
+e0 weights, with a 16-QAM donor 6.5 dB above the transmit signal before the
+gain.
+
+=======================  ==========================================================
+Test                     Pass condition
+=======================  ==========================================================
+own output loop          with FREEZE_WEIGHTS and the reset gain registers, G rises
+                         from GAIN_MIN and the largest loop gain of each of the last
+                         eight of 48 symbols lies between -21 dB and -15 dB
+loop gain at a held G    with the weights learning, AVG_COV and AVG_COUP 6 and G
+                         held at 0x100 and at 0x400 for 200 symbols, the rms loop
+                         gain of the second half differs by 1 dB at most between
+                         the two and lies within 1.5 dB of 1 / sqrt(127), -21.0 dB
+judgements               the first judgement rejects G held at GAIN_MIN, a loop
+                         gain above -15 dB and one more than 6 dB below it, and
+                         the second rejects e0 weights, whose loop gain follows G
+=======================  ==========================================================
+
+The frozen design fails the first test, as the section Gain unit, Own loop,
+expects. A single beat reads G r_max at +2.3 dB while the true largest loop
+gain is -39.1 dB, so G stays at GAIN_MIN. The section's coherent average of
+y s*, tried in the same loop by ``python3 -m model.loop_gain_table``, still
+settled 6 dB short of the -15 dB point after 1,000 symbols. The test is
+therefore marked as an expected failure (strict, so that a pass is reported).
+The held-gain test measured -20.1 dB at 0x100 and -20.5 dB at 0x400, and the
+same judgement failed on e0 weights with a spread of 12.0 dB. These and the
+single-beat figures are printed by
+``python3 -m pytest -s model/tests/test_repeater_loop.py`` (block model of
+commit 158fa15).
