@@ -113,10 +113,10 @@ First review of the plan
      - moderate
      - About 0.55 ns of delay cells per input at the channel mouths, with the
        read path checked at 6.82 ns clock-to-output. The plan counted about
-       550 cells. The signed-off layout holds 328, 185 of them on paths into
-       SRAM inputs, because wire delay gives most SRAM inputs their hold.
-     - run record Hold at the SRAM inputs, and the whole sign-off run, in
-       which every hold item passes at all three corners (worst +0.082 ns)
+       550 cells. The layout of release 1.0.1 holds 234, 148 of them on paths
+       into SRAM inputs, because wire delay gives most SRAM inputs their hold.
+     - run record Hold at the SRAM inputs, and the release 1.0.1 run, in
+       which every hold item passes at all three corners (worst +0.092 ns)
    * - F12
      - The sign-off limits do not judge insertion delay and skew, and their
        clock figures count registers only.
@@ -205,15 +205,27 @@ Second review of the plan
    * - 6
      - When the transmit reference is the repeater's own output, a single beat
        reads its tone with the donor signal that reaches y divided by \|s\|,
-       about 1/G too high. G then stays at GAIN_MIN, so the loop gain stays
-       below -15 dB but the repeater's gain never rises in its own loop.
+       and G r_max reads about +10 dB at every G, so G stays at GAIN_MIN.
+       With the weights learning, the loop gain after nulling does not depend
+       on G: about 1 / sqrt(2^(AVG_COUP + 1) - 1) rms per tone (-14.9 to
+       -15.5, -21.0 and -26.1 to -26.3 dB at AVG_COUP 4, 6 and 8, 512 tones,
+       G 0x100 and 0x400). Its worst tone is 9 to 13 dB higher.
      - serious
-     - Open, planned after release 1.0: average y s* coherently over several
-       symbols per tone or per group of tones, in a store of about 5,800 bits
-       that the eight SRAMs do not have (specification, section Gain unit,
-       Limits of the rule).
-     - model test test_repeater_own_output_loop_settles_below_15_db, an
-       expected failure on the frozen design
+     - Open, and no rule on G can fix it. The coherent average of y s* was
+       tried in the model's loop: it reads independently of G as well, 3 to
+       8 dB below the true worst tone, and as a rule it either held G near
+       GAIN_MIN or let the worst tone reach -9.3 dB while G rose. It is
+       dropped. The bound rests on AVG_COUP 8 and a G held by GAIN_MIN =
+       GAIN_MAX above the value at which the weights null the donor
+       (integration notes, section Loop gain in the repeater's own loop).
+       With up to 300 tones the worst tone then stays at or below -15.0 dB
+       from about 262 symbols after reset. With 512 tones it reaches -13.2 dB
+       and no setting holds it, and while the weights learn it rises 6 to
+       14 dB above the coupling before nulling (specification, section Gain
+       unit, Own loop).
+     - model run python3 -m model.loop_gain_table (seed 401, commit 158fa15),
+       model tests test_own_loop_gain_does_not_depend_on_held_gain and
+       test_repeater_own_output_loop_settles_below_15_db, an expected failure
 
 Three later changes alter the architecture, so each is checked again against
 the cases above:
@@ -234,3 +246,30 @@ the cases above:
   configuration registers, and FREEZE_WEIGHTS travels with its tone through the
   holding register. F7 and case 3 are checked by the bench run reset_core and
   the unit testbenches sfs_regs_tb and sfs_freeze_tb.
+
+
+Findings of the sign-off
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The sign-off's rtl check of release 1.0 paired the solver's take flag
+       copies with the wrong RTL registers and failed on 41 registers, although
+       synthesis keeps every copy under its RTL name. Its RTL reader numbers a
+       one-bit unpacked array from the last element, so the names of
+       ``valid_copy[0:8]`` met the netlist's on the wrong copies.
+     - moderate
+     - The schedule generator declares the copies as a packed vector of
+       registers, ``valid_copy[8:1]``, the first loading from ``in_valid``.
+       The logic is unchanged, and the equivalence checker proves the changed
+       RTL equal to the release 1.0 final netlist.
+     - the rtl check of the release 1.0.1 run, run record Take flag pairing in
+       the rtl check, model test test_schedule_rtl_is_generated

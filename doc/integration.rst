@@ -22,9 +22,9 @@ driving cell, and the insertion limit is judged on them.
 Every port budget counts from the clock's mean arrival at the block's
 registers, taken midway between early and late as the sign-off takes it. The
 hand-off SDC names a reference register for each clock and gives that mean in
-its comments: 1.655 ns after the ``clk_core`` pin edge at the slow corner,
-0.719 ns at the fast corner and 1.059 ns at the typical corner for clk_core,
-and within 60 ps of those for clk_half and clk_qtr. The chip's tree should
+its comments: 1.718 ns after the ``clk_core`` pin edge at the slow corner,
+0.735 ns at the fast corner and 1.093 ns at the typical corner for clk_core,
+and within 40 ps of those for clk_half and clk_qtr. The chip's tree should
 clock the neighbours' port registers at that arrival.
 
 .. include:: clock_figures.rst
@@ -66,6 +66,51 @@ chain's multiplication by ``out_gain`` (0x100 is unity), and aligned with the
 receive samples of the same beat, as the ports and registers document, section
 Transmit reference, specifies. The transmit chain may apply a new ``out_gain``
 at any point, because the reference follows it.
+
+
+Loop gain in the repeater's own loop
+====================================
+
+When the transmit chain repeats the block's own output, the loop gain that is
+left after combining is set by the coupling average and not by G, and the
+gain rule reads it far too high and keeps G at GAIN_MIN (specification,
+section Gain unit, Own loop). The chip must then set the operating gain
+itself and program the registers below. The figures of this section are from
+the model run named there, ``python3 -m model.loop_gain_table`` (seed 401,
+block model of commit 158fa15), in the model's channel with its 16-QAM donor
+at -14 dBFS per antenna.
+
+==================  ==================  ===============================================
+Register            Value               Reason
+==================  ==================  ===============================================
+AVG_COUP            8                   the only value that kept the worst tone at
+                                        or below -15 dB, with 300 tones
+AVG_COV             any (reset 4)       no effect on the loop gain
+GAIN_MIN, GAIN_MAX  both the operating  the rule can't raise G in this loop, and a
+                    G                   changing G shortens the coupling average
+CTRL                FREEZE_WEIGHTS 0    the weights must learn the coupling
+==================  ==================  ===============================================
+
+The operating G must be high enough for the weights to learn the coupling and
+not the donor. At AVG_COUP 8 a G at which the strongest tone's coupling before
+nulling gave -27 dB cost the donor less than 2 dB, and one at -39 dB cost it
+14 to 15 dB.
+
+With these settings, a carrier of up to 300 tones and G held, the model keeps
+the loop gain at about -26 dB rms per tone and at or below -15.0 dB on every
+tone, from about 262 symbols (18.7 ms) after the reset on. The bound does not
+hold in the following cases, which the chip must allow for:
+
+- While the weights learn after a reset, the worst tone rose 6 to 14 dB above
+  its coupling before nulling, and above unity at G = 0x400. No held G in the
+  model both kept the donor within 2 dB and kept this peak below -15 dB (0x040
+  peaked at -13.4 to -13.7 dB). A change of the coupling has not been run in
+  this loop, and we expect the same while the weights learn again.
+- With 512 tones the worst tone reached -13.2 dB, and up to 47 of 500 symbols
+  had a tone above -15 dB. No register setting holds the bound there.
+- Every figure holds G fixed. A rise of 0x010 per symbol took the worst tone
+  to -9.3 dB and one of 0x001 per symbol kept it at -15.4 dB or below. A
+  single step of G has not been measured.
 
 
 Resets
@@ -213,12 +258,14 @@ constraints:
   derate, while their setup and hold arcs do. The chip's derate must be applied
   to the model's arcs as to its own cells.
 - The budgets hold with the chip's port registers clocked within a window
-  around the block's reference registers. In func mode that is up to 0.36 ns
-  earlier or 0.25 ns later at the slow corner, and up to 0.10 ns earlier or
-  0.07 ns later at the fast corner. In shift mode the fast corner allows
-  0.13 ns earlier and only 2 ps later, set by the hold of the AXI read data,
-  which the scan chains also reach. Outputs are judged at the 20 fF load of
-  the constraints.
+  around the block's reference registers. In func mode that is up to 0.21 ns
+  earlier or 0.27 ns later at the slow corner, and up to 26 ps earlier or
+  0.08 ns later at the fast corner. Both fast-corner limits come from hold,
+  of ``s_axi_aresetn`` into the block and of ``s_axi_bresp`` into the chip.
+  In shift mode the fast corner allows 0.06 ns earlier and 0.03 ns later,
+  set by the same two ports. The window takes the chip's launching register
+  as having no clock-to-output, which it adds to the hold margin of every
+  input. Outputs are judged at the 20 fF load of the constraints.
 
 DRC and LVS of the block take the SRAMs as the kit's black boxes: their pins,
 spacing and shorts to their metal are checked, and their insides are the kit's.

@@ -11,7 +11,7 @@ combined sample to the IFFT. Once per symbol it sets the transmit gain, so that
 the loop gain that remains after combining stays at least 15 dB below unity.
 
 The block is a single flat level on IHP SG13G2 with a 120 MHz core clock and
-eight 512x64 SRAMs. Synthesis gives 68,380 cells at SOLVER_MULTS = 7, and the
+eight 512x64 SRAMs. Synthesis gives 68,540 cells at SOLVER_MULTS = 7, and the
 plan's size is corrected from the requirements' estimate of 33,000 cells to
 about 68,000, because of the state that the weight solver keeps for its tones
 in flight (section Size). We
@@ -106,28 +106,28 @@ about 2,000 flip-flops for the tones in flight in the solver. The synthesized
 design corrects that estimate, and the plan is now about 68,000 cells. The
 cause is the solver's in-flight state, derived below.
 
-The table gives each unit as synthesized for the sign-off run of commit
-0ecdf76 (RTL of commit a9b9d0f, slow corner, before scan, the clock tree and
-repair), from the cell report that ``make synth`` writes. Area is standard-cell
+The table gives each unit as synthesized for the release 1.0.1 run (RTL of
+commit 3d09a8e, slow corner, before scan, the clock tree and repair), from the
+cell report that ``make synth`` writes. Area is standard-cell
 area.
 
 ==================  ======  ==========  ===========
 Unit                Cells   Flip-flops  Area (um2)
 ==================  ======  ==========  ===========
-``u_solver``        43,287  5,659       624,285
-``u_cov``           11,742  1,796       181,488
-``u_gain``          6,533   916         97,043
-``u_combiner``      4,869   351         60,156
-``u_regs``          775     144         12,557
-``u_ingress``       761     204         14,835
-``u_egress``        357     96          6,941
+``u_solver``        43,426  5,659       624,905
+``u_cov``           11,686  1,796       180,735
+``u_gain``          6,509   916         96,795
+``u_combiner``      4,965   351         60,959
+``u_regs``          777     144         12,570
+``u_ingress``       758     204         14,937
+``u_egress``        359     96          6,913
 ``u_clkgen``        16      12          700
-``sfs`` (ports)     40      0           357
-Total               68,380  9,178       998,363
+``sfs`` (ports)     44      0           386
+Total               68,540  9,178       998,901
 ==================  ======  ==========  ===========
 
 The eight SRAMs add 1,200,819 um2. Placement adds scan, the clock tree, hold
-cells and repair, which bring the block to 79,672 cells in the routed layout.
+cells and repair, which bring the block to 78,748 cells in the routed layout.
 
 In-flight state of the solver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,7 +154,7 @@ Start grid, weight write and SOLVE_COUNT              48
 
 The plan's 2,000 flip-flops would hold about two and a half tones of the
 chains. The chains' operand selection in front of the multipliers grows with
-them, and with the units it gives the solver's 43,287 cells.
+them, and with the units it gives the solver's 43,426 cells.
 
 Solver multiplier count
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +341,7 @@ with it.
 ========================================  ====================================
 Item                                      Area
 ========================================  ====================================
-Standard cells (68,380 cells, 9,178       0.999 mm2 (synthesis)
+Standard cells (68,540 cells, 9,178       0.999 mm2 (synthesis)
 flops)
 SRAMs, 8 x 784.48 x 191.34 um             8 x 150,102 um2 = 1.201 mm2
 Sum                                       2.200 mm2
@@ -571,10 +571,10 @@ repair after the clock tree sets the final padding at both corners.
 Far fewer were needed, because wire delay gives most SRAM inputs their hold.
 Most data inputs are driven from registers across the block, and only the
 inputs close to their drivers need padding (run record Hold at the SRAM
-inputs). The signed-off layout holds 328 delay cells, 185 of them on paths into
-SRAM inputs and the rest on other hold paths. In the whole sign-off run the
-worst hold is +0.382 ns at the slow corner, at an SRAM data input, and
-+0.082 ns at the fast corner, at a scan input in the solver.
+inputs). The layout of release 1.0.1 holds 234 delay cells, 148 of them on
+paths into SRAM inputs and the rest on other hold paths. In its release run the
+worst hold in func mode is +0.383 ns at the slow corner, at an SRAM data input,
+and +0.120 ns at the fast corner, at a scan input in the solver.
 
 
 Verification

@@ -174,19 +174,31 @@ SRAMs included, and its share of the core.
      - 0 (antennas 0)
      - 2.423 mm2, 58 %
      - `die_outline.rst`, `port_buffers_and_corners.rst`
+   * - same settings, take flag copies as a packed vector
+     - RTL of 3d09a8e, 68,540 cells
+     - routed, ECO, GDS
+     - +0.547 routed, +0.544 ECO
+     - 0 / 0
+     - +0.361 / +0.102
+     - route stage 6 edges before its reroute
+     - 0 (antennas 0)
+     - 2.423 mm2, 58 %
+     - `take_flag_pairing.rst`, `release_1_0_1.rst`
 
 The last row is the current layout. From the row of the die at 1.25:1 on, routed figures are read
-with the wire capacitance scaled per corner as sign-off reads it. Sign-off passed slack, electrical
-and clocks on its DEF (setup +0.426 ns, recovery +0.231 ns, hold +0.082 ns at the fast corner in both
-modes, worst SRAM input slew 0.314 ns), and placement, macros, grid, antenna and routing. A whole
-sign-off run on the same layout then passed all 29 checks that apply (`signoff_pass.rst`). The grt
-stage passes its channel check, with the tightest gcells still at the west pair's mouth
-(`die_outline.rst`).
+with the wire capacitance scaled per corner as sign-off reads it. The row before it is the layout of
+release 1.0: sign-off passed slack, electrical and clocks on its DEF (setup +0.426 ns, recovery
++0.231 ns, hold +0.082 ns at the fast corner in both modes), and a whole sign-off run on it passed all
+29 checks that applied then (`signoff_pass.rst`). The release run of commit c585f9e rebuilt that
+layout byte for byte from a clean checkout (`release_1_0.rst`). The whole sign-off with the kit's
+extra DRC rules inside the run, on that layout, is in `drc_extra_rules.rst`, and the take flag chain
+of the rtl check in `retimed.rst`.
 
-The release run of commit c585f9e rebuilt the same layout from a clean checkout with an empty build
-folder: its final DEF is byte for byte the DEF of the last row (`release_1_0.rst`). The whole sign-off
-with the kit's extra DRC rules inside the run, on that layout, is in `drc_extra_rules.rst`, and the
-take flag chain of the rtl check in `retimed.rst`.
+The last row comes from the same flow and settings. Only the RTL's form of the take flag chain
+changed, and synthesis mapped the block anew from it (`take_flag_pairing.rst`). The release run of
+release 1.0.1 built it from a clean checkout and signed it off (`release_1_0_1.rst`). The grt stage
+passes its channel check, with the tightest gcells still at the west pair's mouth
+(`die_outline.rst`).
 
 The picture `sfs_layout.png` shows the last routed design: the west column of three pairs with the
 ingress corridor between the west and south-west pairs, the weight pair in the north-east corner, the

@@ -2,14 +2,14 @@ Clock crossings
 ===============
 
 Every path between clk_core, clk_half and clk_qtr in func mode, on the layout of the release
-run of commit c585f9e (run record Release 1.0), as ``make crossing-report`` gives it after the
+run of commit 7607259 (run record Release 1.0.1), as ``make crossing-report`` gives it after the
 whole sign-off run, at the slow and the fast corner with the sign-off's parasitics. The
 intended edge gap is one period of the faster clock for setup and zero for hold. Slack and
 edge times are in ns, for the worst path of each ordered pair. The tables are the summary that
 ``make crossing-report`` writes (scripts/crossings.py); the paragraphs around them are ours.
 
 Every crossing is timed at its intended edge pair at both corners, and no crossing is left
-untimed. Two of the 19 endpoints from clk_half to clk_core are timed by exceptions instead of
+untimed. Two of the 17 endpoints from clk_half to clk_core are timed by exceptions instead of
 an edge pair. They are the two stages of the phase counter's reset synchronizer, which
 ``s_axi_aresetn`` clears. The constraints bound that clear at 12 ns and cut its hold check,
 because the synchronizer takes up the release. The report lists each exception with its
@@ -44,50 +44,50 @@ Slow corner, sign-off extraction, build/signoff/sfs/parasitics/slow_1p08V_125C.s
      - Untimed
    * - clk_core
      - clk_half
-     - 52
-     - 2.606
+     - 50
+     - 2.506
      - 8.333 -> 16.666
-     - 0.567
+     - 0.577
      - 0.000 -> 0.000
      - 0
    * - clk_core
      - clk_qtr
-     - 134
-     - 5.471
+     - 144
+     - 5.403
      - 24.999 -> 33.332
-     - 0.515
+     - 0.536
      - 0.000 -> 0.000
      - 0
    * - clk_half
      - clk_core
-     - 19
-     - 2.823
+     - 17
+     - 2.877
      - 0.000 -> 8.333
-     - 0.622
+     - 0.637
      - 0.000 -> 0.000
      - 0
    * - clk_half
      - clk_qtr
-     - 64
-     - 13.500
+     - 65
+     - 13.022
      - 16.666 -> 33.332
-     - 0.527
+     - 0.493
      - 0.000 -> 0.000
      - 0
    * - clk_qtr
      - clk_core
-     - 612
-     - 0.671
+     - 622
+     - 1.273
      - 0.000 -> 8.333
-     - 0.657
+     - 0.682
      - 0.000 -> 0.000
      - 0
    * - clk_qtr
      - clk_half
-     - 3
-     - 15.252
+     - 4
+     - 14.845
      - 0.000 -> 16.666
-     - 0.469
+     - 0.462
      - 0.000 -> 0.000
      - 0
 
@@ -108,50 +108,50 @@ Fast corner, sign-off extraction, build/signoff/sfs/parasitics/fast_1p32V_m40C.s
      - Untimed
    * - clk_core
      - clk_half
-     - 52
-     - 3.304
+     - 50
+     - 3.279
      - 8.333 -> 16.666
-     - 0.246
+     - 0.223
      - 0.000 -> 0.000
      - 0
    * - clk_core
      - clk_qtr
-     - 134
-     - 6.578
+     - 144
+     - 6.547
      - 24.999 -> 33.332
-     - 0.144
+     - 0.160
      - 0.000 -> 0.000
      - 0
    * - clk_half
      - clk_core
-     - 19
-     - 3.642
+     - 17
+     - 3.628
      - 0.000 -> 8.333
-     - 0.177
+     - 0.207
      - 0.000 -> 0.000
      - 0
    * - clk_half
      - clk_qtr
-     - 64
-     - 14.848
+     - 65
+     - 14.708
      - 16.666 -> 33.332
-     - 0.151
+     - 0.125
      - 0.000 -> 0.000
      - 0
    * - clk_qtr
      - clk_core
-     - 612
-     - 5.195
+     - 622
+     - 5.346
      - 0.000 -> 8.333
-     - 0.214
+     - 0.225
      - 0.000 -> 0.000
      - 0
    * - clk_qtr
      - clk_half
-     - 3
-     - 15.771
+     - 4
+     - 15.649
      - 0.000 -> 16.666
-     - 0.184
+     - 0.196
      - 0.000 -> 0.000
      - 0
 

@@ -135,4 +135,5 @@ Not checked
   read from the runs named above.
 - The equivalence checker compares outputs and macro pins from reset with registers free,
   so it proves the chain's effect but pairs no registers.
-- Why the rtl check pairs the flag wrongly was not established beyond its report lines.
+- Why the rtl check pairs the flag wrongly was not established beyond its report lines. The
+  run record Take flag pairing in the rtl check later found the cause and mended it.

@@ -1,16 +1,16 @@
 name,figure,value
 sfs,bench_latency_cycles,16
 sfs,bench_solve_cycles,16
-sfs,cell_area_um2,1.22183e+06
+sfs,cell_area_um2,1.22205e+06
 sfs,core_area_um2,4.14467e+06
 sfs,die_area_um2,4.35877e+06
 sfs,excepted_endpoints,1916
 sfs,exceptions,10
-sfs,hold_slack_ns,0.082185
+sfs,hold_slack_ns,0.092128
 sfs,max_delays_ns,36
 sfs,period_ns,8.333
-sfs,power_mw,87.9168
-sfs,setup_slack_ns,0.231406
-sfs,synth_cells,68380
+sfs,power_mw,88.9482
+sfs,setup_slack_ns,0.602905
+sfs,synth_cells,68540
 sfs,timed_endpoints,40182
-sfs,wire_length_um,5.38236e+06
+sfs,wire_length_um,5.26125e+06
