@@ -113,9 +113,11 @@ view serves which step.
 To rebuild the release from a clean checkout, with `build/` empty or a link to an empty folder:
 
     git checkout 7607259
-    make signoff
+    make signoff SIGNOFF_FLAGS=--record
 
-`make signoff` rebuilds synthesis, the layout, the hand-off views (in `build/sfs/handoff/`) and runs the sign-off
+`--record` is needed at that commit because its `runs/signoff.csv` still holds the figures of release 1.0; the release
+run wrote the new ones, which later commits carry, so on them a plain `make signoff` compares its figures with the
+record. `make signoff` rebuilds synthesis, the layout, the hand-off views (in `build/sfs/handoff/`) and runs the sign-off
 command and the project's checks. It took 54 minutes on this machine, most of it in the drc check with the
 kit's extra rules (2,737 s). A clean checkout of release 1.0 took 101 minutes on another machine of this kind, against
 60 here.
@@ -123,7 +125,7 @@ kit's extra rules (2,737 s). A clean checkout of release 1.0 took 101 minutes on
 ## Release 1.0
 
 Release 1.0 is commit c585f9e, with the RTL of commit a9b9d0f, recorded in [release_1_0.rst](runs/release_1_0.rst). The
-same two commands with `git checkout c585f9e` rebuild it. Its sign-off ends SIGNOFF OPEN on the rtl check of the take
+commands `git checkout c585f9e` and `make signoff` rebuild it. Its sign-off ends SIGNOFF OPEN on the rtl check of the take
 flag chain, which stands in its `signoff/pending` with the equivalence checker's proof as the stand-in
 ([retimed.rst](runs/retimed.rst)). Its figures are in its run record.
 
