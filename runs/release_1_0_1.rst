@@ -59,6 +59,11 @@ renewed record::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS sfs: 31 passed; not applicable: frozen, levels, faults
 
+A plain ``make signoff`` on a clean clone of commit fc39007, which carries the renewed record
+and changes only documents, the model's tests and the tools' notes after the release commit,
+gave the same final DEF and SIGNOFF PASS with the record compared (31 passed, ``record`` 17 of
+17 items) in 52 minutes, and every project check passed.
+
 Project checks
 --------------
 
