@@ -616,7 +616,21 @@ def service_stage(pool, cells):
         first_above = f"{(above[0] + 1) * length_seconds:9.1f} s" if above.size else "never"
         print(f"{row['avg_coup']:2d} {row['tones']:5d} {row['gain']:#05x} {row['seed']:4d} {hours * 3600:7.1f} "
               f"{predicted:6.1f} {float(block_max.max()):8.1f} {first_above:>11}")
+    print_service_hourly(done)
     return done
+
+
+def print_service_hourly(rows):
+    """The duration fit over every block length up to the whole run, both G pooled, carried to the hour."""
+    fitted = tuple(1 << n for n in range(1, SERVICE_LENGTHS.bit_length()))
+    print()
+    print(f"Duration fit over {fitted[0]} to {fitted[-1]} average lengths, both G pooled, carried to an hour:")
+    print(f"{'K':>2} {'tones':>5} {'seed':>4} {'hourly':>7} {'dB/decade':>9}  worst in D lengths, D = 1, 4, 16, 64, 256, 1024")
+    for key in sorted({(row["avg_coup"], row["tones"], row["seed"]) for row in rows}):
+        pooled = [row for row in rows if (row["avg_coup"], row["tones"], row["seed"]) == key]
+        hourly, slope, means = duration_fit(pooled, key[0], 1.0, fitted)
+        shown = " / ".join(f"{means[index]:.1f}" for index in (0, 2, 4, 6, 8, 10) if index < len(means))
+        print(f"{key[0]:2d} {key[1]:5d} {key[2]:4d} {hourly:7.1f} {slope:9.2f}  {shown}")
 
 
 def events_stage(pool, k_max):
