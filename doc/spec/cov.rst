@@ -228,6 +228,13 @@ The settled mean is unbiased. At -30 dBFS eR stays at 0 and the diagonal of R
 is a few thousand units, so the scatter of a single stored value is set by the
 signal and not by the field.
 
+A factor above 8 needs a draw of as many bits. With the 8-bit draw and the
+factor limit lifted in the model, every blend at k = 10 rounds down by
+(2^k - 1) / 2 - 127.5 LSB on average, the fields settle about 2^(k-1) LSB
+low, and the test fails with R and p errors of 20%. With a draw of k bits it
+passes at 10, 11 and 12 (errors 0.4%, 0.3% and 0.1%), from
+``python3 -m model.own_loop_tail --stages convergence``.
+
 
 Slot schedule
 ~~~~~~~~~~~~~

@@ -335,6 +335,123 @@ one trial in which G rose with the worst tone below -15 dB owes that to
 AVG_COUP 8 and the slow step, not to the reading. We therefore drop the
 coherent average. In the repeater's own loop G must be
 held at an operating value high enough for the coupling to be learned, and
-AVG_COUP set to 8. The -15 dB bound then holds on up to 300 tones once the
-weights have learned. The integration notes, section Loop gain in the
-repeater's own loop, give the settings.
+AVG_COUP set to 8. Over the 500 symbols of the table the -15 dB bound then
+held on up to 300 tones once the weights had learned, but over longer service
+it does not (section Long service). The integration notes, section Loop gain
+in the repeater's own loop, give the settings.
+
+
+Long service
+~~~~~~~~~~~~
+
+The bound applies to every tone over hours of service, and one average length
+of a table run says little about that, because new extremes keep coming. We
+ran the own loop for many average lengths, at AVG_COUP 8 and at 10, 11 and 12,
+the values that a longer coupling average would add. A factor above 8 needs a
+dither draw of as many bits and wider blend adders (section Covariance unit,
+Factor ranges), so those runs describe a changed block, not this one.
+
+The block model takes about 0.35 s per 512-tone symbol, far too slow for this.
+``model/loop_fast.py`` is a floating-point model of the same loop. It takes
+the channel, donor symbols and noise from the same draws as the repeater-loop
+model and keeps its rounding of x, y and s, the latency of G and the solver's
+hold rules, but keeps R, p and sigma_t^2 as plain exponential averages and
+solves in floating point, at about 1.3 ms per 512-tone symbol. At AVG_COUP 8
+its rms loop gain lies within 0.1 dB of the block model's in all eight cells
+that we compared (300 and 512 tones, 0x100 and 0x400, seeds 401 to 403). The
+worst tone of 500 symbols agrees within 0.5 dB in five cells. In the other
+three, all with 512 tones at 0x100, the fast model reads 0.9 to 3.7 dB higher.
+One tone sets each of them, and the block model's figure lies within the
+spread of the fast model over other draws of donor and noise. Down to a share
+of 1e-3 the two models give the same share of tone-symbols above each level.
+The test ``model/tests/test_loop_fast.py`` holds the agreement on a short case.
+
+Each run starts from reset at a held G with AVG_COV 8, learns for
+4 x 2^AVG_COUP symbols and is judged over the next 32 x 2^AVG_COUP (9.4 s of
+service at 12). To carry the worst tone to an hour (5.04e7 symbols) we take
+the largest loop gain of all tones in blocks of D average lengths, average it
+over the blocks, fit the mean linearly in dB against the log of the block
+length (D from 2 to 32) and carry the fit to the hour. The blocks keep the
+correlation of the loop gain as it is, and a worst that grows linearly in dB
+with log time belongs to a power-law tail, which is what the runs show. The
+fit of each seed pools both G, because the learned loop gain does not depend
+on G. All figures of this section are from the fast model,
+``python3 -m model.own_loop_tail`` (25 minutes on eight threads).
+
+=========  =====  ==============  ==========  ===================
+AVG_COUP   Tones  rms (dB)        Worst (dB)  Hourly worst (dB)
+=========  =====  ==============  ==========  ===================
+8          300    -27.1 to -26.5  -10.3       -10.8, -12.7, -2.9
+8          512    -27.1 to -26.6  -11.8       -7.0, -7.9, -8.8
+10         300    -33.1 to -32.6  -17.8       -18.4, -16.7, -10.6
+10         512    -33.1 to -32.6  -15.2       -8.1, -11.1, -7.8
+11         300    -36.2 to -35.6  -20.8       -21.8, -21.5, -13.5
+11         512    -36.1 to -35.6  -17.2       -6.0, -14.2, -11.1
+12         300    -39.2 to -38.6  -24.4       -25.7, -25.4, -18.0
+12         512    -39.1 to -38.6  -22.0       -11.7, -24.5, -20.4
+12, 5 min  512    not kept        -17.7       -14.8, -22.3, -18.7
+=========  =====  ==============  ==========  ===================
+
+The rms column spans the six runs of a row, the worst column is the largest
+loop gain of any tone in them, and the hourly column gives seeds 401, 402 and
+403, fitted on the runs of 32 average lengths, and in the last row on the
+five-minute runs described below. The runs show the following:
+
+- Up to about 8 dB above the rms the loop gain power of a tone is
+  exponential, as a Gaussian error of p gives. Above that the tail is
+  heavier, and the worst of all tones grows by 1 to 4.4 dB per decade of
+  observed time. At AVG_COUP 10 the share of tone-symbols 12 dB above the rms
+  is 300 times the exponential figure, and it comes from seven tones. An
+  exponential tail over the same threshold would give -16.3 dB for the hour
+  at AVG_COUP 10 already, but the runs do not support it.
+- Carried over 0.6 to 1.2 decades to three runs of 37 s, the fit was right
+  or 1 to 2.6 dB high.
+- At AVG_COUP 12 with 512 tones we ran five minutes of service after
+  learning (1,024 average lengths) for each seed and G. No tone passed
+  -15 dB in any of them, and the worst was -17.7 dB (seed 401, 0x400). The
+  same fit over 2 to 1,024 average lengths, both G pooled, carried to the
+  hour gives -14.8, -22.3 and -18.7 dB for seeds 401, 402 and 403. Carried
+  to five minutes, the fit of the first 32 lengths alone had been up to
+  4.5 dB off in either direction.
+- No AVG_COUP up to 12 keeps the hourly worst of 512 tones below -15 dB on
+  every seed. The best is 12, at -14.8 dB on seed 401 from the five-minute
+  runs, 0.2 dB above the bound. With 300 tones 12 keeps it on all three
+  seeds (-18.0 dB at most from the shorter runs). At AVG_COUP 8, the
+  present largest value, the bound does not hold over long service on 300
+  tones either.
+- The tail comes from tones whose donor signal through the weights is weak,
+  because the donor path to antenna 0, the reference of e0, fades there by
+  15 to 20 dB or because the weights null it. Such a tone transmits 20 to
+  45 dB below the median tone, and its level wanders. Each rise lets the
+  newest products dominate the coupling average, so its loop gain jumps, in
+  one case from -44 dB rms to -16.7 dB. With s small the coupling term of p
+  is small against its error, which lies along the donor path, so the solver
+  can drift into nulling the donor. A longer average weakens this only as
+  sqrt(2^AVG_COUP), and these tones fail to repeat the donor as well.
+
+At AVG_COUP 12 and 512 tones the fast model also gave the following, for a
+block changed to that range:
+
+- From reset at a held G the worst tone stays at or below -15 dB after 241 to
+  898 symbols (17 to 64 ms), about as at 8, but on the way it peaks at -2 to
+  -4 dB at 0x100 and +3 to +5 dB at 0x400. Raised by the host in 3 dB steps
+  from 0x040, each held for 3 x 2^12 symbols, the start peaks at -12 to
+  -14 dB, the learning transient at 0x040, and reaches 0x100 after 3.5 s.
+  Towards 0x400 the last step still gave -4 dB on two of three seeds.
+- A step of G by 3 dB raises the loop gain of every tone by about the step.
+  The rms comes back within 0.5 dB after 9,800 to 13,000 symbols (0.7 to
+  0.9 s).
+- When the coupling of one antenna rises by 6 dB and turns by 90 degrees,
+  the worst tone reaches -9 dB at 0x100 and +3 dB, above unity, at 0x400.
+  It is back below -15 dB after up to 0.35 s at 0x100 and up to 1 s at
+  0x400, 5 to 10 times as long as at 8.
+- After the transmit stops, sigma_t^2 falls from its typical 45,000 below
+  the solver's floor of 16 after about 33,000 symbols (2.4 s), against 2,100
+  symbols (150 ms) at 8.
+
+A longer coupling average lowers the bulk by 3 dB a step and the hourly
+worst by several dB, but the runs give no setting up to 12 that meets the
+bound on 512 tones, so the range of AVG_COUP stays 1 to 8. What limits the
+loop gain is the weak-donor tones, not the length of the average. The
+five-minute runs are ``python3 -m model.own_loop_tail --stages service
+--k-max 12`` (93 minutes on six threads).

@@ -10,7 +10,11 @@ the block model on fixed-seed stimulus and writes the bench vectors into
 and ``python3 -m model.gen_vectors NAME`` one set. ``repeater.py`` closes the
 loop through the repeater's own output for the repeater-loop tests, and
 ``python3 -m model.loop_gain_table`` runs the block model in that loop and
-prints the table of the section Gain unit, Own loop.
+prints the table of the section Gain unit, Own loop. ``loop_fast.py`` runs the
+same loop in floating point, fast enough for long service, and
+``python3 -m model.own_loop_tail`` runs it for the section Gain unit, Long
+service. It is not bit-exact, and ``model/tests/test_loop_fast.py`` holds it
+to the block model on a short case.
 
 
 Block model
