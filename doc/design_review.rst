@@ -219,10 +219,11 @@ Second review of the plan
        GAIN_MAX above the value at which the weights null the donor
        (integration notes, section Loop gain in the repeater's own loop).
        With up to 300 tones the worst tone then stays at or below -15.0 dB
-       from about 262 symbols after reset. With 512 tones it reaches -13.2 dB
-       and no setting holds it, and while the weights learn it rises 6 to
-       14 dB above the coupling before nulling (specification, section Gain
-       unit, Own loop).
+       for the 500 symbols after learning, but not over long service. With
+       512 tones it reaches -13.2 dB and no setting holds it, and while the
+       weights learn it rises 6 to 14 dB above the coupling before nulling
+       (specification, section Gain unit, Own loop). A longer coupling
+       average was the third attempt and is not made (R8).
      - model run python3 -m model.loop_gain_table (seed 401, commit 158fa15),
        model tests test_own_loop_gain_does_not_depend_on_held_gain and
        test_repeater_own_output_loop_settles_below_15_db, an expected failure
@@ -273,3 +274,68 @@ Findings of the sign-off
        RTL equal to the release 1.0 final netlist.
      - the rtl check of the release 1.0.1 run, run record Take flag pairing in
        the rtl check, model test test_schedule_rtl_is_generated
+
+
+Review of the plan for a longer coupling average
+================================================
+
+After release 1.0.1 a longer coupling average was planned as a functional ECO,
+to go ahead only if the model showed a factor up to 12 that keeps the loop gain
+of 512 tones below -15 dB over an hour of service. One reviewer read the plan
+and the released specification, RTL and tests, and ran no flow or model. The
+model did not show such a factor, so the change was not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7
+     - The ECO adds at least four clk_core flip-flops, each a new clock sink
+       and scan cell, and removes the old blend cells, so a frozen table that
+       keeps the clock tree and placement whole fails on the change itself.
+     - serious
+     - Not needed, because the change was not made (R8).
+     - none
+   * - R8
+     - The -13.2 dB figure came from 500 symbols, about one average length at
+       AVG_COUP 8. A Gaussian error alone puts the worst of 512 tones over an
+       hour about 4 dB higher, and the measured tail is heavier.
+     - serious
+     - The bound is judged on the tail over many average lengths, three seeds
+       and 300 and 512 tones, carried to an hour by the method that the
+       specification states (Gain unit, Long service). No factor up to 12
+       meets it on 512 tones. The best is 12, at -14.8 dB on one seed from
+       five minutes of service per run, and the range stays 1 to 8.
+     - model runs ``python3 -m model.own_loop_tail`` (stages long,
+       validation, service), run record Loop gain in the own loop over long
+       service, model test test_fast_loop_agrees_with_block_model
+   * - R9
+     - Writes of 9 to 15 store 8 in release 1.0.1 and more after the change,
+       so the block is not bit-exact with it at every setting.
+     - moderate
+     - Not needed: AVG_COUP stays 1 to 8, and writes above 8 still store 8.
+     - bench run registers, unit testbench sfs_regs_tb
+   * - R10
+     - The 25-bit sigma_t^2 adder wraps at AVG_COUP 10.
+     - serious
+     - Not needed at the present range, whose largest total is 2^24 - 1. The
+       model confirms that a factor above 8 also needs a dither draw of as
+       many bits: with the 8-bit draw the convergence test fails at 10.
+     - model run ``python3 -m model.own_loop_tail --stages convergence``
+       (specification, Covariance unit, Factor ranges)
+   * - R11
+     - A step of G raises every tone's loop gain by the step until the
+       weights follow, about 2,180 symbols at AVG_COUP 10 to recover within
+       0.5 dB after 3 dB.
+     - moderate
+     - The model gives the start-up at 12 (held G peaks at -2 to -4 dB at
+       0x100 and above unity at 0x400; 3 dB steps held for 3 x 2^12 symbols
+       reach 0x100 after 3.5 s) and the recovery after a 3 dB step (0.7 to
+       0.9 s). The integration notes state that a step of G raises the loop
+       gain until the coupling average has followed.
+     - model run ``python3 -m model.own_loop_tail --stages events``

@@ -76,15 +76,16 @@ left after combining is set by the coupling average and not by G, and the
 gain rule reads it far too high and keeps G at GAIN_MIN (specification,
 section Gain unit, Own loop). The chip must then set the operating gain
 itself and program the registers below. The figures of this section are from
-the model run named there, ``python3 -m model.loop_gain_table`` (seed 401,
-block model of commit 158fa15), in the model's channel with its 16-QAM donor
-at -14 dBFS per antenna.
+the model runs named there, ``python3 -m model.loop_gain_table`` (seed 401,
+block model of commit 158fa15) and, for long service and a change of the
+coupling, ``python3 -m model.own_loop_tail`` (floating-point model, seeds 401
+to 403), in the model's channel with its 16-QAM donor at -14 dBFS per antenna.
 
 ==================  ==================  ===============================================
 Register            Value               Reason
 ==================  ==================  ===============================================
-AVG_COUP            8                   the only value that kept the worst tone at
-                                        or below -15 dB, with 300 tones
+AVG_COUP            8                   the largest value, each step lowers the loop
+                                        gain by 3 dB
 AVG_COV             any (reset 4)       no effect on the loop gain
 GAIN_MIN, GAIN_MAX  both the operating  the rule can't raise G in this loop, and a
                     G                   changing G shortens the coupling average
@@ -98,19 +99,37 @@ nulling gave -27 dB cost the donor less than 2 dB, and one at -39 dB cost it
 
 With these settings, a carrier of up to 300 tones and G held, the model keeps
 the loop gain at about -26 dB rms per tone and at or below -15.0 dB on every
-tone, from about 262 symbols (18.7 ms) after the reset on. The bound does not
-hold in the following cases, which the chip must allow for:
+tone over the 500 symbols that follow the learning, from about 262 symbols
+(18.7 ms) after the reset on. The bound does not hold in the following cases,
+which the chip must allow for:
 
+- Over longer service. Runs of 32 average lengths (0.6 s) after learning at
+  AVG_COUP 8 gave a worst tone of -16.7 to -10.3 dB with 300 tones and -16.2
+  to -11.8 dB with 512 tones, and carried to an hour it reaches -3 to -13 dB
+  (specification, section Gain unit, Long service). The tones that reach it
+  are those to which the donor comes weakly through the weights, and they
+  also repeat the donor poorly.
+- With 512 tones the worst tone reached -13.2 dB within 500 symbols, and up to
+  47 of 500 symbols had a tone above -15 dB. No register setting holds the
+  bound there. A coupling average up to 16 times longer was modelled and
+  lowers the hourly worst by several dB, but not below -15 dB on every seed,
+  so it was not made.
 - While the weights learn after a reset, the worst tone rose 6 to 14 dB above
   its coupling before nulling, and above unity at G = 0x400. No held G in the
   model both kept the donor within 2 dB and kept this peak below -15 dB (0x040
-  peaked at -13.4 to -13.7 dB). A change of the coupling has not been run in
-  this loop, and we expect the same while the weights learn again.
-- With 512 tones the worst tone reached -13.2 dB, and up to 47 of 500 symbols
-  had a tone above -15 dB. No register setting holds the bound there.
+  peaked at -13.4 to -13.7 dB).
+- After a change of the coupling, while the weights learn again. With one
+  antenna's coupling 6 dB up and turned by 90 degrees, the worst tone reached
+  -7.7 to -8.3 dB at G = 0x100 and was back below -15 dB after 72 to 93 ms,
+  and it reached +2.6 to +3.0 dB, above unity, at 0x400 (fast model, 512
+  tones).
 - Every figure holds G fixed. A rise of 0x010 per symbol took the worst tone
   to -9.3 dB and one of 0x001 per symbol kept it at -15.4 dB or below. A
-  single step of G has not been measured.
+  step of G raises the loop gain of every tone by the step until the coupling
+  average has followed.
+
+After the transmit stops, sigma_t^2 falls below the solver's floor, and the
+weights are held, after about 2,100 symbols (150 ms) at AVG_COUP 8.
 
 
 Resets

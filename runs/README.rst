@@ -203,3 +203,7 @@ passes its channel check, with the tightest gcells still at the west pair's mout
 The picture `sfs_layout.png` shows the last routed design: the west column of three pairs with the
 ingress corridor between the west and south-west pairs, the weight pair in the north-east corner, the
 TopMetal1 straps, and the signal wires, of which Metal5 crosses the SRAMs.
+
+Records of model runs that decided a change stand beside the layout records. The loop gain in the
+repeater's own loop over long service, which decided against a longer coupling average, is in
+`own_loop_long_service.rst`.

@@ -1,0 +1,101 @@
+Loop gain in the own loop over long service
+===========================================
+
+Release 1.0.1 misses one requirement of the gain unit: in the repeater's own loop, the worst of
+512 tones reached -13.2 dB over 500 symbols at AVG_COUP 8, the largest value the block accepts.
+The loop gain after nulling is set by the coupling average alone, so a longer average (AVG_COUP 10
+to 12) was planned as a functional ECO, to go ahead only if the model showed that some factor up to
+12 keeps the worst tone below -15 dB over an hour of service on three seeds. This record gives the
+runs that decided it. The method and the figures are in the specification, section Gain unit, Long
+service.
+
+The model
+---------
+
+The bit-exact block model takes 0.35 s per 512-tone symbol, so an average length of 4,096 symbols
+at AVG_COUP 12 takes 24 minutes. ``model/loop_fast.py`` runs the same loop in floating point at
+about 1.3 ms per symbol, with the same draws of channel, donor and noise, the same rounding of x,
+y and s, the latency of G and the solver's hold rules. Against the block model at AVG_COUP 8
+(second half of 1,000 symbols, as the loop gain table judges):
+
+=====  =====  ====  =========  ========  ===========  ==========
+Tones  G      Seed  rms block  rms fast  worst block  worst fast
+=====  =====  ====  =========  ========  ===========  ==========
+300    0x100  401   -26.37     -26.39    -15.01       -15.05
+300    0x400  401   -26.47     -26.48    -16.10       -16.12
+512    0x100  401   -26.14     -26.07    -13.21       -11.45
+512    0x400  401   -26.26     -26.25    -13.81       -13.49
+512    0x100  402   -26.03     -25.94    -13.54       -12.61
+512    0x400  402   -25.90     -25.90    -15.22       -14.75
+512    0x100  403   -26.64     -26.60    -17.44       -13.77
+512    0x400  403   -26.49     -26.49    -14.59       -14.40
+=====  =====  ====  =========  ========  ===========  ==========
+
+The rms agrees within 0.1 dB everywhere. The worst misses 0.5 dB in the three 512-tone cells at
+0x100, by 0.9 to 3.7 dB with the fast model higher. We traced the worst tone of the first of them
+symbol by symbol in both models: the first solves differ slightly, and a tone that transmits 20 to
+45 dB below the others then follows another path in each model. No bias of quantization, dither,
+solver floor or loading showed up, and the block's figure lies within the fast model's own spread
+over 20 other draws of donor and noise. We left the fast model as it is.
+
+Runs and method
+---------------
+
+Each long run learns for 4 x 2^K symbols from reset at a held G and is judged over the next
+32 x 2^K symbols (K = AVG_COUP, AVG_COV 8), at 300 and 512 tones, G 0x100 and 0x400, seeds 401 to
+403: 48 runs in 12 minutes on five processes. The share of tone-symbols above a level follows the
+exponential law of a Gaussian error up to about 8 dB above the rms and is heavier above it (at
+K = 10, 300 times the exponential figure at 12 dB above the rms, from seven tones). The worst of
+all tones grows by 1 to 4.4 dB per decade of observed time. We therefore carry the mean of the
+largest loop gain in blocks of 2 to 32 average lengths, fitted linearly in dB against log time, to
+the hour. Three longer runs of 37 s checked the fit over 0.6 to 1.2 decades: it was right or 1 to
+2.6 dB high.
+
+====  ==========  =====================  =======================
+K     Tones       Worst measured (dB)    Hourly worst, seeds 401,
+                                         402, 403 (dB)
+====  ==========  =====================  =======================
+8     512         -11.8                  -7.0, -7.9, -8.8
+10    512         -15.2                  -8.1, -11.1, -7.8
+11    512         -17.2                  -6.0, -14.2, -11.1
+12    512         -22.0                  -11.7, -24.5, -20.4
+12    300         -24.4                  -25.7, -25.4, -18.0
+====  ==========  =====================  =======================
+
+At AVG_COUP 12 the fit of seed 401 rested on the steep last blocks of one run, so we ran five
+minutes of service after learning (1,024 average lengths, 4.2 million symbols) for each seed and G,
+6 runs in 93 minutes, and fitted 2 to 1,024 lengths. Before the runs we fixed the rule: AVG_COUP 12
+meets the bound if no tone passes -15 dB in any run and the fit carried to the hour stays below
+-15 dB on every seed. From ``python3 -m model.own_loop_tail --stages service --k-max 12``::
+
+     K tones     G seed seconds    fit measured first above
+    12   512 0x100  401   299.5  -18.1    -19.7       never
+    12   512 0x100  402   299.5  -25.8    -21.7       never
+    12   512 0x100  403   299.5  -19.4    -21.2       never
+    12   512 0x400  401   299.5  -14.5    -17.7       never
+    12   512 0x400  402   299.5  -25.5    -25.2       never
+    12   512 0x400  403   299.5  -25.6    -21.1       never
+
+    Duration fit over 2 to 1024 average lengths, both G pooled, carried to an hour:
+     K tones seed  hourly dB/decade  worst in D lengths, D = 1, 4, 16, 64, 256, 1024
+    12   512  401   -14.8      3.06  -27.9 / -25.8 / -23.3 / -21.5 / -19.8 / -18.7
+    12   512  402   -22.3      1.67  -28.7 / -28.0 / -27.2 / -26.3 / -25.1 / -23.5
+    12   512  403   -18.7      2.34  -28.4 / -26.9 / -25.3 / -23.9 / -22.6 / -21.1
+
+No tone passed -15 dB in five minutes, but seed 401 carries to -14.8 dB in the hour, 0.2 dB over
+the bound, so by the rule AVG_COUP 12 does not meet it. Carried to five minutes, the fit of the
+first 32 lengths had been 3.2 dB high on that seed at 0x400 and up to 4.5 dB low on others, which is
+the scatter that the longer runs remove. No factor up to 12 meets the bound on 512 tones, the range of AVG_COUP stays 1 to
+8, and the longer coupling average is not made. The best figure is AVG_COUP 12 with an hourly worst
+of -14.8 dB, and what limits it is the tones that transmit 20 to 45 dB below the others because the
+donor reaches them weakly through the weights.
+
+Failed or not checked
+---------------------
+
+- The worst of 500 symbols agrees with the block model in five of eight cells only (above).
+- The fast model leaves out the block floating point of R and p and its dither. For the tones that
+  transmit little this adds error at AVG_COUP 12, so the block's tail is if anything worse.
+- One channel statistic, one donor level, LOADING 6 and three seeds were run.
+- The convergence test at AVG_COUP 12 with the 8-bit draw was stopped and not repeated; the run at
+  10 shows the failure.
