@@ -38,7 +38,12 @@ TONE_COUNTS = (300, 512)
 GAINS = (0x100, 0x400)
 SEEDS = (401, 402, 403)
 LEARN_LENGTHS = 4              # average lengths 2^K from reset before judging
-SERVICE_LENGTHS = 1024         # about five minutes of service at AVG_COUP 12
+SERVICE_LENGTHS = 1024         # about five minutes of service at AVG_COUP 12, halved per step above
+
+
+def service_lengths(avg_coup):
+    """Average lengths in about five minutes of service: 1,024 at 12, 512 at 13."""
+    return max(JUDGE_LENGTHS, SERVICE_LENGTHS >> max(0, avg_coup - 12) << max(0, 12 - avg_coup))
 JUDGE_LENGTHS = 32             # average lengths judged
 HISTOGRAM_DB = np.arange(-100.0, 10.001, 0.25)
 CROSSING_DB = np.arange(-60.0, 10.001, 0.05)
@@ -494,6 +499,8 @@ def main(argv):
     parser.add_argument("--block", action="store_true", help="rerun the block model for the agreement cells")
     parser.add_argument("--block-seeds", default="401", help="seeds of the block agreement runs at 512 tones")
     parser.add_argument("--k-max", type=int, help="factor for the events (default: chosen from the long runs)")
+    parser.add_argument("--service-tones", default="512",
+                        help="comma-separated tone counts of the service stage")
     parser.add_argument("--save", help="write the results to this pickle file")
     options = parser.parse_args(argv)
     jobs = max(1, min(options.jobs, 8))
@@ -555,7 +562,8 @@ def main(argv):
             results["validation"] = validation_stage(pool, cells)
         if "service" in stages:
             service_k = options.k_max or 12
-            cells = [(512, service_k, gain, seed, SERVICE_LENGTHS) for gain in GAINS for seed in SEEDS]
+            cells = [(int(tones), service_k, gain, seed, service_lengths(service_k))
+                     for tones in options.service_tones.split(",") for gain in GAINS for seed in SEEDS]
             results["service"] = service_stage(pool, cells)
         if "convergence" in stages:
             rows = submit_all(pool, [(convergence, (k_max, wide), 1 << k_max) for wide in (False, True)])
@@ -622,12 +630,13 @@ def service_stage(pool, cells):
 
 def print_service_hourly(rows):
     """The duration fit over every block length up to the whole run, both G pooled, carried to the hour."""
-    fitted = tuple(1 << n for n in range(1, SERVICE_LENGTHS.bit_length()))
     print()
-    print(f"Duration fit over {fitted[0]} to {fitted[-1]} average lengths, both G pooled, carried to an hour:")
+    print("Duration fit over 2 average lengths to the whole run, both G pooled, carried to an hour:")
     print(f"{'K':>2} {'tones':>5} {'seed':>4} {'hourly':>7} {'dB/decade':>9}  worst in D lengths, D = 1, 4, 16, 64, 256, 1024")
     for key in sorted({(row["avg_coup"], row["tones"], row["seed"]) for row in rows}):
         pooled = [row for row in rows if (row["avg_coup"], row["tones"], row["seed"]) == key]
+        lengths = min(len(row["block_max"]) for row in pooled)
+        fitted = tuple(1 << n for n in range(1, lengths.bit_length()))
         hourly, slope, means = duration_fit(pooled, key[0], 1.0, fitted)
         shown = " / ".join(f"{means[index]:.1f}" for index in (0, 2, 4, 6, 8, 10) if index < len(means))
         print(f"{key[0]:2d} {key[1]:5d} {key[2]:4d} {hourly:7.1f} {slope:9.2f}  {shown}")
