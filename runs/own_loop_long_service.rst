@@ -99,3 +99,32 @@ Failed or not checked
 - One channel statistic, one donor level, LOADING 6 and three seeds were run.
 - The convergence test at AVG_COUP 12 with the 8-bit draw was stopped and not repeated; the run at
   10 shows the failure.
+
+Release 1.1: rules fixed before the runs
+----------------------------------------
+
+Release 1.1 widens AVG_COUP anyway, because the values 1 to 8 stay bit-exact with release 1.0.1.
+The runs below decide K_MAX (12 or 13) and the figures per carrier. These rules were written and
+committed before any of the runs reported.
+
+- AVG_COUP 13 at 512 tones (``--stages service --k-max 13 --service-tones 512``): five minutes of
+  service after learning per seed (401 to 403) and G (0x100, 0x400), 512 average lengths of
+  8,192 symbols. AVG_COUP 13 meets the bound if no tone passes -15 dB in any of the six runs and
+  the duration fit over 2 to 512 lengths, both G pooled, carried to the hour stays below -15 dB on
+  every seed, the same rule as at 12.
+- The covariance unit's convergence test at AVG_COV = AVG_COUP = 13 with a 13-bit draw
+  (``--stages convergence --k-max 13``) must pass.
+- K_MAX is 13 if both pass and the patch can take the 13th bit of each draw from a generator bit
+  that release 1.0.1 does not draw at that blend step; otherwise K_MAX is 12.
+- 300 tones at AVG_COUP 12 (``--stages service --k-max 12 --service-tones 300``): five minutes per
+  seed and G, 1,024 lengths, fitted over 2 to 1,024 lengths as at 512 tones. The 5 MHz carrier meets
+  the bound at 12 by the same rule. The integration notes' promise for 300 tones follows these
+  figures and not the 32-length fits. The same runs at AVG_COUP 13 (512 lengths) give the 300-tone
+  figure if K_MAX is 13.
+- Block model against fast model (R13): at K_MAX, on the tones of the repeater-loop test at K_MAX
+  (48 tones, G 0x100, seed 401), both models from reset over the same symbols, judged over four
+  average lengths after the learning. The difference in rms and in worst is stated beside the
+  long-service figures. If the block model's rms is more than 0.5 dB above the fast model's, the
+  long-service figures are raised by that difference before they are compared with the bound. The
+  difference in worst is stated but not applied, because over one run it scatters by several dB
+  (table of agreement above).
