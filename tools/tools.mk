@@ -11,6 +11,8 @@ PNR = $(PNR_TOOL) $(PNR_FLAGS)
 # builder's skew bound: without it the tree spent 0.64 ns of skew on timing.
 export PNR_SETTINGS := tools/pnr_settings.tcl
 export PNR_CTS_ARGS := -max_skew 0.3
+# Settings of its own for the repairs of the functional ECO's new logic.
+export PNR_ECO_SETTINGS := tools/pnr_eco_settings.tcl
 
 # SIMULATION
 SIM = $(SIM_TOOL) sim
