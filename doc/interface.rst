@@ -217,7 +217,7 @@ rest.
 =======  ================  ======  ============  ==============================
 Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  ==============================
-0x00     ID                RO      0x53465301    [31:0] block identifier
+0x00     ID                RO      0x53465302    [31:0] block identifier
 0x04     CTRL              RW      0             [0] FREEZE_WEIGHTS: solves
                                                  complete and are counted, but
                                                  no weights are written.
@@ -228,7 +228,9 @@ Address  Name              Access  Reset         Fields
 0x0C     AVG_COV           RW      4             [3:0] averaging shift for R,
                                                  1 to 8
 0x10     AVG_COUP          RW      4             [3:0] averaging shift for p
-                                                 and sigma_t^2, 1 to 8
+                                                 and sigma_t^2, 1 to 12. 0
+                                                 stores 1, above 12 stores
+                                                 12.
 0x14     LOADING           RW      6             [3:0] diagonal loading,
                                                  delta = max(trace(R) >>
                                                  LOADING, 1), 2 to 12
@@ -256,6 +258,10 @@ Address  Name              Access  Reset         Fields
 A value above 0xFFF written to GAIN_MIN, GAIN_MAX or GAIN_STEP stores 0xFFF.
 Status (GAIN, RESIDUAL, SOLVE_COUNT, SYMBOL_COUNT) is read live from the core,
 and GAIN reaches ``out_gain`` at the next clk_qtr edge.
+
+Release 1.0.1 reads ID 0x53465301 and limits AVG_COUP to 8, so a write of 9 to
+15 stores 8 there. With AVG_COUP at 1 to 8 the block's outputs are bit-exact
+with release 1.0.1.
 
 
 Handshakes

@@ -5,7 +5,9 @@
 HANDOFF_DIR = $(RESULTS_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff
 HANDOFF_COMMITTED = handoff
-HANDOFF_DB = $(RESULTS_DIR)/7_eco.odb
+# The routed database and its DEF; the ECO's level names its own.
+ROUTED_STEM ?= $(RESULTS_DIR)/7_eco
+HANDOFF_DB = $(ROUTED_STEM).odb
 HANDOFF_GDS = $(FINAL_DIR)/sfs_final.gds
 HANDOFF_DEF = $(FINAL_DIR)/sfs_final.def
 HANDOFF_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -55,7 +57,7 @@ define handoff_inputs
 @for file in $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_DEF); do \
     test -f $$file || { echo "$$file is missing: run make final"; exit 1; }; \
 done
-@cmp -s $(RESULTS_DIR)/7_eco.def $(HANDOFF_DEF) || { echo "$(HANDOFF_DEF) differs from the routed database's DEF: run make final"; exit 1; }
+@cmp -s $(ROUTED_STEM).def $(HANDOFF_DEF) || { echo "$(HANDOFF_DEF) differs from the routed database's DEF: run make final"; exit 1; }
 endef
 
 # Replaces the first line of view $(1), the writer's, by $(2).

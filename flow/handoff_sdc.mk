@@ -58,7 +58,7 @@ define handoff_sdc_inputs
 @for file in $(HANDOFF_DB) $(HANDOFF_SDC_NETLIST); do \
     test -f $$file || { echo "$$file is missing: run make final"; exit 1; }; \
 done
-@cmp -s $(RESULTS_DIR)/7_eco.def $(HANDOFF_DEF) || { echo "$(HANDOFF_DEF) differs from the routed database's DEF: run make final"; exit 1; }
+@cmp -s $(ROUTED_STEM).def $(HANDOFF_DEF) || { echo "$(HANDOFF_DEF) differs from the routed database's DEF: run make final"; exit 1; }
 endef
 
 # The parasitics must come from this layout, so their extraction is newer than the final DEF.

@@ -99,7 +99,7 @@ AVG_COUP for p and sigma_t^2:
 
     new = old + floor((P - old + r) / 2^k)
 
-r is a dither of k bits, the low k bits of an 8-bit draw from the LFSR. Its
+r is a dither of k bits, the low k bits of a 12-bit draw from the LFSR. Its
 mean (2^k - 1) / 2 makes the floor an unbiased rounding, so an increment far
 below 2^k still moves the average by the right amount on average. Without it
 the floor rounds every negative increment away from zero and the average
@@ -124,6 +124,14 @@ and for sigma_t^2, T = old (2^k - 1) + P + r, new = floor(T / 2^k). The model's
 unit tests check that the forms agree. The new value lies between old and P,
 so it needs no limit, and with k at least 1 a blended R diagonal or p value
 fits 24 bits before normalization.
+
+Both adders are 28 bits wide. H lies within +-2^24. R is blended at k up to 8,
+where old can have 17 bits after a move to a new exponent, and p at k up to 12
+with a 13-bit old. \|T\| then stays below 2^26 in both cases (at most
+50,323,457, for p at k = 12), so the blend adder has a spare bit. For
+sigma_t^2, old and P are at most 65,535 and r at most 2^k - 1, so T is at most
+2^(16+k) - 1, which needs 28 bits at AVG_COUP 12. The 25-bit sigma_t^2 adder
+of release 1.0.1 would wrap from k = 10.
 
 
 Exponents
@@ -176,10 +184,31 @@ Feedback                       new bit 0 = bit 31 xor bit 21 xor bit 1 xor bit 0
 Reset value (``rst_core_n``)   0x9E3779B9
 Advance                        16 steps at each of the 12 blend edges (C4 to C15)
                                of a beat, 192 steps per beat, none otherwise
-Draw for unit A                bits [7:0] of the state in the blend cycle
-Draw for unit B                bits [15:8]
-Draw for sigma_t^2             bits [31:24] in the first blend cycle (C3 to C4)
 =============================  ==================================================
+
+Each draw has 12 bits (``AVG_COUP_MAX`` of ``sfs_cov``), and a blend uses its
+low k. The low byte is the draw of release 1.0.1, so the dither at k up to 8 is
+exactly that of release 1.0.1. The four bits above it are taken from the upper
+half of the state, from bits that no other draw takes in the steps where they
+are used:
+
+===========  ============  =============  =========================================
+Draw         Bits [7:0]    Bits [11:8]    Bits [11:8] used by
+===========  ============  =============  =========================================
+unit A       state[7:0]    state[19:16]   p0 to p3, steps 5 to 8, AVG_COUP 9 to 12
+unit B       state[15:8]   state[27:24]   p0 to p3, steps 5 to 8, AVG_COUP 9 to 12
+sigma_t^2    state[31:24]  state[19:16]   the blend at step 4, AVG_COUP 9 to 12
+===========  ============  =============  =========================================
+
+Here state is the generator state in the step of the blend (steps 3 to 14), and
+for sigma_t^2 the state in step 3 (C3 to C4), kept for one step. In step 3 both
+units blend R at k = AVG_COV, so bits [11:8] of their draws are masked, and
+state[19:16] and state[27:24] are left to sigma_t^2. The state moves 16 places
+per blend edge, so state[31:16] in one step is state[15:0] of the step before,
+and bits [11:8] of a p draw repeat bits [3:0] of the same unit's draw one step
+earlier. Every draw is still uniform and the rounding unbiased, but the dithers
+of consecutive p fields are correlated at AVG_COUP above 8. The convergence
+test of the section Factor ranges runs with these draws.
 
 Because the generator moves only with beats, the sequence of draws depends on
 the beat order alone, and the model keeps the same state across beats.
@@ -192,9 +221,10 @@ sigma_t^2 only decides whether a tone has transmit: the solver holds the
 weights while it is below 16. With the scale 2^-1 the floor is a mean
 \|s\|^2 of 32 (s at about -51 dBFS, 5.7 LSB rms). At -36 dBFS, the lowest
 transmit level of the block runs (GAIN_MIN 0x008), the model's smallest
-sigma_t^2 over 4,000 beats is at least 32 at every AVG_COUP from 1 to 8, and
-after the transmit stops sigma_t^2 falls below 16 (the model's tests check
-both).
+sigma_t^2 over 4,000 beats is at least 32 at AVG_COUP 1, 2, 4 and 8, and after
+the transmit stops sigma_t^2 falls below 16 (the model's tests check both).
+Neither is checked above 8. At AVG_COUP 12 sigma_t^2 takes 16 times as long
+as at 8 to fall after the transmit stops.
 
 
 Factor ranges
@@ -254,8 +284,8 @@ and the idle step 0 selects group 1, so that its operands are taken in the
 cycle that ends at C1, while the core first sees the beat. Unit A forms
 a.I b.I + a.Q b.Q and unit B a.Q b.I - a.I b.Q (a sum of squares in the two
 diagonal groups). \|s\|^2 has a squarer of its own, which takes s.I and s.Q
-in turn. It is rounded and limited at C4 and blended at C5 in a narrow adder
-of its own, with the draw of the first blend cycle kept for it.
+in turn. It is rounded and limited at C4 and blended at C5 in an adder of its
+own, with the draw of the first blend cycle kept for it.
 
 ====  ========  ========  =====================================  =======================
 Step  Operands  Products  Blend, normalization                   Memory, holding

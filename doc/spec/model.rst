@@ -88,7 +88,9 @@ Each case folder holds four hex files, one value per line, and ``meta.txt``:
 ==============  ===============================================================
 File            Line
 ==============  ===============================================================
-``cfg.hex``     a register write before traffic, {addr[7:0], data[31:0]}
+``cfg.hex``     a register write before traffic, {addr[7:0], data[31:0]},
+                and after those a write in traffic, {beat[15:0], addr[7:0],
+                data[31:0]}, carried out before the beat of that index
 ``beats.hex``   an ingress beat, {gap[11:0], 3'b0, tone[8:0], data[119:0]},
                 with gap the idle slots left before the beat is offered
 ``expect.hex``  an egress beat, {flags[3:0], 3'b0, tone[8:0], out_data[31:0]},
@@ -100,26 +102,51 @@ File            Line
 
 ``meta.txt`` also states that the folder is generated and by what.
 
-================  ==========  =======  =============================================
-Case              TONE_COUNT  Symbols  Purpose
-================  ==========  =======  =============================================
-``sustained``     512         4        gapless workload, solve_cycles from symbol 2
-``defaults``      300         3        register reset values, no writes
-``low_level``     32          8        donor at -30 dBFS, AVG_COV and AVG_COUP 8
-``strong_group``  64          6        tones 16 to 23 coupled 25 dB above the rest
-``startup``       32          8        from reset, the fifth symbol without transmit
-``silence``       16          13       six silent symbols between traffic
-``repeat_lost``   32          7        tone 10 repeated, then tone 20 lost
-``tones_1``       1           24       a write of 0, one tone per symbol
-``tones_512``     512         1        a write of 1023, a full symbol and 24 beats
-``power_spread``  64          6        +-6 dB per-tone transmit power, fixed G
-``avg_extremes``  16          4        AVG_COV 1 and AVG_COUP 2
-``v_scale``       32          5        fixed G, couplings and noise that put the
-                                       solver's scaling of v at its edge
-================  ==========  =======  =============================================
+The bench carries out a write in traffic once the beats before it are
+accepted, and queues the next beat after the write response. The generator
+gives that beat a gap of at least WRITE_GAP = 4 slots, and the bench fails the
+run if the write ends later than 4 core cycles before the beat's slot, so the
+beat keeps the model's timing. The bench reads the case folders from
+``tests/cases``, or from the folder given by ``+case_root``.
+
+===================  ==========  =======  =============================================
+Case                 TONE_COUNT  Symbols  Purpose
+===================  ==========  =======  =============================================
+``sustained``        512         4        gapless workload, solve_cycles from symbol 2
+``defaults``         300         3        register reset values, no writes
+``low_level``        32          8        donor at -30 dBFS, AVG_COV and AVG_COUP 8
+``strong_group``     64          6        tones 16 to 23 coupled 25 dB above the rest
+``startup``          32          8        from reset, the fifth symbol without transmit
+``silence``          16          13       six silent symbols between traffic
+``repeat_lost``      32          7        tone 10 repeated, then tone 20 lost
+``tones_1``          1           24       a write of 0, one tone per symbol
+``tones_512``        512         1        a write of 1023, a full symbol and 24 beats
+``power_spread``     64          6        +-6 dB per-tone transmit power, fixed G
+``avg_extremes``     16          4        AVG_COV 1 and AVG_COUP 2
+``v_scale``          32          5        fixed G, couplings and noise that put the
+                                          solver's scaling of v at its edge
+``avg_coup_9``       16          4        AVG_COUP 9, the first factor with draw bits
+                                          above 8
+``avg_coup_max``     16          4        AVG_COUP 12
+``avg_coup_change``  16          8        AVG_COUP 8, then 12 and 3, each written in
+                                          traffic at a symbol start
+``sigma_total``      16          21       G held at 1 and the transmit at 0 dBFS,
+                                          AVG_COV 2. sigma_t^2 saturates at AVG_COUP
+                                          1 for 16 symbols, and then a write of 15 in
+                                          traffic (stores 12) puts its adder within
+                                          about 4,200 of 2^28 for 5 symbols
+===================  ==========  =======  =============================================
 
 The ``tones_1`` case and the repeated beat leave WT_VISIBLE cycles between two
 beats of one tone, so that no beat is in the visibility window.
+
+The covariance unit's testbench (``tests/unit/cov``) reads two sets of its own,
+written from ``cov.py`` by ``tests/unit/cov/gen_cases.py``. ``tests/cases/cov``
+(95 beats) keeps AVG_COUP at 1 to 8. ``tests/cases/cov_long`` (114 beats) has
+random beats at AVG_COUP 9 to 12, each factor from 9 to 12 in turn on one
+tone, a saturated sigma_t^2 held at AVG_COUP 12 with its adder near the
+largest total, corner samples at 12, and AVG_COUP 8, 12, 3 and 12 on one
+tone. The testbench takes the folder as ``+cases=DIR``.
 
 
 Model tests
@@ -152,7 +179,8 @@ silence                  G is GAIN_MIN after every silent symbol, and then rises
 settling                 with the weights frozen at e0 and the reference after the
                          gain, the largest loop gain settles within 1 dB of -15 dB
 ingress rules            symbol starts and ends for repeated and lost tones
-bench vectors            every case folder is what the generator writes
+bench vectors            every case folder is what the generator writes,
+                         including the writes in traffic in ``cfg.hex``
 =======================  ==========================================================
 
 ``model/tests/test_repeater_loop.py`` closes the loop through the repeater
