@@ -495,7 +495,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--jobs", type=int, default=8, help="runs in parallel, one thread each (at most 8)")
     parser.add_argument("--stages", default="agreement,long,events,convergence",
-                        help="comma-separated: agreement, long, validation, events, convergence, service")
+                        help="comma-separated: agreement, long, validation, events, convergence, service, compare")
     parser.add_argument("--block", action="store_true", help="rerun the block model for the agreement cells")
     parser.add_argument("--block-seeds", default="401", help="seeds of the block agreement runs at 512 tones")
     parser.add_argument("--k-max", type=int, help="factor for the events (default: chosen from the long runs)")
@@ -565,6 +565,8 @@ def main(argv):
             cells = [(int(tones), service_k, gain, seed, service_lengths(service_k))
                      for tones in options.service_tones.split(",") for gain in GAINS for seed in SEEDS]
             results["service"] = service_stage(pool, cells)
+        if "compare" in stages:
+            results["compare"] = compare_stage(pool, options.k_max or max(FACTORS))
         if "convergence" in stages:
             rows = submit_all(pool, [(convergence, (k_max, wide), 1 << k_max) for wide in (False, True)])
             results["convergence"] = rows
@@ -587,6 +589,51 @@ def duration_run(tones, avg_coup, gain, seed, lengths):
     for block in range(lengths):
         largest[block, 0] = 20.0 * math.log10(max(loop.symbol()[0].max() for _ in range(length)))
     return {"tones": tones, "avg_coup": avg_coup, "gain": gain, "seed": seed, "block_max": largest}
+
+
+def compare_block(tones, avg_coup, gain, seed, symbols):
+    """The block model from reset as the repeater-loop test at the longest coupling average runs it."""
+    from model.tests.test_repeater_loop import held_gain_loops
+    loops, _ = held_gain_loops(tones, gain, AVG_COV, avg_coup, symbols, seed)
+    return {"model": "block", "loops": loops.astype(np.float32)}
+
+
+def compare_fast(tones, avg_coup, gain, seed, symbols):
+    loop = FastLoop(tones, seed, AVG_COV, avg_coup, gain)
+    return {"model": "fast", "loops": np.array([loop.symbol()[0] for _ in range(symbols)], dtype=np.float32)}
+
+
+def compare_stage(pool, avg_coup, tones=48, gain=0x100, seed=401, lengths=4):
+    """Both models over the same symbols on the tones of the repeater-loop test at the longest coupling
+    average: the learning of that test (2^(K-2) symbols), then `lengths` average lengths judged."""
+    learning = 1 << (avg_coup - 2)
+    symbols = learning + (lengths << avg_coup)
+    cell = (tones, avg_coup, gain, seed, symbols)
+    block, fast = submit_all(pool, [(compare_block, cell, 40 * symbols), (compare_fast, cell, symbols)])
+    print()
+    print(f"Block model against fast model: {tones} tones, AVG_COV {AVG_COV}, AVG_COUP {avg_coup}, G {gain:#05x} "
+          f"held, seed {seed}, {learning} symbols of learning, then {lengths} average lengths judged, by length "
+          "and over all.")
+    print(f"{'length':>6} {'rms block':>9} {'rms fast':>8} {'difference':>10} {'worst block':>11} {'worst fast':>10} "
+          f"{'difference':>10}")
+    rows = []
+    for index in range(lengths + 1):
+        if index < lengths:
+            window = slice(learning + (index << avg_coup), learning + ((index + 1) << avg_coup))
+            name = f"{index + 1:6d}"
+        else:
+            window = slice(learning, symbols)
+            name = f"{'all':>6}"
+        figures = []
+        for run in (block, fast):
+            power = run["loops"][window].astype(np.float64) ** 2
+            figures.append((db_power(float(np.mean(power))), db_power(float(np.max(power)))))
+        (rms_b, worst_b), (rms_f, worst_f) = figures
+        rows.append({"length": index + 1 if index < lengths else None, "rms": (rms_b, rms_f),
+                     "worst": (worst_b, worst_f)})
+        print(f"{name} {rms_b:9.2f} {rms_f:8.2f} {rms_b - rms_f:+10.2f} {worst_b:11.2f} {worst_f:10.2f} "
+              f"{worst_b - worst_f:+10.2f}")
+    return {"block": block, "fast": fast, "rows": rows}
 
 
 def validation_stage(pool, cells):
