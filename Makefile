@@ -168,6 +168,13 @@ signoff-release:
 signoff-eco:
 	@$(MAKE) --no-print-directory signoff-eco-checks $(ECO_LEVEL)
 
+# The hand-off views of release 1.1 come from the ECO's layout: this writes them and copies the ones
+# that are committed.
+.PHONY: eco-handoff-commit
+eco-handoff-commit: eco-final
+	@$(MAKE) --no-print-directory handoff $(ECO_LEVEL)
+	@$(MAKE) --no-print-directory handoff-commit $(ECO_LEVEL)
+
 signoff-eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
