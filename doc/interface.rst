@@ -228,9 +228,9 @@ Address  Name              Access  Reset         Fields
 0x0C     AVG_COV           RW      4             [3:0] averaging shift for R,
                                                  1 to 8
 0x10     AVG_COUP          RW      4             [3:0] averaging shift for p
-                                                 and sigma_t^2, 1 to 12. 0
-                                                 stores 1, above 12 stores
-                                                 12.
+                                                 and sigma_t^2, 1 to 13. 0
+                                                 stores 1, above 13 stores
+                                                 13.
 0x14     LOADING           RW      6             [3:0] diagonal loading,
                                                  delta = max(trace(R) >>
                                                  LOADING, 1), 2 to 12

@@ -143,3 +143,18 @@ eco-frozen-check:
 	@$(ECO_FROZEN_RUN) -o $(ECO_DIR)/frozen.toml
 	@cmp -s $(ECO_FROZEN) $(ECO_DIR)/frozen.toml && echo "$(ECO_FROZEN) names the ECO's new sinks and removed cells" \
 	    || { echo "$(ECO_FROZEN) differs from the ECO's cell report: run make eco-frozen"; exit 1; }
+
+# PICTURE OF THE CHANGE
+# The routed die as for the release's picture, with a white dot on every cell that the ECO added. The marks
+# are passed inline, since the usual security policy of ImageMagick refuses to read a draw file.
+ECO_IMAGE ?= runs/sfs_eco_layout.png
+ECO_IMAGE_WIDTH ?= 960
+.PHONY: eco-image
+eco-image: $(ECO_FINAL_DIR)/sfs_final.gds
+	@mkdir -p $(dir $(ECO_IMAGE))
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL_DIR)/sfs_final.def LAYOUT_IMAGE=$(ECO_RESULTS)/eco.png \
+	    IMAGE_WIDTH=$(ECO_IMAGE_WIDTH) $(OPENROAD_GUI) -exit -no_splash flow/eco_image.tcl > $(ECO_LOGS)/eco_image.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eco_image.log; exit 1; }
+	python3 scripts/eco_marks.py $(ECO_FINAL_DIR)/sfs_final.def $(ECO_REPORTS)/8_func_eco_cells.txt \
+	    --width $(ECO_IMAGE_WIDTH) -o $(ECO_RESULTS)/eco_marks.mvg
+	$(IMAGE_CONVERT) $(ECO_RESULTS)/eco.png -colors 32 -draw "$$(cat $(ECO_RESULTS)/eco_marks.mvg)" PNG8:$(ECO_IMAGE)

@@ -172,7 +172,7 @@ Register      Stored range                Parameter of ``sfs_regs``
 ============  ==========================  ===================================
 TONE_COUNT    1 to 512
 AVG_COV       1 to 8                      ``AVG_COV_MIN``, ``AVG_COV_MAX``
-AVG_COUP      1 to 12                     ``AVG_COUP_MIN``, ``AVG_COUP_MAX``
+AVG_COUP      1 to 13                     ``AVG_COUP_MIN``, ``AVG_COUP_MAX``
 LOADING       2 to 12                     ``LOADING_MIN``, ``LOADING_MAX``
 GAIN_MIN      0x001 to 0xFFF
 GAIN_MAX      0x000 to 0xFFF
@@ -181,9 +181,9 @@ GAIN_STEP     0x000 to 0xFFF
 
 The three factor ranges are parameters with the defaults above, which are the
 ranges of the covariance and solver sections. The reset values lie inside
-them. ``sfs_cov`` has an ``AVG_COUP_MAX`` parameter of its own, 12 by default,
+them. ``sfs_cov`` has an ``AVG_COUP_MAX`` parameter of its own, 13 by default,
 which sizes its dither draws and its sigma_t^2 adder, and the two must agree.
-The block testbench's register run expects a write of 15 to store 12, and the
+The block testbench's register run expects writes of 14 and 15 to store 13, and the
 vector cases with AVG_COUP above 8 fail on a ``sfs_cov`` built for a smaller
 factor.
 
@@ -381,8 +381,8 @@ Testbench            Checks
                      ``rst_n`` falls and which is stored, ``s_axi_aresetn``
                      alone, both resets, an access in the first cycle after
                      each reset, AXI outputs that change only at clk_half
-                     edges, and the stored AVG_COUP (writes of 0, 9, 12 and
-                     15) and ID against values given outright
+                     edges, and the stored AVG_COUP (writes of 0, 9, 13, 14
+                     and 15) and ID against values given outright
 ``sfs_ingress_tb``   symbol rules against a model (full symbol, repeated beat,
                      lost beat, TONE_COUNT 1 and 512, configuration taken with
                      the first beat), one beat per slot, ``init_done``, credit

@@ -99,7 +99,7 @@ AVG_COUP for p and sigma_t^2:
 
     new = old + floor((P - old + r) / 2^k)
 
-r is a dither of k bits, the low k bits of a 12-bit draw from the LFSR. Its
+r is a dither of k bits, the low k bits of a 13-bit draw from the LFSR. Its
 mean (2^k - 1) / 2 makes the floor an unbiased rounding, so an increment far
 below 2^k still moves the average by the right amount on average. Without it
 the floor rounds every negative increment away from zero and the average
@@ -125,13 +125,13 @@ unit tests check that the forms agree. The new value lies between old and P,
 so it needs no limit, and with k at least 1 a blended R diagonal or p value
 fits 24 bits before normalization.
 
-Both adders are 28 bits wide. H lies within +-2^24. R is blended at k up to 8,
-where old can have 17 bits after a move to a new exponent, and p at k up to 12
-with a 13-bit old. \|T\| then stays below 2^26 in both cases (at most
-50,323,457, for p at k = 12), so the blend adder has a spare bit. For
-sigma_t^2, old and P are at most 65,535 and r at most 2^k - 1, so T is at most
-2^(16+k) - 1, which needs 28 bits at AVG_COUP 12. The 25-bit sigma_t^2 adder
-of release 1.0.1 would wrap from k = 10.
+The blend adder is 28 bits wide. H lies within +-2^24. R is blended at k up to
+8, where old can have 17 bits after a move to a new exponent, and p at k up to
+13 with a 13-bit old. \|T\| then stays below 2^27 in both cases (at most
+83,877,889, for p at k = 13). For sigma_t^2, old and P are at most 65,535 and r
+at most 2^k - 1, so T is at most 2^(16+k) - 1, and its adder takes 16 +
+AVG_COUP_MAX bits, 29 at AVG_COUP 13. The 25-bit sigma_t^2 adder of release
+1.0.1 would wrap from k = 10, and a 28-bit one at k = 13.
 
 
 Exponents
@@ -186,26 +186,27 @@ Advance                        16 steps at each of the 12 blend edges (C4 to C15
                                of a beat, 192 steps per beat, none otherwise
 =============================  ==================================================
 
-Each draw has 12 bits (``AVG_COUP_MAX`` of ``sfs_cov``), and a blend uses its
+Each draw has 13 bits (``AVG_COUP_MAX`` of ``sfs_cov``), and a blend uses its
 low k. The low byte is the draw of release 1.0.1, so the dither at k up to 8 is
-exactly that of release 1.0.1. The four bits above it are taken from the upper
+exactly that of release 1.0.1. The five bits above it are taken from the upper
 half of the state, from bits that no other draw takes in the steps where they
-are used:
+are used. Release 1.0.1 never draws state[23:16], and draws state[31:24] only
+for sigma_t^2 in step 3:
 
 ===========  ============  =============  =========================================
-Draw         Bits [7:0]    Bits [11:8]    Bits [11:8] used by
+Draw         Bits [7:0]    Bits [12:8]    Bits [12:8] used by
 ===========  ============  =============  =========================================
-unit A       state[7:0]    state[19:16]   p0 to p3, steps 5 to 8, AVG_COUP 9 to 12
-unit B       state[15:8]   state[27:24]   p0 to p3, steps 5 to 8, AVG_COUP 9 to 12
-sigma_t^2    state[31:24]  state[19:16]   the blend at step 4, AVG_COUP 9 to 12
+unit A       state[7:0]    state[20:16]   p0 to p3, steps 5 to 8, AVG_COUP 9 to 13
+unit B       state[15:8]   state[28:24]   p0 to p3, steps 5 to 8, AVG_COUP 9 to 13
+sigma_t^2    state[31:24]  state[20:16]   the blend at step 4, AVG_COUP 9 to 13
 ===========  ============  =============  =========================================
 
 Here state is the generator state in the step of the blend (steps 3 to 14), and
 for sigma_t^2 the state in step 3 (C3 to C4), kept for one step. In step 3 both
-units blend R at k = AVG_COV, so bits [11:8] of their draws are masked, and
-state[19:16] and state[27:24] are left to sigma_t^2. The state moves 16 places
-per blend edge, so state[31:16] in one step is state[15:0] of the step before,
-and bits [11:8] of a p draw repeat bits [3:0] of the same unit's draw one step
+units blend R at k = AVG_COV (at most 8), so bits [12:8] of their draws are
+masked, and state[20:16] is left to sigma_t^2. The state moves 16 places per
+blend edge, so state[31:16] in one step is state[15:0] of the step before, and
+bits [12:8] of a p draw repeat bits [4:0] of the same unit's draw one step
 earlier. Every draw is still uniform and the rounding unbiased, but the dithers
 of consecutive p fields are correlated at AVG_COUP above 8. The convergence
 test of the section Factor ranges runs with these draws.
@@ -233,8 +234,10 @@ Factor ranges
 ============  =======  =====  ===================================================
 Register      Range    Reset  Limit
 ============  =======  =====  ===================================================
-AVG_COV       1 to 8   4      8-bit draw; 0 would make R a single outer product
-AVG_COUP      1 to 8   4      8-bit draw
+AVG_COV       1 to 8   4      R uses 8 bits of each draw, because at step 3
+                              sigma_t^2 takes bits [12:8] of unit A's. 0 would
+                              make R a single outer product.
+AVG_COUP      1 to 13  4      13-bit draw, sigma_t^2 adder of 16 + k bits
 ============  =======  =====  ===================================================
 
 The register port clamps writes to these ranges. The model's convergence test
@@ -261,9 +264,11 @@ signal and not by the field.
 A factor above 8 needs a draw of as many bits. With the 8-bit draw and the
 factor limit lifted in the model, every blend at k = 10 rounds down by
 (2^k - 1) / 2 - 127.5 LSB on average, the fields settle about 2^(k-1) LSB
-low, and the test fails with R and p errors of 20%. With a draw of k bits it
-passes at 10, 11 and 12 (errors 0.4%, 0.3% and 0.1%), from
-``python3 -m model.own_loop_tail --stages convergence``.
+low, and the test fails with R and p errors of 20% (212% and 662% at 13). With
+a draw of k bits and AVG_COV raised with AVG_COUP it passes at 10, 11, 12 and
+13 (R errors 0.4%, 0.3%, 0.1% and 0.1%; p error 0.2% at 13; R_ii, p_k and
+sigma_t^2 within 0.02 dB at 13), from ``python3 -m model.own_loop_tail
+--stages convergence --k-max 13``.
 
 
 Slot schedule

@@ -127,14 +127,14 @@ Case                 TONE_COUNT  Symbols  Purpose
                                           solver's scaling of v at its edge
 ``avg_coup_9``       16          4        AVG_COUP 9, the first factor with draw bits
                                           above 8
-``avg_coup_max``     16          4        AVG_COUP 12
-``avg_coup_change``  16          8        AVG_COUP 8, then 12 and 3, each written in
+``avg_coup_max``     16          4        AVG_COUP 13
+``avg_coup_change``  16          8        AVG_COUP 8, then 13 and 3, each written in
                                           traffic at a symbol start
 ``sigma_total``      16          21       G held at 1 and the transmit at 0 dBFS,
                                           AVG_COV 2. sigma_t^2 saturates at AVG_COUP
                                           1 for 16 symbols, and then a write of 15 in
-                                          traffic (stores 12) puts its adder within
-                                          about 4,200 of 2^28 for 5 symbols
+                                          traffic (stores 13) puts its adder within
+                                          8,192 of 2^29 for 5 symbols
 ===================  ==========  =======  =============================================
 
 The ``tones_1`` case and the repeated beat leave WT_VISIBLE cycles between two
@@ -142,10 +142,10 @@ beats of one tone, so that no beat is in the visibility window.
 
 The covariance unit's testbench (``tests/unit/cov``) reads two sets of its own,
 written from ``cov.py`` by ``tests/unit/cov/gen_cases.py``. ``tests/cases/cov``
-(95 beats) keeps AVG_COUP at 1 to 8. ``tests/cases/cov_long`` (114 beats) has
-random beats at AVG_COUP 9 to 12, each factor from 9 to 12 in turn on one
-tone, a saturated sigma_t^2 held at AVG_COUP 12 with its adder near the
-largest total, corner samples at 12, and AVG_COUP 8, 12, 3 and 12 on one
+(95 beats) keeps AVG_COUP at 1 to 8. ``tests/cases/cov_long`` (118 beats) has
+random beats at AVG_COUP 9 to 13, each factor from 9 to 13 in turn on one
+tone, a saturated sigma_t^2 held at AVG_COUP 13 with its adder near the
+largest total, corner samples at 13, and AVG_COUP 8, 13, 3 and 13 on one
 tone. The testbench takes the folder as ``+cases=DIR``.
 
 
