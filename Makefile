@@ -127,10 +127,12 @@ test-xcheck:
 test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 
-# The release 1.1 sources, patched: their bench, coverage and mutants, and the quick model and unit tests.
+# The release 1.1 sources, patched: their bench, coverage and mutants, the quick model and unit tests, and
+# the repeater-loop test at the longest coupling average (block model, about ten minutes).
 test-signoff-eco: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)_eco
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider -k "not slow" model/tests
+	cd $(ECO_SRC) && python3 -m pytest -q -s -p no:cacheprovider -k "slow_longest" model/tests/test_repeater_loop.py
 	set -e; cd $(ECO_SRC) && for unit in control cov; do echo "unit bench $$unit (patched)"; sh tests/unit/$$unit/run.sh; done
 
 # SIGN-OFF
