@@ -299,8 +299,11 @@ model did not show such a factor, so the change was not made.
        and scan cell, and removes the old blend cells, so a frozen table that
        keeps the clock tree and placement whole fails on the change itself.
      - serious
-     - Not needed, because the change was not made (R8).
-     - none
+     - Not needed while the change was not made. Release 1.1 makes it (R12):
+       the ECO's frozen table keeps ports, pins, pin order, outline, clock
+       tree and placement, and names as excepts the 8 new clock sinks and the
+       2,230 removed cells, each with its reason.
+     - the frozen and goals checks of the release 1.1 run of ``sfs_eco``
    * - R8
      - The -13.2 dB figure came from 500 symbols, about one average length at
        AVG_COUP 8. A Gaussian error alone puts the worst of 512 tones over an
@@ -318,16 +321,26 @@ model did not show such a factor, so the change was not made.
      - Writes of 9 to 15 store 8 in release 1.0.1 and more after the change,
        so the block is not bit-exact with it at every setting.
      - moderate
-     - Not needed: AVG_COUP stays 1 to 8, and writes above 8 still store 8.
-     - bench run registers, unit testbench sfs_regs_tb
+     - Not needed while AVG_COUP stayed 1 to 8. In release 1.1 writes of 9 to
+       15 store up to 13, the ID reads 0x53465302, and at every value that
+       release 1.0.1 stores (1 to 8) the block is bit-exact with it: the added
+       draw bits are generator bits that release 1.0.1 does not draw at that
+       step, and every vector case of release 1.0.1 is written unchanged by
+       the patched model and passes on the patched RTL.
+     - bench run registers (writes of 0, 9, 13, 14 and 15), unit testbench
+       sfs_regs_tb, the release 1.0.1 vector cases in the bench of the
+       patched sources
    * - R10
      - The 25-bit sigma_t^2 adder wraps at AVG_COUP 10.
      - serious
-     - Not needed at the present range, whose largest total is 2^24 - 1. The
-       model confirms that a factor above 8 also needs a dither draw of as
-       many bits: with the 8-bit draw the convergence test fails at 10.
+     - Not needed at the range of release 1.0.1, whose largest total is
+       2^24 - 1. The model confirms that a factor above 8 also needs a dither
+       draw of as many bits: with the 8-bit draw the convergence test fails at
+       10. Release 1.1 takes a 13-bit draw and a sigma_t^2 adder of 29 bits
+       (R15).
      - model run ``python3 -m model.own_loop_tail --stages convergence``
-       (specification, Covariance unit, Factor ranges)
+       (specification, Covariance unit, Factor ranges), bench case
+       ``sigma_total``
    * - R11
      - A step of G raises every tone's loop gain by the step until the
        weights follow, about 2,180 symbols at AVG_COUP 10 to recover within
@@ -339,3 +352,65 @@ model did not show such a factor, so the change was not made.
        0.9 s). The integration notes state that a step of G raises the loop
        gain until the coupling average has followed.
      - model run ``python3 -m model.own_loop_tail --stages events``
+
+
+Review of the long-service runs (release 1.1)
+=============================================
+
+The long-service runs changed the picture of the loop gain in the own loop:
+release 1.0.1 misses the bound in service by 6 to 8 dB at AVG_COUP 8, and a
+longer coupling average improves every case while the values 1 to 8 stay
+bit-exact. The plan's gate was dropped and release 1.1 widens the range. These
+findings came with that decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The plan's gate (hardware only if 512 tones meet the bound) kept out a
+       change that improves every case: release 1.0.1 gives an hourly worst
+       of -7 to -9 dB at AVG_COUP 8, and 12 gave -14.8 dB at worst.
+     - serious
+     - Release 1.1 widens AVG_COUP to 1 to K_MAX = @@KMAX@@ by the functional
+       ECO. The loop gain row of the README and the integration notes give
+       the figure per carrier at K_MAX.
+     - the release 1.1 run of ``sfs_eco``, model test
+       test_slow_longest_coupling_average_holds_loop_below_15_db, run record
+       Release 1.1
+   * - R13
+     - The fast model leaves out the block floating point of R and p, which
+       weighs most on the low-transmit tones that set the worst, so the
+       long-service figures may be optimistic.
+     - moderate
+     - At K_MAX both models ran from reset over the same symbols on the
+       repeater-loop test's 48 tones, four average lengths judged after the
+       learning: @@R13@@
+     - model run ``python3 -m model.own_loop_tail --stages compare --k-max
+       @@KMAX@@`` on the patched sources, run record Loop gain in the own
+       loop over long service
+   * - R14
+     - The 300-tone hourly figures at 12 rested on fits of 32 average
+       lengths, which at 512 tones were 3.2 dB high to 4.5 dB low.
+     - moderate
+     - Five minutes of service at 300 tones, AVG_COUP 12 and 13, both G and
+       three seeds, by the rule fixed before the runs: @@R14@@
+     - model runs ``python3 -m model.own_loop_tail --stages service
+       --service-tones 300``, run record Loop gain in the own loop over long
+       service
+   * - R15
+     - 65,535 x 2^13 plus a 13-bit draw needs 29 bits, and the prepared
+       28-bit sigma_t^2 adder wraps at 13.
+     - moderate
+     - The sigma_t^2 adder takes 16 + AVG_COUP_MAX bits, 29 at 13, and the
+       draws 13 bits. The bench case ``sigma_total`` holds sigma_t^2
+       saturated with the transmit at 0 dBFS and then writes 15 (stores 13),
+       so the adder runs within 8,192 of 2^29.
+     - bench case ``sigma_total``, unit testbench of the covariance unit
+       (``tests/cases/cov_long``), model test
+       test_adder_widths_hold_largest_totals

@@ -128,3 +128,89 @@ committed before any of the runs reported.
   long-service figures are raised by that difference before they are compared with the bound. The
   difference in worst is stated but not applied, because over one run it scatters by several dB
   (table of agreement above).
+
+Release 1.1: 300 tones over five minutes at AVG_COUP 12 (R14)
+--------------------------------------------------------------
+
+From ``python3 -m model.own_loop_tail --stages service --k-max 12 --service-tones 300`` (commit
+dd80031, six runs in 126 minutes while other runs shared the machine)::
+
+     K tones     G seed seconds    fit measured first above
+    12   300 0x100  401   299.5  -26.6    -26.9       never
+    12   300 0x100  402   299.5  -27.0    -26.3       never
+    12   300 0x100  403   299.5  -21.1    -20.2       never
+    12   300 0x400  401   299.5  -26.7    -27.0       never
+    12   300 0x400  402   299.5  -25.5    -25.3       never
+    12   300 0x400  403   299.5  -20.5    -21.0       never
+
+    Duration fit over 2 average lengths to the whole run, both G pooled, carried to an hour:
+     K tones seed  hourly dB/decade  worst in D lengths, D = 1, 4, 16, 64, 256, 1024
+    12   300  401   -26.0      0.81  -29.5 / -28.8 / -28.2 / -27.7 / -27.3 / -26.9
+    12   300  402   -24.6      1.07  -29.1 / -28.3 / -27.7 / -27.0 / -26.4 / -25.8
+    12   300  403   -18.2      2.56  -28.6 / -27.1 / -25.6 / -24.1 / -22.4 / -20.6
+
+No tone passed -15 dB in five minutes (worst -20.2 dB, seed 403 at 0x100), and the hourly fit
+stays below -15 dB on every seed (-18.2 dB at worst). By the rule, the 5 MHz carrier meets the
+bound at AVG_COUP 12. The 32-length fits had given -25.7, -25.4 and -18.0 dB, within 0.8 dB of
+these. Carried to five minutes, the fit of the first 32 lengths was within 0.9 dB of the worst
+measured in every run.
+
+Release 1.1: AVG_COUP 13 at 512 tones, and K_MAX
+------------------------------------------------
+
+From ``python3 -m model.own_loop_tail --stages service --k-max 13 --service-tones 512`` on the
+patched model (AVG_COUP_MAX 13; commit dd80031 of the script, six runs in 150 minutes while other
+runs shared the machine), five minutes of service after learning, 512 average lengths of 8,192
+symbols::
+
+     K tones     G seed seconds    fit measured first above
+    13   512 0x100  401   299.5  -16.9    -22.9       never
+    13   512 0x100  402   299.5  -29.6    -30.1       never
+    13   512 0x100  403   299.5  -18.5    -23.9       never
+    13   512 0x400  401   299.5  -25.7    -21.8       never
+    13   512 0x400  402   299.5  -29.3    -28.6       never
+    13   512 0x400  403   299.5  -30.0    -27.8       never
+
+    Duration fit over 2 average lengths to the whole run, both G pooled, carried to an hour:
+     K tones seed  hourly dB/decade  worst in D lengths, D = 1, 4, 16, 64, 256
+    13   512  401   -18.6      3.42  -31.3 / -29.6 / -27.3 / -25.3 / -23.4
+    13   512  402   -28.3      0.90  -31.8 / -31.2 / -30.6 / -30.1 / -29.5
+    13   512  403   -23.2      2.25  -31.7 / -30.5 / -29.0 / -27.5 / -26.6
+
+(The script's heading lists D up to 1,024; at 13 five minutes hold 512 lengths, and the row ends
+at 256.) No tone passed -15 dB in five minutes (worst -21.8 dB, seed 401 at 0x400), and the
+hourly fit stays below -15 dB on every seed (-18.6 dB at worst, seed 401). The convergence test at
+AVG_COV = AVG_COUP = 13 passes with a 13-bit draw (R and p errors 0.1% and 0.2%, every field within
+0.02 dB) and fails with the 8-bit draw (errors 212% and 662%), from ``python3 -m
+model.own_loop_tail --stages convergence --k-max 13``. The patch takes the 13th bit of each draw
+from state[20] (unit A and sigma_t^2) and state[28] (unit B), which release 1.0.1 does not draw at
+those steps (specification, Covariance unit, LFSR). All three conditions hold, so K_MAX is 13, and
+in the fast model 512 tones meet the bound over an hour at AVG_COUP 13.
+
+The five-minute fit of the first 32 lengths was 6 dB high on seed 401 at 0x100 and 3.9 dB low on
+the same seed at 0x400, which is again the scatter that the longer runs remove.
+
+Events at AVG_COUP 13
+~~~~~~~~~~~~~~~~~~~~~
+
+From ``python3 -m model.own_loop_tail --stages events --k-max 13`` (512 tones, fast model,
+56 minutes on four threads):
+
+- Held start, the operating G from reset: the worst tone stays at or below -15 dB after 288 to
+  942 symbols (21 to 67 ms). On the way it peaks at -3.6 to -4.1 dB at 0x100 and +1.1 to +4.0 dB
+  at 0x400.
+- Stepped start from 0x040 in 3 dB steps, each held for 8,192 or 24,576 symbols: to 0x100 the
+  start peaks at -12.2 to -14.2 dB, the learning transient at 0x040, after which every tone stays
+  at or below -15 dB (from symbol 75 to 183 on), and it reaches 0x100 after 2.3 or 7 s. To 0x400
+  the last steps raise a tone above -15 dB again in five of six runs (-4.6 to -8.7 dB at 0x400),
+  and those settle 4.9 to 16.4 s after reset.
+- A step of G by 3 dB onto a settled loop: the rms jumps by 2.3 to 3.1 dB and is back within
+  0.5 dB of its settled value after 20,900 to 35,900 symbols (1.5 to 2.6 s).
+- A coupling change (one antenna's coupling 6 dB up and turned 90 degrees) on a settled loop: at
+  0x100 the worst tone reaches -9.1 to -9.8 dB when antenna 0 changes and -11.5 to -15.0 dB when
+  antenna 1 does. It is back below -15 dB after up to 0.53 s on seeds 402 and 403, but on seed
+  401 a tone stayed above -15 dB for the whole 49,152 symbols (3.5 s) that the run follows. At
+  0x400 it reaches +2.9 dB and is back after 0.84 to 1.4 s. At AVG_COUP 8 the same change is
+  followed in 48 to 97 ms.
+- After the transmit stops, sigma_t^2 falls below the solver's floor after about 66,000 symbols
+  (4.8 s), against 2,100 symbols (150 ms) at 8.

@@ -243,18 +243,20 @@ AVG_COUP      1 to 13  4      13-bit draw, sigma_t^2 adder of 16 + k bits
 The register port clamps writes to these ranges. The model's convergence test
 feeds x = h s + n at -30 dBFS, where 0 dBFS is a full-scale complex tone
 (\|x\|^2 = 2^22), with s at the same level, \|h_k\| from 0.5 to 0.8 and noise
-3 dB below s. At AVG_COV = AVG_COUP = 8 it lets the averages settle for
-12 x 2^8 beats and then averages the stored values (as m 2^e) over
-400 x 2^8 beats:
+3 dB below s. At the largest factors, AVG_COV = 8 and AVG_COUP = 13, it lets
+the averages settle for 12 x 2^13 beats and then averages the stored values
+(as m 2^e) over 400 x 2^13 beats (model test
+test_converges_at_minus_30_dbfs_at_largest_factor; release 1.0.1, with both at
+8, gave R_ii -0.02 to 0.00 dB and errors of 0.5% and 0.6%):
 
 ==============================  =============  ==================
 Quantity                        Limit          Model
 ==============================  =============  ==================
-R_ii, each                      within 1 dB    -0.02 to 0.00 dB
-p_k magnitude, each             within 1 dB    -0.04 to 0.00 dB
-sigma_t^2                       within 1 dB    -0.01 dB
-R error, Frobenius              12.2% (1 dB)   0.5%
-p error, vector norm            12.2% (1 dB)   0.6%
+R_ii, each                      within 1 dB    -0.00 to +0.00 dB
+p_k magnitude, each             within 1 dB    -0.01 to +0.01 dB
+sigma_t^2                       within 1 dB    -0.00 dB
+R error, Frobenius              12.2% (1 dB)   0.1%
+p error, vector norm            12.2% (1 dB)   0.1%
 ==============================  =============  ==================
 
 The settled mean is unbiased. At -30 dBFS eR stays at 0 and the diagonal of R
