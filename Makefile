@@ -177,6 +177,12 @@ eco-handoff-commit: eco-final
 	@$(MAKE) --no-print-directory handoff $(ECO_LEVEL)
 	@$(MAKE) --no-print-directory handoff-commit $(ECO_LEVEL)
 
+# The integration notes' density and clock tables come from the ECO's layout as well; the ECO's level of the
+# sign-off compares them (integration-check).
+.PHONY: eco-integration-tables
+eco-integration-tables:
+	@$(MAKE) --no-print-directory metal-density clock-figures $(ECO_LEVEL)
+
 signoff-eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -377,7 +377,7 @@ findings came with that decision.
        change that improves every case: release 1.0.1 gives an hourly worst
        of -7 to -9 dB at AVG_COUP 8, and 12 gave -14.8 dB at worst.
      - serious
-     - Release 1.1 widens AVG_COUP to 1 to K_MAX = @@KMAX@@ by the functional
+     - Release 1.1 widens AVG_COUP to 1 to K_MAX = 13 by the functional
        ECO. The loop gain row of the README and the integration notes give
        the figure per carrier at K_MAX.
      - the release 1.1 run of ``sfs_eco``, model test
@@ -390,16 +390,21 @@ findings came with that decision.
      - moderate
      - At K_MAX both models ran from reset over the same symbols on the
        repeater-loop test's 48 tones, four average lengths judged after the
-       learning: @@R13@@
+       learning. The runs had not ended at the commit that makes the
+       change; the run record gives the difference.
      - model run ``python3 -m model.own_loop_tail --stages compare --k-max
-       @@KMAX@@`` on the patched sources, run record Loop gain in the own
+       13`` on the patched sources, run record Loop gain in the own
        loop over long service
    * - R14
      - The 300-tone hourly figures at 12 rested on fits of 32 average
        lengths, which at 512 tones were 3.2 dB high to 4.5 dB low.
      - moderate
      - Five minutes of service at 300 tones, AVG_COUP 12 and 13, both G and
-       three seeds, by the rule fixed before the runs: @@R14@@
+       three seeds, by the rule fixed before the runs. At 12 no tone passed
+       -15 dB in five minutes (worst -20.2 dB) and the hourly fits are -26.0,
+       -24.6 and -18.2 dB, within 0.8 dB of the 32-length fits, so the 5 MHz
+       carrier meets the bound at 12. The runs at 13 had not ended
+       at the commit that makes the change.
      - model runs ``python3 -m model.own_loop_tail --stages service
        --service-tones 300``, run record Loop gain in the own loop over long
        service

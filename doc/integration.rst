@@ -76,60 +76,134 @@ left after combining is set by the coupling average and not by G, and the
 gain rule reads it far too high and keeps G at GAIN_MIN (specification,
 section Gain unit, Own loop). The chip must then set the operating gain
 itself and program the registers below. The figures of this section are from
-the model runs named there, ``python3 -m model.loop_gain_table`` (seed 401,
-block model of commit 158fa15) and, for long service and a change of the
-coupling, ``python3 -m model.own_loop_tail`` (floating-point model, seeds 401
-to 403), in the model's channel with its 16-QAM donor at -14 dBFS per antenna.
+the model runs named there: ``python3 -m model.loop_gain_table`` (seed 401,
+block model of commit 158fa15) at AVG_COUP 8, and ``python3 -m
+model.own_loop_tail`` (floating-point model, seeds 401 to 403) for long
+service, start-up and changes, in the model's channel with its 16-QAM donor
+at -14 dBFS per antenna. Every figure is a model figure.
 
-==================  ==================  ===============================================
-Register            Value               Reason
-==================  ==================  ===============================================
-AVG_COUP            8                   the largest value, each step lowers the loop
-                                        gain by 3 dB
-AVG_COV             any (reset 4)       no effect on the loop gain
-GAIN_MIN, GAIN_MAX  both the operating  the rule can't raise G in this loop, and a
-                    G                   changing G shortens the coupling average
-CTRL                FREEZE_WEIGHTS 0    the weights must learn the coupling
-==================  ==================  ===============================================
+Release 1.1 takes AVG_COUP 1 to 13. A write of 14 or 15 stores 13, a write of
+0 stores 1, and the ID register reads 0x53465302. At 1 to 8 the block is
+bit-exact with release 1.0.1, which reads ID 0x53465301 and stores 8 for
+writes of 9 to 15: software that writes 0xF to AVG_COUP gets 13 on release 1.1
+and 8 on release 1.0.1.
+
+=========================  ==================  =====================================
+Register                   Value               Reason
+=========================  ==================  =====================================
+AVG_COUP                   12 for up to 300    the bound holds over an hour in the
+                           tones, 13 for 512   model; each step lowers the loop gain
+                           tones               by 3 dB and halves the tracking rate
+AVG_COV                    any (reset 4)       no effect on the loop gain
+GAIN_MIN, GAIN_MAX         both the operating  the rule can't raise G in this loop,
+                           G                   and a changing G shortens the
+                                               coupling average
+CTRL                       FREEZE_WEIGHTS 0    the weights must learn the coupling
+=========================  ==================  =====================================
 
 The operating G must be high enough for the weights to learn the coupling and
 not the donor. At AVG_COUP 8 a G at which the strongest tone's coupling before
 nulling gave -27 dB cost the donor less than 2 dB, and one at -39 dB cost it
 14 to 15 dB.
 
-With these settings, a carrier of up to 300 tones and G held, the model keeps
-the loop gain at about -26 dB rms per tone and at or below -15.0 dB on every
-tone over the 500 symbols that follow the learning, from about 262 symbols
-(18.7 ms) after the reset on. The bound does not hold in the following cases,
-which the chip must allow for:
+Per carrier, with G held at 0x100 or 0x400 after learning (five minutes of
+service after learning per seed and G, and the fit of the worst tone against
+time carried to an hour; specification, section Gain unit, Long service):
 
-- Over longer service. Runs of 32 average lengths (0.6 s) after learning at
-  AVG_COUP 8 gave a worst tone of -16.7 to -10.3 dB with 300 tones and -16.2
-  to -11.8 dB with 512 tones, and carried to an hour it reaches -3 to -13 dB
-  (specification, section Gain unit, Long service). The tones that reach it
-  are those to which the donor comes weakly through the weights, and they
-  also repeat the donor poorly.
-- With 512 tones the worst tone reached -13.2 dB within 500 symbols, and up to
-  47 of 500 symbols had a tone above -15 dB. No register setting holds the
-  bound there. A coupling average up to 16 times longer was modelled and
-  lowers the hourly worst by several dB, but not below -15 dB on every seed,
-  so it was not made.
-- While the weights learn after a reset, the worst tone rose 6 to 14 dB above
-  its coupling before nulling, and above unity at G = 0x400. No held G in the
-  model both kept the donor within 2 dB and kept this peak below -15 dB (0x040
-  peaked at -13.4 to -13.7 dB).
-- After a change of the coupling, while the weights learn again. With one
-  antenna's coupling 6 dB up and turned by 90 degrees, the worst tone reached
-  -7.7 to -8.3 dB at G = 0x100 and was back below -15 dB after 72 to 93 ms,
-  and it reached +2.6 to +3.0 dB, above unity, at 0x400 (fast model, 512
-  tones).
-- Every figure holds G fixed. A rise of 0x010 per symbol took the worst tone
-  to -9.3 dB and one of 0x001 per symbol kept it at -15.4 dB or below. A
-  step of G raises the loop gain of every tone by the step until the coupling
-  average has followed.
+.. list-table::
+   :header-rows: 1
 
-After the transmit stops, sigma_t^2 falls below the solver's floor, and the
-weights are held, after about 2,100 symbols (150 ms) at AVG_COUP 8.
+   * - Carrier
+     - AVG_COUP
+     - Worst in 5 minutes
+     - Hourly worst, seeds 401, 402, 403
+     - Bound
+   * - 300 tones (5 MHz)
+     - 12
+     - -20.2 dB
+     - -26.0, -24.6, -18.2 dB
+     - met
+   * - 512 tones
+     - 13
+     - -21.8 dB
+     - -18.6, -28.3, -23.2 dB
+     - met
+   * - 512 tones
+     - 12
+     - -17.7 dB
+     - -14.8, -22.3, -18.7 dB
+     - missed by 0.2 dB
+   * - 300 tones (5 MHz)
+     - 8
+     - -10.3 dB in 0.6 s
+     - -10.8, -12.7, -2.9 dB
+     - missed
+   * - 512 tones
+     - 8
+     - -11.8 dB in 0.6 s
+     - -7.0, -7.9, -8.8 dB
+     - missed
+
+The rows at 8 come from runs of 32 average lengths (0.6 s), since release
+1.0.1 stops there.
+
+What the longer average costs (512 tones, fast model):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - AVG_COUP 8
+     - AVG_COUP 12
+     - AVG_COUP 13
+   * - Learning from reset at a held G: the worst tone at or below -15 dB after
+     - about 262 symbols (18.7 ms)
+     - 241 to 898 symbols (17 to 64 ms)
+     - 288 to 942 symbols (21 to 67 ms)
+   * - Peak of the worst tone while learning from reset at a held G
+     - not run
+     - -2 to -4 dB at 0x100, +3 to +5 dB at 0x400
+     - -3.6 to -4.1 dB at 0x100, +1.1 to +4.0 dB at 0x400
+   * - Start-up by 3 dB steps from 0x040 to 0x100 (peak -12 to -14 dB at 0x040)
+     - not run
+     - 3.5 s, steps of 12,288 symbols
+     - 2.3 s, steps of 8,192 symbols
+   * - Recovery after a 3 dB step of G, within 0.5 dB of the settled rms
+     - not run
+     - 0.7 to 0.9 s
+     - 1.5 to 2.6 s
+   * - Coupling change (one antenna +6 dB, 90 degrees) at 0x100: back below -15 dB after
+     - 72 to 93 ms
+     - up to 0.35 s
+     - up to 0.53 s on two seeds, more than 3.5 s on seed 401
+   * - Same at 0x400 (peak +3 dB)
+     - 48 to 97 ms
+     - up to 1 s
+     - 0.84 to 1.4 s
+   * - sigma_t^2 below the solver's floor after the transmit stops
+     - 150 ms
+     - 2.4 s
+     - 4.8 s
+
+So the bound holds only once the weights have learned and while the coupling
+and G stay put. The chip must allow for the following:
+
+- While the weights learn after a reset, the worst tone rises to -4 dB at
+  0x100 and above unity at 0x400, at every AVG_COUP. Stepping G up from
+  0x040 in 3 dB steps keeps every tone at or below -15 dB from symbol 183 on
+  at the latest, up to 0x100, but the steps towards 0x400 raised a tone to
+  -4.6 to -8.7 dB again in five of six runs at 13.
+- After a change of the coupling the weights learn again, at half the rate
+  for each step of AVG_COUP. At 13 one seed kept a tone above -15 dB for more
+  than 3.5 s.
+- A step of G raises the loop gain of every tone by the step until the
+  coupling average has followed, 1.5 to 2.6 s at 13 for 3 dB. A rise of
+  0x010 per symbol at AVG_COUP 8 took the worst tone to -9.3 dB; keep G
+  held.
+- After the transmit stops, the weights go on being solved until sigma_t^2
+  has fallen below the solver's floor, 4.8 s at 13.
+- The figures are the fast model's, for one channel statistic, one donor
+  level, LOADING 6 and three seeds, carried from five minutes to an hour.
 
 
 Resets

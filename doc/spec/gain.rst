@@ -335,10 +335,12 @@ one trial in which G rose with the worst tone below -15 dB owes that to
 AVG_COUP 8 and the slow step, not to the reading. We therefore drop the
 coherent average. In the repeater's own loop G must be
 held at an operating value high enough for the coupling to be learned, and
-AVG_COUP set to 8. Over the 500 symbols of the table the -15 dB bound then
-held on up to 300 tones once the weights had learned, but over longer service
-it does not (section Long service). The integration notes, section Loop gain
-in the repeater's own loop, give the settings.
+AVG_COUP set long. At 8, the largest value of release 1.0.1, the -15 dB bound
+held on up to 300 tones over the 500 symbols of the table once the weights had
+learned, but not over longer service. In release 1.1 AVG_COUP 12 holds it on
+300 tones and 13 on 512 tones over an hour in the model (section Long
+service). The integration notes, section Loop gain in the repeater's own loop,
+give the settings and what they cost.
 
 
 Long service
@@ -346,10 +348,11 @@ Long service
 
 The bound applies to every tone over hours of service, and one average length
 of a table run says little about that, because new extremes keep coming. We
-ran the own loop for many average lengths, at AVG_COUP 8 and at 10, 11 and 12,
-the values that a longer coupling average would add. A factor above 8 needs a
-dither draw of as many bits and wider blend adders (section Covariance unit,
-Factor ranges), so those runs describe a changed block, not this one.
+ran the own loop for many average lengths, at AVG_COUP 8 and at 10 to 13, the
+values that a longer coupling average adds. A factor above 8 needs a dither
+draw of as many bits and a wider sigma_t^2 adder (section Covariance unit,
+Factor ranges), which release 1.1 has: AVG_COUP takes 1 to 13 there, and at 1
+to 8 the block is bit-exact with release 1.0.1.
 
 The block model takes about 0.35 s per 512-tone symbol, far too slow for this.
 ``model/loop_fast.py`` is a floating-point model of the same loop. It takes
@@ -390,12 +393,14 @@ AVG_COUP   Tones  rms (dB)        Worst (dB)  Hourly worst (dB)
 12         300    -39.2 to -38.6  -24.4       -25.7, -25.4, -18.0
 12         512    -39.1 to -38.6  -22.0       -11.7, -24.5, -20.4
 12, 5 min  512    not kept        -17.7       -14.8, -22.3, -18.7
+12, 5 min  300    not kept        -20.2       -26.0, -24.6, -18.2
+13, 5 min  512    not kept        -21.8       -18.6, -28.3, -23.2
 =========  =====  ==============  ==========  ===================
 
 The rms column spans the six runs of a row, the worst column is the largest
 loop gain of any tone in them, and the hourly column gives seeds 401, 402 and
-403, fitted on the runs of 32 average lengths, and in the last row on the
-five-minute runs described below. The runs show the following:
+403, fitted on the runs of 32 average lengths, and in the last three rows on
+the five-minute runs described below. The runs show the following:
 
 - Up to about 8 dB above the rms the loop gain power of a tone is
   exponential, as a Gaussian error of p gives. Above that the tail is
@@ -416,9 +421,15 @@ five-minute runs described below. The runs show the following:
 - No AVG_COUP up to 12 keeps the hourly worst of 512 tones below -15 dB on
   every seed. The best is 12, at -14.8 dB on seed 401 from the five-minute
   runs, 0.2 dB above the bound. With 300 tones 12 keeps it on all three
-  seeds (-18.0 dB at most from the shorter runs). At AVG_COUP 8, the
-  present largest value, the bound does not hold over long service on 300
-  tones either.
+  seeds: five minutes of service at 12 (1,024 average lengths per seed and
+  G) gave no tone above -15 dB (worst -20.2 dB), and the fit carried to the
+  hour gives -18.2 dB at worst. At AVG_COUP 8, the largest value of release
+  1.0.1, the bound does not hold over long service on 300 tones either.
+- At AVG_COUP 13 with 512 tones, five minutes of service (512 average
+  lengths per seed and G) gave no tone above -15 dB (worst -21.8 dB), and the
+  fit over 2 to 512 lengths carried to the hour gives -18.6, -28.3 and
+  -23.2 dB. By the rule fixed before the runs, 13 meets the bound on 512
+  tones, and the range of release 1.1 ends there (K_MAX = 13).
 - The tail comes from tones whose donor signal through the weights is weak,
   because the donor path to antenna 0, the reference of e0, fades there by
   15 to 20 dB or because the weights null it. Such a tone transmits 20 to
@@ -429,29 +440,37 @@ five-minute runs described below. The runs show the following:
   can drift into nulling the donor. A longer average weakens this only as
   sqrt(2^AVG_COUP), and these tones fail to repeat the donor as well.
 
-At AVG_COUP 12 and 512 tones the fast model also gave the following, for a
-block changed to that range:
+With 512 tones the fast model also gave the following at AVG_COUP 12 and 13
+(``--stages events``; at 13 the times are those of the run record Loop gain in
+the own loop over long service):
 
 - From reset at a held G the worst tone stays at or below -15 dB after 241 to
-  898 symbols (17 to 64 ms), about as at 8, but on the way it peaks at -2 to
-  -4 dB at 0x100 and +3 to +5 dB at 0x400. Raised by the host in 3 dB steps
-  from 0x040, each held for 3 x 2^12 symbols, the start peaks at -12 to
-  -14 dB, the learning transient at 0x040, and reaches 0x100 after 3.5 s.
-  Towards 0x400 the last step still gave -4 dB on two of three seeds.
+  898 symbols (17 to 64 ms) at 12 and 288 to 942 symbols (21 to 67 ms) at 13,
+  about as at 8, but on the way it peaks at -2 to -4 dB at 0x100 and +1 to
+  +5 dB at 0x400. Raised by the host in 3 dB steps from 0x040, the start
+  peaks at -12 to -14 dB, the learning transient at 0x040, and every tone then
+  stays below -15 dB up to 0x100, which steps of 3 x 2^12 symbols reach after
+  3.5 s at 12, and steps of 2^13 symbols after 2.3 s at 13. Towards 0x400 the
+  last steps still gave -4 to -9 dB in most runs.
 - A step of G by 3 dB raises the loop gain of every tone by about the step.
   The rms comes back within 0.5 dB after 9,800 to 13,000 symbols (0.7 to
-  0.9 s).
+  0.9 s) at 12 and 20,900 to 35,900 symbols (1.5 to 2.6 s) at 13.
 - When the coupling of one antenna rises by 6 dB and turns by 90 degrees,
   the worst tone reaches -9 dB at 0x100 and +3 dB, above unity, at 0x400.
-  It is back below -15 dB after up to 0.35 s at 0x100 and up to 1 s at
-  0x400, 5 to 10 times as long as at 8.
+  At 12 it is back below -15 dB after up to 0.35 s at 0x100 and up to 1 s
+  at 0x400, 5 to 10 times as long as at 8. At 13 it is back after up to
+  0.53 s at 0x100 on two seeds and 0.84 to 1.4 s at 0x400, but on seed 401
+  at 0x100 a tone stayed above -15 dB for the whole 3.5 s that the run
+  follows.
 - After the transmit stops, sigma_t^2 falls from its typical 45,000 below
-  the solver's floor of 16 after about 33,000 symbols (2.4 s), against 2,100
-  symbols (150 ms) at 8.
+  the solver's floor of 16 after about 33,000 symbols (2.4 s) at 12 and
+  66,000 symbols (4.8 s) at 13, against 2,100 symbols (150 ms) at 8.
 
 A longer coupling average lowers the bulk by 3 dB a step and the hourly
-worst by several dB, but the runs give no setting up to 12 that meets the
-bound on 512 tones, so the range of AVG_COUP stays 1 to 8. What limits the
-loop gain is the weak-donor tones, not the length of the average. The
-five-minute runs are ``python3 -m model.own_loop_tail --stages service
---k-max 12`` (93 minutes on six threads).
+worst by several dB. At 13 the runs meet the bound on 512 tones, and at 12
+on 300 tones; each step halves the rate at which the weights follow a change
+of the coupling or of G. What limits the loop gain is the weak-donor tones,
+and a longer average weakens them only as sqrt(2^AVG_COUP). The five-minute
+runs are ``python3 -m model.own_loop_tail --stages service --k-max K
+--service-tones N`` (93 minutes on six threads for K 12 and 512 tones; 126
+and 150 minutes for the later runs while other runs shared the machine).

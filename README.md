@@ -23,7 +23,7 @@ names another run.
 | Clock insertion, every sink | 2.7 ns at most, dividers included | 1.977 ns (clk_core, slow) | project clock check |
 | Clock skew, every sink | 0.6 ns within and between functional clocks | 0.525 ns (slow, SRAM pins 0.30 ns ahead by design), 0.254 ns over registers | project clock check |
 | Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges at slow and fast, none untimed, except the clear of the phase synchronizer from `s_axi_aresetn`, which is bounded at 12 ns | [crossings.rst](runs/crossings.rst) |
-| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db); in the repeater's own loop **not met**: with AVG_COUP 8 and G held, 300 tones stay below -15 dB for 500 symbols but not over long service, and 512 tones reach -13.2 dB; a coupling average up to AVG_COUP 12, modelled, gives -14.8 dB at best over an hour and was not made | model, see Open |
+| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, release 1.1 with G held after learning: **300 tones at AVG_COUP 12 met** (worst -20.2 dB in five minutes of service, hourly fit -18.2 dB at worst over three seeds), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); not during learning, after a change of the coupling or of G (see Open). Release 1.0.1 (AVG_COUP up to 8) misses it in service by 6 to 8 dB | fast model, five-minute runs (run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); model test test_slow_longest_coupling_average_holds_loop_below_15_db |
 | Latency (latency_cycles) | 16 core cycles at most | 16 | bench run `workload` |
 | Throughput (solve_cycles) | one tone per 16 core cycles | 16.000 | bench run `workload` |
 | Utilization | 53% at the start | 53.1% at the floorplan, 58.5% after routing | [die_outline.rst](runs/die_outline.rst), sign-off |
@@ -42,6 +42,14 @@ solver's tones in flight. The solver's latency of 123 cycles keeps eight or nine
 the synthesized size. The sign-off's size check passes against the locked limits.
 
 ## Status
+
+Release 1.1 is being made: the functional ECO that widens AVG_COUP to 1 to 13 is on main, and its sign-off run in the
+working build (`make signoff-eco SIGNOFF_FLAGS=--record` on the layout of the ECO stage) gave **SIGNOFF PASS** for
+`sfs_eco` (31 checks passed; levels and faults do not apply, and `--record` wrote its figures), with the project's
+clock, scan, four-state, hand-off, crossing and integration checks passing on the ECO's layout once the integration
+tables were written from it. `sfs` signed off in the same build (`make signoff`, 30 passed). The release run on a
+clean clone is the next step, and the section Release 1.1 follows it. The table above and the rest of this section
+are still those of release 1.0.1.
 
 `make signoff` on the release checkout gave **SIGNOFF PASS** (30 checks passed; frozen, levels and faults do not apply,
 and `--record` wrote the figures). The project's checks passed in the same run: clock insertion and skew over every sink
@@ -62,23 +70,18 @@ from a report, a review or a failing test.
 Open:
 
 - The loop gain in the repeater's own loop. When the transmit reference is the repeater's own output, the loop
-  gain left after nulling does not depend on G: about 1 / sqrt(2^(AVG_COUP + 1) - 1) rms per tone, -14.9 to -15.5,
-  -21.0 and -26.1 to -26.3 dB at AVG_COUP 4, 6 and 8 with 512 tones at G 0x100 and 0x400. The gain unit's single-beat
-  reading (G r_max about +10 dB at every G) and a coherent average of y s* are just as independent of G, so no rule on
-  G can hold the loop gain at a target, and the planned coherent average is dropped. The bound rests on the registers
-  instead: AVG_COUP 8 and G held by GAIN_MIN = GAIN_MAX high enough for the coupling to be learned. With up to 300
-  tones the worst tone then stays at or below -15.0 dB for the 500 symbols after learning, but **not over long
-  service**, and **with 512 tones no setting holds the bound** (-13.2 dB within 500 symbols). A longer coupling
-  average, the third attempt, was modelled for AVG_COUP 10 to 12 over many average lengths and three seeds and
-  carried to an hour of service: the best, AVG_COUP 12, gives -14.8 dB on one seed (no tone above -15 dB in five
-  minutes of service), so the change was not made and the range stays 1 to 8. What limits it is tones to which the
-  donor comes weakly through the weights: they transmit 20 to 45 dB below the others, and each rise of their level
-  shortens their coupling average. While the weights learn after a reset or a change of the coupling the worst tone
-  rises above the bound, and at too low a G the weights null the donor instead. Model runs `python3 -m
-  model.loop_gain_table` (seed 401, commit 158fa15) and `python3 -m model.own_loop_tail` (seeds 401 to 403, commit
-  c6d483e); the model test `test_repeater_own_output_loop_settles_below_15_db` stays an expected failure
+  gain left after nulling does not depend on G but on the coupling average: about 1 / sqrt(2^(AVG_COUP + 1) - 1) rms
+  per tone. No rule on G can hold it at a target, so the host holds G (GAIN_MIN = GAIN_MAX) and sets AVG_COUP long.
+  Release 1.0.1 stops at AVG_COUP 8, where the worst tone over an hour of service reaches -7 to -9 dB in the model.
+  Release 1.1 takes AVG_COUP up to 13 by a functional ECO; in the fast model 300 tones at 12 and 512 tones at 13
+  meet the bound over an hour (figures in the loop gain row). It stays open in these cases: while the weights
+  learn after a reset (the worst tone peaks at -4 dB at G 0x100 and above unity at 0x400), after a change of the
+  coupling (at 13 one seed kept a tone above -15 dB for more than 3.5 s), after a step of G (1.5 to 2.6 s to
+  recover at 13), and for channels, donor levels and seeds that the model has not run. The hourly figures are fits
+  carried from five minutes to an hour, one decade beyond the runs. Model runs `python3 -m model.own_loop_tail`
   (specification, section Gain unit, Own loop and Long service; integration notes, section Loop gain in the
-  repeater's own loop; run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)).
+  repeater's own loop; run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); the model test
+  `test_repeater_own_output_loop_settles_below_15_db` of release 1.0.1 stays an expected failure at its settings.
 - The kit's density rules have not been run on the block, which carries no fill; every metal layer is below the kit's
   minimum density and the chip's fill must reach into the block (integration notes, Fill and density). DRC and LVS
   take the SRAMs as black boxes.
