@@ -381,7 +381,7 @@ findings came with that decision.
        ECO. The loop gain row of the README and the integration notes give
        the figure per carrier at K_MAX.
      - the release 1.1 run of ``sfs_eco``, model test
-       test_slow_longest_coupling_average_holds_loop_below_15_db, run record
+       test_slow_longest_coupling_average_holds_48_tones_below_15_db_for_one_length, run record
        Release 1.1
    * - R13
      - The fast model leaves out the block floating point of R and p, which

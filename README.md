@@ -23,7 +23,7 @@ names another run.
 | Clock insertion, every sink | 2.7 ns at most, dividers included | 1.977 ns (clk_core, slow) | project clock check |
 | Clock skew, every sink | 0.6 ns within and between functional clocks | 0.525 ns (slow, SRAM pins 0.30 ns ahead by design), 0.254 ns over registers | project clock check |
 | Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges at slow and fast, none untimed, except the clear of the phase synchronizer from `s_axi_aresetn`, which is bounded at 12 ns | [crossings.rst](runs/crossings.rst) |
-| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, release 1.1 with G held after learning: **300 tones at AVG_COUP 12 met** (worst -20.2 dB in five minutes of service, hourly fit -18.2 dB at worst over three seeds), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); not during learning, after a change of the coupling or of G (see Open). Release 1.0.1 (AVG_COUP up to 8) misses it in service by 6 to 8 dB | fast model, five-minute runs (run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); model test test_slow_longest_coupling_average_holds_loop_below_15_db |
+| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, release 1.1 with G held after learning: **300 tones at AVG_COUP 12 met** (worst -20.2 dB in five minutes of service, hourly fit -18.2 dB at worst over three seeds), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); not during learning, after a change of the coupling or of G (see Open). Release 1.0.1 (AVG_COUP up to 8) misses it in service by 6 to 8 dB | fast model, five-minute runs (run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); model test test_slow_longest_coupling_average_holds_48_tones_below_15_db_for_one_length |
 | Latency (latency_cycles) | 16 core cycles at most | 16 | bench run `workload` |
 | Throughput (solve_cycles) | one tone per 16 core cycles | 16.000 | bench run `workload` |
 | Utilization | 53% at the start | 53.1% at the floorplan, 58.5% after routing | [die_outline.rst](runs/die_outline.rst), sign-off |
