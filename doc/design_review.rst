@@ -403,8 +403,9 @@ findings came with that decision.
        three seeds, by the rule fixed before the runs. At 12 no tone passed
        -15 dB in five minutes (worst -20.2 dB) and the hourly fits are -26.0,
        -24.6 and -18.2 dB, within 0.8 dB of the 32-length fits, so the 5 MHz
-       carrier meets the bound at 12. The runs at 13 had not ended
-       at the commit that makes the change.
+       carrier meets the bound at 12. At 13 the worst in five minutes is
+       -22.8 dB and the hourly fits are -28.8, -27.2 and -21.5 dB, so it
+       meets the bound at K_MAX too.
      - model runs ``python3 -m model.own_loop_tail --stages service
        --service-tones 300``, run record Loop gain in the own loop over long
        service

@@ -123,6 +123,11 @@ time carried to an hour; specification, section Gain unit, Long service):
      - -20.2 dB
      - -26.0, -24.6, -18.2 dB
      - met
+   * - 300 tones (5 MHz)
+     - 13
+     - -22.8 dB
+     - -28.8, -27.2, -21.5 dB
+     - met
    * - 512 tones
      - 13
      - -21.8 dB
@@ -352,7 +357,7 @@ constraints:
   to the model's arcs as to its own cells.
 - The budgets hold with the chip's port registers clocked within a window
   around the block's reference registers. In func mode that is up to 0.21 ns
-  earlier or 0.27 ns later at the slow corner, and up to 26 ps earlier or
+  earlier or 0.27 ns later at the slow corner, and up to 25 ps earlier or
   0.08 ns later at the fast corner. Both fast-corner limits come from hold,
   of ``s_axi_aresetn`` into the block and of ``s_axi_bresp`` into the chip.
   In shift mode the fast corner allows 0.06 ns earlier and 0.03 ns later,

@@ -190,6 +190,33 @@ in the fast model 512 tones meet the bound over an hour at AVG_COUP 13.
 The five-minute fit of the first 32 lengths was 6 dB high on seed 401 at 0x100 and 3.9 dB low on
 the same seed at 0x400, which is again the scatter that the longer runs remove.
 
+Release 1.1: 300 tones over five minutes at AVG_COUP 13 (R14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``python3 -m model.own_loop_tail --stages service --k-max 13 --service-tones 300`` on the
+patched model of commit 3cabb85 (six runs in 170 minutes while the release run and other runs
+shared the machine), 512 average lengths of 8,192 symbols::
+
+     K tones     G seed seconds    fit measured first above
+    13   300 0x100  401   299.5  -29.9    -29.8       never
+    13   300 0x100  402   299.5  -28.2    -29.0       never
+    13   300 0x100  403   299.5  -18.8    -22.8       never
+    13   300 0x400  401   299.5  -30.2    -29.7       never
+    13   300 0x400  402   299.5  -27.6    -28.1       never
+    13   300 0x400  403   299.5  -26.9    -25.8       never
+
+    Duration fit over 2 average lengths to the whole run, both G pooled, carried to an hour:
+     K tones seed  hourly dB/decade  worst in D lengths, D = 1, 4, 16, 64, 256, 1024
+    13   300  401   -28.8      0.96  -32.5 / -31.8 / -31.2 / -30.7 / -30.1
+    13   300  402   -27.2      1.30  -32.0 / -31.3 / -30.6 / -29.9 / -29.0
+    13   300  403   -21.5      2.95  -31.9 / -30.8 / -29.3 / -27.7 / -25.4
+
+No tone passed -15 dB in five minutes (worst -22.8 dB, seed 403 at 0x100), and the hourly fit
+stays below -15 dB on every seed (-21.5 dB at worst, seed 403). The 5 MHz carrier meets the bound
+at AVG_COUP 13 as well, 2.6 dB below its figure at 12 in five minutes and 3.3 dB in the hourly
+fit, for twice the learning and tracking time (integration notes, Loop gain in the repeater's own
+loop).
+
 Events at AVG_COUP 13
 ~~~~~~~~~~~~~~~~~~~~~
 

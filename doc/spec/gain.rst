@@ -395,11 +395,12 @@ AVG_COUP   Tones  rms (dB)        Worst (dB)  Hourly worst (dB)
 12, 5 min  512    not kept        -17.7       -14.8, -22.3, -18.7
 12, 5 min  300    not kept        -20.2       -26.0, -24.6, -18.2
 13, 5 min  512    not kept        -21.8       -18.6, -28.3, -23.2
+13, 5 min  300    not kept        -22.8       -28.8, -27.2, -21.5
 =========  =====  ==============  ==========  ===================
 
 The rms column spans the six runs of a row, the worst column is the largest
 loop gain of any tone in them, and the hourly column gives seeds 401, 402 and
-403, fitted on the runs of 32 average lengths, and in the last three rows on
+403, fitted on the runs of 32 average lengths, and in the last four rows on
 the five-minute runs described below. The runs show the following:
 
 - Up to about 8 dB above the rms the loop gain power of a tone is
@@ -429,7 +430,9 @@ the five-minute runs described below. The runs show the following:
   lengths per seed and G) gave no tone above -15 dB (worst -21.8 dB), and the
   fit over 2 to 512 lengths carried to the hour gives -18.6, -28.3 and
   -23.2 dB. By the rule fixed before the runs, 13 meets the bound on 512
-  tones, and the range of release 1.1 ends there (K_MAX = 13).
+  tones, and the range of release 1.1 ends there (K_MAX = 13). With 300
+  tones at 13 the same runs gave no tone above -15 dB (worst -22.8 dB) and
+  hourly fits of -28.8, -27.2 and -21.5 dB.
 - The tail comes from tones whose donor signal through the weights is weak,
   because the donor path to antenna 0, the reference of e0, fades there by
   15 to 20 dB or because the weights null it. Such a tone transmits 20 to
