@@ -204,6 +204,12 @@ The picture `sfs_layout.png` shows the last routed design: the west column of th
 ingress corridor between the west and south-west pairs, the weight pair in the north-east corner, the
 TopMetal1 straps, and the signal wires, of which Metal5 crosses the SRAMs.
 
+Release 1.1 changes the last row's layout by a functional ECO and does not route it anew: the
+table's rows stay those of the full flow. `release_1_1.rst` gives the ECO's figures (cells added,
+removed and moved, nets routed again, slack by class before and after, clock figures) and
+`sfs_eco_layout.png` the routed die with the ECO's cells marked.
+
 Records of model runs that decided a change stand beside the layout records. The loop gain in the
-repeater's own loop over long service, which decided against a longer coupling average, is in
-`own_loop_long_service.rst`.
+repeater's own loop over long service is in `own_loop_long_service.rst`: it first decided against a
+longer coupling average at 12, and then set the range of release 1.1 to 13, with the rules of
+those runs fixed before they reported.
