@@ -1,5 +1,6 @@
 """Beat-level model of the sfs block."""
 
+import bisect
 from dataclasses import dataclass, replace
 
 from model import combiner
@@ -148,6 +149,8 @@ class Block:
         self.pending = [[] for _ in range(512)]
         self.gain = gain_model.Gain()
         self.gain_changes = []     # (time, G) in order
+        self.change_times = []     # their times, for the search of out_gain
+        self.changes_sorted = True # the times never decrease
         self.beats = []
         self.symbol_ends = []
         self.slots = 0
@@ -164,6 +167,11 @@ class Block:
         return SLOT_CYCLES * (self.slots + gap)
 
     def out_gain(self, time):
+        """G of the last change in the list at or before time. With the times in order that is
+        found by bisection, which keeps a long run linear in its length; otherwise by a scan."""
+        if self.changes_sorted:
+            index = bisect.bisect_right(self.change_times, time)
+            return self.gain_changes[index - 1][1] if index else gain_model.RESET_GAIN
         value = gain_model.RESET_GAIN
         for change_time, gain in self.gain_changes:
             if change_time <= time:
@@ -187,7 +195,10 @@ class Block:
         gain = self.gain.symbol_end(config.gain_min, config.gain_max, config.gain_step,
                                     config.freeze_gain, config.freeze_weights)
         delay = gain_model.GAIN_DELAY - (gain_model.BEFORE_ADVANCE if before else 0)
+        if self.change_times and time + delay < self.change_times[-1]:
+            self.changes_sorted = False
         self.gain_changes.append((time + delay, gain))
+        self.change_times.append(time + delay)
         self.symbol_ends.append(SymbolEnd(index, before, time + delay, gain,
                                           self.gain.residual, self.gain.last_tones))
 
