@@ -390,8 +390,10 @@ findings came with that decision.
      - moderate
      - At K_MAX both models ran from reset over the same symbols on the
        repeater-loop test's 48 tones, four average lengths judged after the
-       learning. The runs had not ended at the commit that makes the
-       change; the run record gives the difference.
+       learning. The block model's rms is 0.17 dB above the fast model's
+       over the four lengths (at most 0.46 dB in one), and the worst is the
+       same (-25.69 dB). Below the 0.5 dB of the rule fixed before the run,
+       so the long-service figures stand.
      - model run ``python3 -m model.own_loop_tail --stages compare --k-max
        13`` on the patched sources, run record Loop gain in the own
        loop over long service

@@ -150,7 +150,10 @@ time carried to an hour; specification, section Gain unit, Long service):
      - missed
 
 The rows at 8 come from runs of 32 average lengths (0.6 s), since release
-1.0.1 stops there.
+1.0.1 stops there. The figures are the fast model's. Against the bit-exact
+block model at AVG_COUP 13 over the same symbols (48 tones, four average
+lengths) its rms was 0.17 dB lower, at most 0.46 dB in one length, and its
+worst the same.
 
 What the longer average costs (512 tones, fast model):
 

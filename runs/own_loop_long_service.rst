@@ -217,6 +217,33 @@ at AVG_COUP 13 as well, 2.6 dB below its figure at 12 in five minutes and 3.3 dB
 fit, for twice the learning and tracking time (integration notes, Loop gain in the repeater's own
 loop).
 
+Release 1.1: block model against fast model at AVG_COUP 13 (R13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``python3 -m model.own_loop_tail --stages compare --k-max 13`` on the patched model of commit
+69849de (26 minutes on two threads). Both models start from reset on the repeater-loop test's 48
+tones at G 0x100 held, seed 401, AVG_COV 8, learn for 2,048 symbols and are judged over four
+average lengths of 8,192 symbols (34,816 symbols in all)::
+
+    length rms block rms fast difference worst block worst fast difference
+         1    -36.70   -36.68      -0.02      -25.69     -25.69      +0.00
+         2    -40.77   -40.94      +0.16      -31.61     -31.30      -0.31
+         3    -41.48   -41.92      +0.44      -33.51     -33.46      -0.05
+         4    -41.08   -41.53      +0.46      -33.30     -33.52      +0.22
+       all    -39.52   -39.69      +0.17      -25.69     -25.69      +0.00
+
+Over the four lengths the block model's rms is 0.17 dB above the fast model's, and at most 0.46 dB
+in one length; the worst is the same (-25.69 dB), and per length it differs by -0.31 to +0.22 dB.
+By the rule fixed before the runs the long-service figures would be raised only for a difference
+in rms above 0.5 dB, so they stand as the fast model gives them. The block floating point of R
+and p that the fast model leaves out costs at most about half a decibel of rms on these tones at
+13, and the difference grows from the first length to the third and fourth; over longer service
+it has not been run. The first length agrees with the repeater-loop test at 13 (rms -36.7 dB,
+worst -25.7 dB), which runs the same block model over the same symbols.
+
+The block model looked G up by scanning every earlier change, which made a run of this length
+take hours; commit 69849de finds it by bisection, with a test that holds it equal to the scan.
+
 Events at AVG_COUP 13
 ~~~~~~~~~~~~~~~~~~~~~
 

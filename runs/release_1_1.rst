@@ -225,9 +225,9 @@ All loop-gain figures of this release are the model's; none is measured on silic
    * - 48 tones, one average length after 2,048 symbols of learning at 13: worst -25.7 dB, rms -36.7 dB (passes)
      - bit-exact block model
      - model test test_slow_longest_coupling_average_holds_48_tones_below_15_db_for_one_length
-   * - block model against fast model (R13): the run had not ended when this record was written
+   * - block model against fast model (R13), 48 tones, four average lengths after 2,048 symbols of learning at 13: block rms 0.17 dB above the fast model's (at most 0.46 dB in one length), worst the same (-25.69 dB); below 0.5 dB, so the long-service figures stand
      - both
-     - ``own_loop_tail --stages compare --k-max 13``
+     - ``own_loop_tail --stages compare --k-max 13`` (commit 69849de)
 
 The run record Loop gain in the own loop over long service gives the tables and the rules that were
 fixed before the runs.

@@ -433,6 +433,13 @@ the five-minute runs described below. The runs show the following:
   tones, and the range of release 1.1 ends there (K_MAX = 13). With 300
   tones at 13 the same runs gave no tone above -15 dB (worst -22.8 dB) and
   hourly fits of -28.8, -27.2 and -21.5 dB.
+- The bit-exact block model against the fast model at 13, both from reset
+  over the same 34,816 symbols on the repeater-loop test's 48 tones (G 0x100,
+  seed 401, four average lengths judged after 2,048 symbols of learning):
+  the block model's rms is 0.17 dB higher over the four lengths and at most
+  0.46 dB in one length, and the worst is the same, -25.69 dB. The rule fixed
+  before the run raises the long-service figures only for more than 0.5 dB
+  of rms, so they stand as the fast model gives them.
 - The tail comes from tones whose donor signal through the weights is weak,
   because the donor path to antenna 0, the reference of e0, fades there by
   15 to 20 dB or because the weights null it. Such a tone transmits 20 to

@@ -24,7 +24,7 @@ the figures of release 1.0.1 are in [release_1_0_1.rst](runs/release_1_0_1.rst).
 | Clock insertion, every sink | 2.7 ns at most, dividers included | 2.000 ns (clk_core, slow) | project clock check |
 | Clock skew, every sink | 0.6 ns within and between functional clocks | 0.549 ns (slow, SRAM pins 0.29 ns ahead by design), 0.278 ns over registers | project clock check |
 | Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges at slow and fast, none untimed, except the clear of the phase synchronizer from `s_axi_aresetn`, which is bounded at 12 ns | [crossings.rst](runs/crossings.rst) |
-| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, release 1.1 with G held after learning: **300 tones at AVG_COUP 13 met** (worst -22.8 dB in five minutes of service, hourly fit -21.5 dB at worst over three seeds; at 12 also met, -20.2 and -18.2 dB), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); not during learning, after a change of the coupling or of G (see Open). Release 1.0.1 (AVG_COUP up to 8) misses it in service by 6 to 8 dB | fast model, five-minute runs (run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); model test test_slow_longest_coupling_average_holds_48_tones_below_15_db_for_one_length |
+| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, release 1.1 with G held after learning: **300 tones at AVG_COUP 13 met** (worst -22.8 dB in five minutes of service, hourly fit -21.5 dB at worst over three seeds; at 12 also met, -20.2 and -18.2 dB), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); not during learning, after a change of the coupling or of G (see Open). Against the bit-exact block model at 13 the fast model's rms was 0.17 dB lower and its worst the same (48 tones, four average lengths). Release 1.0.1 (AVG_COUP up to 8) misses it in service by 6 to 8 dB | fast model, five-minute runs (run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); model test test_slow_longest_coupling_average_holds_48_tones_below_15_db_for_one_length |
 | Latency (latency_cycles) | 16 core cycles at most | 16 | bench run `workload` |
 | Throughput (solve_cycles) | one tone per 16 core cycles | 16.000 | bench run `workload` |
 | Utilization | 53% at the start | 53.1% at the floorplan, 58.8% after the ECO | [die_outline.rst](runs/die_outline.rst), sign-off |
@@ -76,8 +76,9 @@ Open:
   learn after a reset (the worst tone peaks at -4 dB at G 0x100 and above unity at 0x400), after a change of the
   coupling (at 13 one seed kept a tone above -15 dB for more than 3.5 s), after a step of G (1.5 to 2.6 s to
   recover at 13), and for channels, donor levels and seeds that the model has not run. The hourly figures are fits
-  carried from five minutes to an hour, one decade beyond the runs. The block model against the fast model at 13 (review finding R13) had not
-  ended when this was written. Model runs `python3 -m model.own_loop_tail`
+  carried from five minutes to an hour, one decade beyond the runs. The fast model's figures stand beside the bit-exact block model's: at 13,
+  over the same 34,816 symbols on 48 tones, the block model's rms was 0.17 dB higher (at most 0.46 dB in one
+  average length) and its worst the same. Model runs `python3 -m model.own_loop_tail`
   (specification, section Gain unit, Own loop and Long service; integration notes, section Loop gain in the
   repeater's own loop; run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); the model test
   `test_repeater_own_output_loop_settles_below_15_db` of release 1.0.1 stays an expected failure at its settings.
@@ -120,7 +121,8 @@ come from the ECO's layout; the integration notes' tables too. To rebuild the re
 
 `make signoff` rebuilds release 1.0.1's layout and then the ECO's, and signs off both, `sfs` and `sfs_eco`, with
 the project's checks on each. The later commits carry the record that the release run wrote, so on them a plain
-`make signoff` compares its figures with it.
+`make signoff` compares its figures with it. Of the later commits, only 69849de touches a source: the block model looks G up by
+bisection, with a test that holds it equal to the former scan; the RTL, the layout's scripts and the vectors are unchanged.
 
 ![Layout of sfs at release 1.1, the ECO's cells marked](runs/sfs_eco_layout.png)
 
