@@ -121,8 +121,9 @@ come from the ECO's layout; the integration notes' tables too. To rebuild the re
 
 `make signoff` rebuilds release 1.0.1's layout and then the ECO's, and signs off both, `sfs` and `sfs_eco`, with
 the project's checks on each. The later commits carry the record that the release run wrote, so on them a plain
-`make signoff` compares its figures with it. Of the later commits, only 69849de touches a source: the block model looks G up by
-bisection, with a test that holds it equal to the former scan; the RTL, the layout's scripts and the vectors are unchanged.
+`make signoff` compares its figures with it. Of the later commits, only 69849de and 4112f33 touch sources: the block model looks G up by
+bisection, with a test (`model/tests/test_out_gain.py`) that holds it equal to the former scan; the RTL, the layout's
+scripts and the vectors are unchanged.
 
 ![Layout of sfs at release 1.1, the ECO's cells marked](runs/sfs_eco_layout.png)
 
