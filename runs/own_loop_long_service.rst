@@ -243,6 +243,8 @@ worst -25.7 dB), which runs the same block model over the same symbols.
 
 The block model looked G up by scanning every earlier change, which made a run of this length
 take hours; commit 69849de finds it by bisection, with a test that holds it equal to the scan.
+The same comparison on the model of commit 3cabb85, with the scan, ran 298 minutes beside it and
+gave the same loop gain in every one of the 34,816 symbols and 48 tones, in both models.
 
 Events at AVG_COUP 13
 ~~~~~~~~~~~~~~~~~~~~~
