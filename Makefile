@@ -43,7 +43,12 @@ include tools/tools.mk
 
 # LAYOUT (flow/flow.mk sets LAYOUT_NETLIST and LAYOUT_DEF)
 -include flow/flow.mk
--include flow/func_eco.mk
+# A functional ECO on the routed layout (flow/func_eco.mk) runs only with a patch named on the command
+# line: make eco-final ECO_PATCH=FILE. Release 1.1's patch (eco/release_1_1.patch) is applied to these
+# sources, so it is kept as a record and no longer given.
+ifneq ($(ECO_PATCH),)
+include flow/func_eco.mk
+endif
 
 # PROJECT CHECKS (clock tree, scan chains, outline)
 include scripts/checks.mk
@@ -107,8 +112,8 @@ early: $(EARLY_INPUT)
 UNIT_BENCHES := control cov combiner solver gain
 CI_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/ci
 
-.PHONY: test test-model test-units test-bench test-xcheck test-signoff test-signoff-eco
-test: test-model test-units test-bench test-xcheck test-signoff test-signoff-eco check-floorplan check-floorplan-cases \
+.PHONY: test test-model test-units test-bench test-xcheck test-signoff
+test: test-model test-units test-bench test-xcheck test-signoff check-floorplan check-floorplan-cases \
     equiv early
 
 test-model:
@@ -127,63 +132,22 @@ test-xcheck:
 test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 
-# The release 1.1 sources, patched: their bench, coverage and mutants, the quick model and unit tests, and
-# the repeater-loop test at the longest coupling average (block model, about ten minutes).
-test-signoff-eco: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)_eco
-	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider -k "not slow" model/tests
-	cd $(ECO_SRC) && python3 -m pytest -q -s -p no:cacheprovider -k "slow_longest" model/tests/test_repeater_loop.py
-	set -e; cd $(ECO_SRC) && for unit in control cov; do echo "unit bench $$unit (patched)"; sh tests/unit/$$unit/run.sh; done
-
 # SIGN-OFF
-# Rebuilds the release's layout and the ECO's to GDS and signs off both, side by side. The release's level
-# runs the sign-off command and the project's clock, scan, outline and four-state checks on its layout.
-# The ECO's level writes the hand-off views from its layout, which the sign-off compares with the
+# Rebuilds the layout to GDS, writes the hand-off views from it, which the sign-off compares with the
 # committed ones, and runs the sign-off command and the project's own checks on it: clock insertion and
-# skew with the extracted parasitics, the scan shift through the final netlist, the four-state check of
-# the patched RTL, the hand-off SDC timed alone against the sign-off's slacks, the crossing report, and
-# the integration notes' tables against the layout. The hand-off writes the final netlist and proves it
-# equal to the RTL. Every step runs; the target fails if any of them failed.
+# skew with the extracted parasitics, the scan shift through the final netlist, the outline, the
+# four-state check after reset, the hand-off SDC timed alone against the sign-off's slacks, the crossing
+# report, and the integration notes' tables against the layout. The hand-off writes the final netlist
+# and proves it equal to the RTL. Every step runs; the target fails if any of them failed.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/sfs
 # --record renews runs/signoff.csv, which is then committed.
 FINAL_NETLIST ?= $(RESULTS_DIR)/7_eco.v
-ECO_LEVEL = RESULTS_DIR=$(ECO_RESULTS) ROUTED_STEM=$(ECO_RESULTS)/8_func_eco FINAL_NETLIST=$(ECO_NETLIST) \
-    SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-    RTL_LIST=$(ECO_DIR)/files.f CHECKS_DIR=$(BUILD_DIR)/checks_eco \
-    INTEGRATION_DEF=$(ECO_FINAL_DIR)/sfs_final.def INTEGRATION_LEF=$(ECO_RESULTS)/handoff/sfs.lef \
-    INTEGRATION_GDS=$(ECO_RESULTS)/handoff/sfs.gds INTEGRATION_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
 
-.PHONY: signoff signoff-release signoff-eco signoff-eco-checks
-signoff: final eco-final
-	@$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-release signoff-eco
+.PHONY: signoff signoff-checks
+signoff: final
+	@$(MAKE) --no-print-directory signoff-checks
 
-signoff-release:
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory clock-check CLOCK_CHECK_DEF=$(FINAL_DIR)/sfs_final.def \
-	    CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory outline-check || status=1; \
-	$(MAKE) --no-print-directory test-xcheck || status=1; \
-	exit $$status
-
-signoff-eco:
-	@$(MAKE) --no-print-directory signoff-eco-checks $(ECO_LEVEL)
-
-# The hand-off views of release 1.1 come from the ECO's layout: this writes them and copies the ones
-# that are committed.
-.PHONY: eco-handoff-commit
-eco-handoff-commit: eco-final
-	@$(MAKE) --no-print-directory handoff $(ECO_LEVEL)
-	@$(MAKE) --no-print-directory handoff-commit $(ECO_LEVEL)
-
-# The integration notes' density and clock tables come from the ECO's layout as well; the ECO's level of the
-# sign-off compares them (integration-check).
-.PHONY: eco-integration-tables
-eco-integration-tables:
-	@$(MAKE) --no-print-directory metal-density clock-figures $(ECO_LEVEL)
-
-signoff-eco-checks:
+signoff-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	cmp -s $(FINAL_NETLIST) $(HANDOFF_DIR)/sfs.v && echo "the hand-off netlist is the final netlist $(FINAL_NETLIST)" \
@@ -192,7 +156,8 @@ signoff-eco-checks:
 	$(MAKE) --no-print-directory clock-check CLOCK_CHECK_DEF=$(FINAL_DIR)/sfs_final.def \
 	    CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	( cd $(ECO_SRC) && BUILD_DIR=xcheck bash tests/sim/run_xcheck.sh ) || status=1; \
+	$(MAKE) --no-print-directory outline-check || status=1; \
+	$(MAKE) --no-print-directory test-xcheck || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	$(MAKE) --no-print-directory crossing-report || status=1; \
 	$(MAKE) --no-print-directory integration-check || status=1; \

@@ -74,10 +74,10 @@
       "+test=backpressure",
       "+test=symbols +case=repeat_lost,tones_1,tones_512",
       "+test=startup +case=startup",
-      "+test=cases +case=low_level,avg_extremes",
+      "+test=cases +case=low_level,avg_extremes,avg_coup_9,avg_coup_max",
       "+test=cases +case=strong_group,v_scale",
       "+test=silence +case=silence",
-      "+test=cases +case=power_spread,defaults",
+      "+test=cases +case=power_spread,defaults,avg_coup_change,sigma_total",
       "+test=sync_stretch"
     ]
   },

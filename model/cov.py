@@ -17,13 +17,19 @@ BLEND_BITS = 24                 # diagonal and p values blended at the stored ex
 BLEND_MIN, BLEND_MAX = -(1 << 23), (1 << 23) - 1
 
 AVG_COV_MIN, AVG_COV_MAX = 1, 8
-AVG_COUP_MIN, AVG_COUP_MAX = 1, 8
+AVG_COUP_MIN, AVG_COUP_MAX = 1, 13
 
 LFSR_WIDTH = 32
 LFSR_TAPS = (31, 21, 1, 0)      # x^32 + x^22 + x^2 + x + 1
 LFSR_RESET = 0x9E3779B9
 LFSR_STEPS = 16                 # steps per blend cycle
 BLEND_CYCLES = 12
+
+# Adder widths of the unit. A blend total lies within +-2^27 (R at k <= 8 with old at
+# 17 bits, p at k <= AVG_COUP_MAX with old at 13 bits, at most 83,877,889 at k = 13),
+# and a sigma_t^2 total is below 2^(16 + k).
+BLEND_TOTAL_BITS = 28
+SIGMA_TOTAL_BITS = 16 + AVG_COUP_MAX
 
 INIT_R = [0, 0, 0, 0]
 INIT_P = [0, 0]
@@ -78,6 +84,14 @@ def blend(old, half_lsbs, k, dither):
 def sigma_blend(old, power, k, dither):
     product = min((power + 1) >> 1, SIGMA_MAX)
     return old + ((product - old + (dither & ((1 << k) - 1))) >> k)
+
+
+def draws(state):
+    """16-bit draws of units A and B and of sigma_t^2 from one generator state. The low
+    byte alone serves k up to 8. The high byte is used only by p and sigma_t^2 at larger
+    k, and it is a byte of the state that no unit takes in that blend cycle."""
+    byte = [(state >> (8 * n)) & 0xFF for n in range(4)]
+    return byte[0] | (byte[2] << 8), byte[1] | (byte[3] << 8), byte[3] | (byte[2] << 8)
 
 
 def magnitude_bits(value):
@@ -231,10 +245,10 @@ class Cov:
         r_new_exponent = r_exponent
 
         for cycle, units in enumerate(SCHEDULE):
-            draws = (self.lfsr & 0xFF, (self.lfsr >> 8) & 0xFF)
+            draw_a, draw_b, draw_sigma = draws(self.lfsr)
             if cycle == SIGMA_CYCLE:
                 s_i, s_q = s
-                sigma = sigma_blend(sigma, s_i * s_i + s_q * s_q, avg_coup, self.lfsr >> 24)
+                sigma = sigma_blend(sigma, s_i * s_i + s_q * s_q, avg_coup, draw_sigma)
             for unit, (kind, word, field, first, second) in enumerate(units):
                 a_i, a_q = samples[first]
                 b_i, b_q = samples[second]
@@ -254,7 +268,7 @@ class Cov:
                     old = rescale(old, r_exponent, r_new_exponent)
                 # each product is aligned on its own, the second before its sign is applied
                 half_lsbs = align(first_product, exponent) + sign * align(second_product, exponent)
-                fields[field] = blend(old, half_lsbs, k, draws[unit])
+                fields[field] = blend(old, half_lsbs, k, (draw_a, draw_b)[unit])
                 if kind == "r":
                     assert R_MIN <= fields[field] <= R_MAX, (kind, word, field, fields[field])
                 else:

@@ -10,6 +10,7 @@ import math
 
 import numpy as np
 
+from model import cov
 from model import gain as gain_model
 from model import sfs_model
 from model.channel import Channel, dbfs
@@ -262,6 +263,13 @@ class Run:
         self.channel = Channel(seed, **channel_options)
         self.records = []              # (gap, tone, x, s, h, result)
         self.symbol_marks = []         # record index of each symbol's first beat, as offered
+        self.later_writes = []         # (index of the next beat, addr, data) of writes in traffic
+
+    def write(self, addr, data):
+        """A register write between two beats. The bench carries it out after the earlier
+        beat is accepted, so the next beat needs a gap of WRITE_GAP slots."""
+        self.later_writes.append((len(self.records), addr, data))
+        self.block.write(addr, data)
 
     def beat(self, tone, gap=0, transmit=True, before_gain=False):
         time = self.block.next_time(gap)
@@ -404,6 +412,50 @@ def case_avg_extremes(seed=111):
     return run, []
 
 
+# Slots before the first beat after a write in traffic, which the bench needs to complete the write
+WRITE_GAP = 4
+
+
+def case_avg_coup_9():
+    writes = [(sfs_model.ADDR_TONE_COUNT, 16), (sfs_model.ADDR_AVG_COUP, 9)]
+    run = Run("avg_coup_9", 112, writes)
+    run.symbols(4, 16)
+    return run, []
+
+
+def case_avg_coup_max():
+    writes = [(sfs_model.ADDR_TONE_COUNT, 16), (sfs_model.ADDR_AVG_COUP, cov.AVG_COUP_MAX)]
+    run = Run("avg_coup_max", 113, writes)
+    run.symbols(4, 16)
+    return run, []
+
+
+def case_avg_coup_change():
+    # AVG_COUP 8, then the largest, then 3, each from a symbol start in traffic
+    writes = [(sfs_model.ADDR_TONE_COUNT, 16), (sfs_model.ADDR_AVG_COUP, 8)]
+    run = Run("avg_coup_change", 114, writes)
+    run.symbols(2, 16)
+    for value in (cov.AVG_COUP_MAX, 3):
+        run.write(sfs_model.ADDR_AVG_COUP, value)
+        run.symbol(range(16), gap=WRITE_GAP)
+        run.symbols(2, 16)
+    return run, []
+
+
+def case_sigma_total():
+    # The transmit at 0 dBFS with G held at 1 saturates sigma_t^2 at AVG_COUP 1. A write of 15
+    # (which stores the largest AVG_COUP) then puts the sigma_t^2 adder near its largest total,
+    # 2^(16 + k) - 1, and AVG_COV 2 lets the weights move on every solve.
+    writes = [(sfs_model.ADDR_TONE_COUNT, 16), (sfs_model.ADDR_AVG_COV, 2), (sfs_model.ADDR_AVG_COUP, 1),
+              (sfs_model.ADDR_GAIN_MIN, 0x100), (sfs_model.ADDR_GAIN_MAX, 0x100)]
+    run = Run("sigma_total", 115, writes, coupling_level=0.1, transmit_level=dbfs(0.0))
+    run.symbols(16, 16)
+    run.write(sfs_model.ADDR_AVG_COUP, 15)
+    run.symbol(range(16), gap=WRITE_GAP)
+    run.symbols(4, 16)
+    return run, []
+
+
 def case_v_scale(seed=316):
     # Even tones are coupled mostly into antennas 2 and 3 and odd tones into 1 and 2, with loud noise
     # on antennas 0 and 3. Column 2 (even) or column 1 (odd) then sets the solver's v scale with the
@@ -432,6 +484,10 @@ BLOCK_CASES = {
     "power_spread": case_power_spread,
     "avg_extremes": case_avg_extremes,
     "v_scale": case_v_scale,
+    "avg_coup_9": case_avg_coup_9,
+    "avg_coup_max": case_avg_coup_max,
+    "avg_coup_change": case_avg_coup_change,
+    "sigma_total": case_sigma_total,
 }
 
 
@@ -450,8 +506,10 @@ def write_block_case(name):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
 
+    # A write in traffic carries the index of the beat it comes before
     write_lines(os.path.join(folder, "cfg.hex"),
-                [f"{addr:02x}{data:08x}" for addr, data in run.writes])
+                [f"{addr:02x}{data:08x}" for addr, data in run.writes]
+                + [f"{beat:04x}{addr:02x}{data:08x}" for beat, addr, data in run.later_writes])
     write_lines(os.path.join(folder, "beats.hex"),
                 [f"{pack_beat(gap, tone, x, s):036x}" for gap, tone, x, s, h, result in run.records])
     lines = []

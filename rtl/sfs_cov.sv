@@ -1,5 +1,7 @@
 // Covariance unit: per-tone averages of x x^H, x s* and |s|^2 kept in six SRAMs.
-module sfs_cov (
+module sfs_cov #(
+  parameter int AVG_COUP_MAX = 13      // largest AVG_COUP, 8 to 13
+) (
   input  logic         clk_core,
   input  logic         rst_core_n,
 
@@ -102,14 +104,14 @@ module sfs_cov (
     end
   end
 
-  // AVG_COV and AVG_COUP are 1 to 8 and kept less one, as shifts of 0 to 7
+  // AVG_COV (1 to 8) and AVG_COUP (1 to AVG_COUP_MAX) are kept less one
   logic [2:0] cov_less;
-  logic [2:0] coup_less;
+  logic [3:0] coup_less;
 
   always_ff @(posedge clk_core) begin
     if (start) begin
       cov_less <= 3'(sym_avg_cov - 4'd1);
-      coup_less <= 3'(sym_avg_coup - 4'd1);
+      coup_less <= sym_avg_coup - 4'd1;
     end
   end
 
@@ -350,7 +352,7 @@ module sfs_cov (
   logic               align_subtract;
   logic               coupling_next;
   logic [3:0]         align_exponent;
-  logic [2:0]         k_less;
+  logic [3:0]         k_less;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
@@ -373,7 +375,7 @@ module sfs_cov (
     rescale <= (step_next >= 4'd8) & (step_next <= 4'd13);
     align_first <= (step_next == 4'd2);
     align_subtract <= (step_next != 4'd2) & (step_next != 4'd3);
-    k_less <= coupling_next ? coup_less : cov_less;
+    k_less <= coupling_next ? coup_less : 4'(cov_less);
     if (step_next == 4'd3) begin
       align_exponent <= r_exponent_read;
     end else if (step_next <= 4'd7) begin
@@ -457,6 +459,8 @@ module sfs_cov (
   logic        [23:0] new_b;
   logic        [31:0] dither;
   logic               advance;
+  logic [AVG_COUP_MAX-1:0] draw_a;
+  logic [AVG_COUP_MAX-1:0] draw_b;
 
   assign exponent = align_first ? r_exponent_read : align_exponent;
 
@@ -469,7 +473,15 @@ module sfs_cov (
     .state      (dither)
   );
 
-  sfs_cov_blend u_blend_a (
+  // Draws above 8 bits are taken only by p, at blend steps where sigma_t^2 draws
+  // nothing. Their high bits come from the byte 16 places above the draw, which
+  // no unit takes in that step, so the low 8 bits stay those of the 8-bit draw.
+  assign draw_a = AVG_COUP_MAX'({dither[23:16], dither[7:0]});
+  assign draw_b = AVG_COUP_MAX'({dither[31:24], dither[15:8]});
+
+  sfs_cov_blend #(
+    .DITHER_BITS (AVG_COUP_MAX)
+  ) u_blend_a (
     .clk_core  (clk_core),
     .first     (product[0]),
     .second    (product[1]),
@@ -477,11 +489,13 @@ module sfs_cov (
     .exponent  (exponent),
     .old_value (old_a),
     .k_less    (k_less),
-    .dither    (dither[7:0]),
+    .dither    (draw_a),
     .new_value (new_a)
   );
 
-  sfs_cov_blend u_blend_b (
+  sfs_cov_blend #(
+    .DITHER_BITS (AVG_COUP_MAX)
+  ) u_blend_b (
     .clk_core  (clk_core),
     .first     (product[2]),
     .second    (product[3]),
@@ -489,28 +503,37 @@ module sfs_cov (
     .exponent  (exponent),
     .old_value (old_b),
     .k_less    (k_less),
-    .dither    (dither[15:8]),
+    .dither    (draw_b),
     .new_value (new_b)
   );
 
   // SIGMA
   // Blended at step 4 in a narrow adder of its own, old (2^k - 1) + P + dither. The
-  // draw is the generator state of the first blend step, kept for one step.
-  logic [15:0] sigma_old;
-  logic [7:0]  sigma_dither;
-  logic [24:0] sigma_total;
-  logic [15:0] sigma;
+  // draw is the generator state of the first blend step, kept for one step, with its
+  // high bits from [23:16], which no unit takes in that step. The largest total,
+  // (2^16 - 1) 2^k + 2^k - 1 = 2^(16 + k) - 1, needs 16 + AVG_COUP_MAX bits.
+  localparam int SIGMA_TOTAL_BITS = 16 + AVG_COUP_MAX;
+  localparam logic [AVG_COUP_MAX-1:0] DRAW_ONES = '1;
+
+  logic [15:0]                 sigma_old;
+  logic [AVG_COUP_MAX-1:0]     sigma_draw;
+  logic [AVG_COUP_MAX-1:0]     sigma_dither;
+  logic [SIGMA_TOTAL_BITS-1:0] sigma_total;
+  logic [15:0]                 sigma;
+
+  assign sigma_draw = AVG_COUP_MAX'({dither[23:16], dither[31:24]});
 
   always_ff @(posedge clk_core) begin
     if (step == 4'd2) begin
       sigma_old <= {dout[5][63:56], dout[4][63:56]};
     end
     if (step == STEP_FIRST_BLEND) begin
-      sigma_dither <= dither[31:24] & ~(8'hFE << coup_less);
+      sigma_dither <= sigma_draw & ~((DRAW_ONES << 1) << coup_less);
     end
   end
 
-  assign sigma_total = ((25'(sigma_old) << 1) << coup_less) - 25'(sigma_old) + 25'(power) + 25'(sigma_dither);
+  assign sigma_total = ((SIGMA_TOTAL_BITS'(sigma_old) << 1) << coup_less) - SIGMA_TOTAL_BITS'(sigma_old)
+                       + SIGMA_TOTAL_BITS'(power) + SIGMA_TOTAL_BITS'(sigma_dither);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

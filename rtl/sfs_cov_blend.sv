@@ -1,13 +1,15 @@
 // One averaging step in two stages, the aligned product sum registered and then old + (P - old + dither) >> k.
-module sfs_cov_blend (
+module sfs_cov_blend #(
+  parameter int DITHER_BITS = 8              // largest averaging shift k
+) (
   input  logic               clk_core,
   input  logic signed [23:0] first,        // products, in product units
   input  logic signed [23:0] second,
   input  logic               subtract,
   input  logic        [3:0]  exponent,
   input  logic signed [16:0] old_value,    // second stage
-  input  logic        [2:0]  k_less,       // averaging shift k less one
-  input  logic        [7:0]  dither,
+  input  logic        [3:0]  k_less,       // averaging shift k less one
+  input  logic        [DITHER_BITS-1:0] dither,
   output logic        [23:0] new_value
 );
 
@@ -30,15 +32,19 @@ module sfs_cov_blend (
   end
 
   // SINGLE ADDER
-  // 2 old (2^k - 1), the half-LSB sum, twice the dither and one half LSB
-  logic        [7:0]  dither_mask;
-  logic        [8:0]  offset;
+  // 2 old (2^k - 1), the half-LSB sum, twice the dither and one half LSB. R is blended
+  // at k up to 8 with old at 17 bits and p at k up to 13 with old at 13 bits, so every
+  // total stays within +-2^27 (at most 83,877,889, p at k = 13) and 28 bits hold it.
+  localparam logic [DITHER_BITS-1:0] DRAW_ONES = '1;
+
+  logic        [DITHER_BITS-1:0] dither_mask;
+  logic        [DITHER_BITS:0]   offset;
   logic signed [27:0] old_shifted;
   logic signed [27:0] old_doubled;
   logic signed [27:0] total;
   logic signed [27:0] result;
 
-  assign dither_mask = ~(8'hFE << k_less);
+  assign dither_mask = ~((DRAW_ONES << 1) << k_less);
   assign offset = {dither & dither_mask, 1'b1};
   assign old_shifted = (28'(old_value) <<< 2) <<< k_less;
   assign old_doubled = 28'(old_value) <<< 1;

@@ -3,7 +3,7 @@ module sfs_regs #(
   parameter int AVG_COV_MIN  = 1,
   parameter int AVG_COV_MAX  = 8,
   parameter int AVG_COUP_MIN = 1,
-  parameter int AVG_COUP_MAX = 8,
+  parameter int AVG_COUP_MAX = 13,
   parameter int LOADING_MIN  = 2,
   parameter int LOADING_MAX  = 12
 ) (
@@ -59,7 +59,7 @@ module sfs_regs #(
   localparam logic [5:0] IDX_SOLVE_COUNT  = 6'h0B;
   localparam logic [5:0] IDX_SYMBOL_COUNT = 6'h0C;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5346_5301;
+  localparam logic [31:0] BLOCK_ID = 32'h5346_5302;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

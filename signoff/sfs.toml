@@ -72,3 +72,17 @@ from = ["s_axi_aresetn"]
 to = ["u_clkgen.u_sync_phase.stage1", "u_clkgen.u_sync_phase.stage2"]
 modes = ["func"]
 reason = "the phase counter's reset, released through a two-stage synchronizer on clk_core"
+
+# The hand-off views kept in the repository must equal the ones that 'make handoff' writes from the
+# layout.
+[[rebuilt]]
+committed = "handoff/sfs.lef"
+built = "build/sfs/handoff/sfs.lef"
+
+[[rebuilt]]
+committed = "handoff/sfs_*.lib"
+built = "build/sfs/handoff/sfs_*.lib"
+
+[[rebuilt]]
+committed = "handoff/sfs_*.sdc"
+built = "build/sfs/handoff/sfs_*.sdc"

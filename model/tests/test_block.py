@@ -3,9 +3,10 @@ import os
 import numpy as np
 import pytest
 
+from model import cov
 from model import gain
 from model import sfs_model
-from model.gen_vectors import (BLOCK_CASES, CASES, Run, loop_gain, pack_beat, per_symbol,
+from model.gen_vectors import (BLOCK_CASES, CASES, WRITE_GAP, Run, loop_gain, pack_beat, per_symbol,
                                residual_coupling, weight_vector)
 
 LOOP_LIMIT_DB = -15.0
@@ -198,3 +199,22 @@ def test_register_clamp_on_whole_word():
     assert sfs_model.write_register(config, sfs_model.ADDR_GAIN_MIN, 0x1000).gain_min == 0xFFF
     assert sfs_model.write_register(config, sfs_model.ADDR_GAIN_MAX, 0x10000).gain_max == 0xFFF
     assert sfs_model.write_register(config, sfs_model.ADDR_GAIN_STEP, 0x1010).gain_step == 0xFFF
+
+
+def test_long_coupling_factor_clamp():
+    config = sfs_model.Config()
+    for data, stored in ((0, 1), (9, 9), (cov.AVG_COUP_MAX, cov.AVG_COUP_MAX), (15, cov.AVG_COUP_MAX),
+                         (0x100, cov.AVG_COUP_MAX)):
+        assert sfs_model.write_register(config, sfs_model.ADDR_AVG_COUP, data).avg_coup == stored
+    assert sfs_model.write_register(config, sfs_model.ADDR_AVG_COV, 9).avg_cov == cov.AVG_COV_MAX
+
+
+def test_writes_in_traffic_are_current():
+    """cfg.hex holds the writes before traffic and those in traffic with the index of their beat."""
+    for name in ("avg_coup_change", "sigma_total"):
+        run, _ = BLOCK_CASES[name]()
+        with open(os.path.join(CASES, name, "cfg.hex")) as handle:
+            lines = handle.read().split()
+        assert lines == ([f"{addr:02x}{data:08x}" for addr, data in run.writes]
+                         + [f"{beat:04x}{addr:02x}{data:08x}" for beat, addr, data in run.later_writes])
+        assert run.later_writes and all(run.records[beat][0] >= WRITE_GAP for beat, _, _ in run.later_writes)

@@ -320,3 +320,71 @@ def test_field_range_check_fails_on_bad_word():
     matrix[(1, 0)] = (32767, 0)
     with pytest.raises(AssertionError):
         Cov().update(pack_r(matrix), pack_p([(0, 0)] * 4, 0, 0, 1), [(0, 0)] * 4, (0, 0), 8, 8)
+
+
+def test_long_factor_draws_extend_the_byte_draws():
+    # The low byte of every draw is the byte the unit takes at k up to 8, and the high byte
+    # is one that no unit takes in that cycle (A [23:16], B [31:24], sigma_t^2 [23:16]).
+    rng = random.Random(11)
+    for _ in range(2000):
+        state = rng.getrandbits(32)
+        draw_a, draw_b, draw_sigma = cov.draws(state)
+        assert (draw_a & 0xFF, draw_b & 0xFF, draw_sigma & 0xFF) == (state & 0xFF, (state >> 8) & 0xFF, state >> 24)
+        assert (draw_a >> 8, draw_b >> 8, draw_sigma >> 8) == ((state >> 16) & 0xFF, state >> 24, (state >> 16) & 0xFF)
+
+
+def test_adder_widths_hold_largest_totals():
+    # sigma_t^2: old (2^k - 1) + P + r is at most 2^(16 + k) - 1. The blend: 2 old (2^k - 1) + H + 2 r + 1
+    # with R at k up to AVG_COV_MAX (old at 17 bits after a move to a new exponent) and p at k up to
+    # AVG_COUP_MAX (old at 13 bits).
+    for k in range(1, cov.AVG_COUP_MAX + 1):
+        largest = cov.SIGMA_MAX * ((1 << k) - 1) + cov.SIGMA_MAX + (1 << k) - 1
+        assert largest == (1 << (16 + k)) - 1
+        assert largest < 1 << cov.SIGMA_TOTAL_BITS
+    # the adder of 25 bits wraps at k = 10 (sigma_t^2 32,767, P 65,535, r 511)
+    assert 32767 * 1023 + 65535 + 511 >= 1 << 25
+    half_largest, half_smallest = 2 * (1 << 23), 2 * -4192256 * 2
+    limit = 1 << (cov.BLEND_TOTAL_BITS - 1)
+    for old_bits, k_max in ((17, cov.AVG_COV_MAX), (cov.P_MANTISSA_BITS, cov.AVG_COUP_MAX)):
+        mask = (1 << k_max) - 1
+        old_low, old_high = -(1 << (old_bits - 1)), (1 << (old_bits - 1)) - 1
+        assert 2 * old_high * mask + half_largest + 2 * mask + 1 < limit
+        assert 2 * old_low * mask + half_smallest + 1 >= -limit
+
+
+def test_blend_single_adder_form_at_long_factors():
+    # The forms of test_blend_single_adder_form at k above 8 with 16-bit draws, p at 13 bits.
+    rng = random.Random(8)
+    for _ in range(20000):
+        k = rng.randint(9, cov.AVG_COUP_MAX)
+        dither = rng.randrange(1 << 16)
+        mask = (1 << k) - 1
+        if rng.random() < 0.2:
+            old = rng.randint(cov.SIGMA_MIN, cov.SIGMA_MAX)
+            power = rng.randint(0, 1 << 23)
+            total = old * mask + min((power + 1) >> 1, cov.SIGMA_MAX) + (dither & mask)
+            assert total < 1 << cov.SIGMA_TOTAL_BITS
+            assert cov.sigma_blend(old, power, k, dither) == total >> k
+            continue
+        old = rng.randint(-(1 << 12), (1 << 12) - 1)
+        exponent = rng.randint(0, cov.P_EXPONENT_MAX)
+        first, second = rng.randint(-4192256, 1 << 22), rng.randint(-4192256, 1 << 22)
+        sign = rng.choice([1, -1])
+        half_lsbs = cov.align(first, exponent) + sign * cov.align(second, exponent)
+        total = 2 * old * mask + half_lsbs + 2 * (dither & mask) + 1
+        assert abs(total) < 1 << (cov.BLEND_TOTAL_BITS - 1)
+        assert cov.blend(old, half_lsbs, k, dither) == total >> (k + 1)
+
+
+def test_saturated_sigma_holds_at_longest_factor():
+    # A saturated transmit keeps sigma_t^2 at the top at every AVG_COUP, with the adder at
+    # its largest total.
+    unit = Cov()
+    r, p = INIT_R, INIT_P
+    for _ in range(40):
+        r, p = unit.update(r, p, [(0, 0)] * 4, CORNER, 1, 1)
+    assert unpack_p(p)[2] >= cov.SIGMA_MAX - 1
+    for avg_coup in range(9, cov.AVG_COUP_MAX + 1):
+        for _ in range(8):
+            r, p = unit.update(r, p, [(0, 0)] * 4, CORNER, 1, avg_coup)
+        assert unpack_p(p)[2] >= cov.SIGMA_MAX - 1

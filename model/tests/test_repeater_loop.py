@@ -3,7 +3,7 @@ import time
 import numpy as np
 import pytest
 
-from model import sfs_model
+from model import cov, sfs_model
 from model.repeater import (DELAY_SYMBOLS, DONOR_LEVEL, LIMIT_GAIN, LOOP_LIMIT_DB, RepeaterLoop, db,
                             learned_floor_db, rule_reading)
 
@@ -25,6 +25,20 @@ HELD_AVG = 6
 HELD_SYMBOLS = 200
 GAIN_SPREAD_DB = 1.0           # settled rms loop gain alike at every held G
 FLOOR_TOLERANCE_DB = 1.5       # and near 1 / sqrt(2^(AVG_COUP + 1) - 1)
+
+# Own loop at the longest coupling average, G held at its operating value from
+# reset. The floating-point model learned in 288 to 942 symbols on 512 tones at 13.
+LONGEST_AVG = cov.AVG_COUP_MAX
+LONGEST_AVG_COV = 8
+LONGEST_GAIN = 0x100
+LONGEST_TONES = 48
+LONGEST_LEARNING = 2048
+LONGEST_JUDGED = 1 << LONGEST_AVG
+
+# Short own loop at AVG_COUP 4, whose rms loop gain is about -15 dB
+SHORT_AVG = 4
+SHORT_TONES = 32
+SHORT_LEARNING = 64
 
 
 def rms_db(values):
@@ -59,6 +73,22 @@ def judge_held_gain(rms_by_gain, avg_coup):
     return spread
 
 
+def judge_service(loops, learning, avg_coup):
+    """After the learning symbols, G |w^H h| of every tone stays at or below LOOP_LIMIT_DB
+    for at least one average length, 2^AVG_COUP symbols. loops holds one row per symbol."""
+    loops = np.asarray(loops, dtype=float)
+    assert loops.ndim == 2 and loops.shape[1] > 0, "no tones to judge"
+    assert np.all(np.isfinite(loops)), "loop gain not finite"
+    judged = loops[learning:]
+    assert len(judged) >= 1 << avg_coup, \
+        f"{len(judged)} symbols judged, fewer than one average length of {1 << avg_coup}"
+    worst = [db(value) for value in judged.max(axis=1)]
+    above = [symbol for symbol, value in enumerate(worst, learning) if value > LOOP_LIMIT_DB]
+    assert not above, (f"{len(above)} of {len(judged)} symbols have a tone above {LOOP_LIMIT_DB} dB, "
+                       f"first symbol {above[0]}, worst {max(worst):.1f} dB")
+    return max(worst)
+
+
 # REPEATER LOOP
 
 def repeater_run(seed=401):
@@ -80,6 +110,23 @@ def held_gain_rms(gain, avg_coup, symbols, ctrl=0, seed=401):
     loops = [loop.symbol().loops for _ in range(symbols)]
     settled = np.concatenate(loops[symbols // 2:])
     return db(np.sqrt(np.mean(settled ** 2)))
+
+
+def held_gain_loops(tone_count, gain, avg_cov, avg_coup, symbols, seed=401):
+    """G |w^H h| per symbol and tone from reset, G held and the weights learning, and the donor
+    through the weights against e0."""
+    writes = [(sfs_model.ADDR_CTRL, 0), (sfs_model.ADDR_AVG_COV, avg_cov),
+              (sfs_model.ADDR_AVG_COUP, avg_coup), (sfs_model.ADDR_GAIN_MIN, gain),
+              (sfs_model.ADDR_GAIN_MAX, gain)]
+    loop = RepeaterLoop(tone_count, writes, seed)
+    loops = np.zeros((symbols, tone_count))
+    donors = np.zeros((symbols, tone_count))
+    for index in range(symbols):
+        symbol = loop.symbol()
+        loops[index] = symbol.loops
+        donors[index] = symbol.donors
+    reference = np.sqrt(np.mean(np.abs(loop.donor_path[:, 0]) ** 2))
+    return loops, donors / reference
 
 
 # TESTS
@@ -169,3 +216,60 @@ def test_held_gain_judgement_rejects_frozen_weights():
         judge_held_gain(rms_by_gain, HELD_AVG)
     print()
     print(f"e0 weights: {error.value}")
+
+
+def test_slow_longest_coupling_average_holds_48_tones_below_15_db_for_one_length():
+    """Block model of the repeater's own loop at AVG_COUP = AVG_COUP_MAX (13), AVG_COV 8, G 0x100 held
+    from reset, 48 tones, seed 401: after 2,048 symbols of learning, every tone stays at or below
+    -15 dB in every one of the next 2^13 symbols (one average length). It shows the bound on these
+    tones over that window only. The hourly figure of 512 tones comes from the model's five-minute
+    service runs (``python3 -m model.own_loop_tail --stages service``), not from this test."""
+    start = time.monotonic()
+    symbols = LONGEST_LEARNING + LONGEST_JUDGED
+    loops, donors = held_gain_loops(LONGEST_TONES, LONGEST_GAIN, LONGEST_AVG_COV, LONGEST_AVG, symbols)
+    worst = [db(value) for value in loops.max(axis=1)]
+    above = [symbol for symbol, value in enumerate(worst) if value > LOOP_LIMIT_DB]
+    learned = above[-1] + 1 if above else 0
+    judged = loops[LONGEST_LEARNING:]
+
+    print()
+    print(f"own loop, AVG_COV {LONGEST_AVG_COV}, AVG_COUP {LONGEST_AVG}, G {LONGEST_GAIN:#05x} held, "
+          f"{LONGEST_TONES} tones, {LONGEST_LEARNING} symbols learning and {LONGEST_JUDGED} judged")
+    print(f"learning: worst tone peaked at {max(worst[:LONGEST_LEARNING]):.1f} dB in symbol "
+          f"{int(np.argmax(worst[:LONGEST_LEARNING]))}, at or below {LOOP_LIMIT_DB} dB from symbol {learned} on")
+    print(f"judged: rms {db(np.sqrt(np.mean(judged ** 2))):.1f} dB, worst {max(worst[LONGEST_LEARNING:]):.1f} dB, "
+          f"{sum(symbol >= LONGEST_LEARNING for symbol in above)} symbols above {LOOP_LIMIT_DB} dB, "
+          f"donor {db(np.sqrt(np.mean(donors[LONGEST_LEARNING:] ** 2))):.1f} dB against e0")
+    print(f"run time {time.monotonic() - start:.0f} s")
+
+    judge_service(loops, LONGEST_LEARNING, LONGEST_AVG)
+
+
+def test_service_judgement_rejects_loop_above_limit():
+    # synthetic: -30 dB everywhere, a learning peak is not judged
+    symbols = LONGEST_LEARNING + LONGEST_JUDGED
+    quiet = np.full((symbols, LONGEST_TONES), 10.0 ** (-30.0 / 20.0))
+    quiet[LONGEST_LEARNING - 1, 5] = 1.0
+    assert judge_service(quiet, LONGEST_LEARNING, LONGEST_AVG) == pytest.approx(-30.0)
+
+    # one tone of one judged symbol 0.1 dB above the limit
+    high = quiet.copy()
+    high[symbols - 100, 17] = 10.0 ** ((LOOP_LIMIT_DB + 0.1) / 20.0)
+    with pytest.raises(AssertionError, match=f"1 of {LONGEST_JUDGED} symbols have a tone above"):
+        judge_service(high, LONGEST_LEARNING, LONGEST_AVG)
+
+    # window shorter than one average length, and a value that is not a number
+    with pytest.raises(AssertionError, match="fewer than one average length"):
+        judge_service(quiet[:-1], LONGEST_LEARNING, LONGEST_AVG)
+    broken = quiet.copy()
+    broken[-1, 0] = np.nan
+    with pytest.raises(AssertionError, match="not finite"):
+        judge_service(broken, LONGEST_LEARNING, LONGEST_AVG)
+
+    # block model at AVG_COUP 4, judged over its own average length
+    loops, _ = held_gain_loops(SHORT_TONES, LONGEST_GAIN, SHORT_AVG, SHORT_AVG,
+                               SHORT_LEARNING + (1 << SHORT_AVG))
+    with pytest.raises(AssertionError, match="above") as error:
+        judge_service(loops, SHORT_LEARNING, SHORT_AVG)
+    print()
+    print(f"AVG_COUP {SHORT_AVG}, rms {db(np.sqrt(np.mean(loops[SHORT_LEARNING:] ** 2))):.1f} dB: {error.value}")

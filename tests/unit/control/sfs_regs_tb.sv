@@ -8,6 +8,9 @@ module sfs_regs_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  localparam logic [31:0] ID_VALUE = 32'h5346_5302;
+  localparam int AVG_COUP_MAX = 13;
+
   logic        clk_half = 1'b0;
   logic        rst_half_n = 1'b1;
   logic        s_axi_aresetn = 1'b1;
@@ -66,7 +69,7 @@ module sfs_regs_tb;
   // REFERENCE MODEL
   function automatic logic [31:0] reset_value(input int index);
     case (index)
-      0: return 32'h5346_5301;
+      0: return ID_VALUE;
       2: return 32'd300;
       3: return 32'd4;
       4: return 32'd4;
@@ -108,7 +111,7 @@ module sfs_regs_tb;
       1: model[index] = merged & 32'h3;
       2: model[index] = clamp(merged, 1, 512);
       3: model[index] = clamp(merged, 1, 8);
-      4: model[index] = clamp(merged, 1, 8);
+      4: model[index] = clamp(merged, 1, AVG_COUP_MAX);
       5: model[index] = clamp(merged, 2, 12);
       6: model[index] = clamp(merged, 1, 32'hFFF);
       default: model[index] = clamp(merged, 0, 32'hFFF);
@@ -339,7 +342,7 @@ module sfs_regs_tb;
       end
       if (s_axi_rvalid) begin
         r_seen = 1'b1;
-        if (s_axi_rdata !== 32'h5346_5301 || s_axi_rresp !== OKAY) fail($sformatf("first read gave %h %s", s_axi_rdata, when));
+        if (s_axi_rdata !== ID_VALUE || s_axi_rresp !== OKAY) fail($sformatf("first read gave %h %s", s_axi_rdata, when));
       end
       #9;
       if (b_seen) s_axi_bready = 1'b0;
@@ -468,6 +471,25 @@ module sfs_regs_tb;
     write_check(8'h04, 32'hFFFF_FFFC);
     read_check(8'h04);
     check_config("after clamping");
+
+  endtask
+
+  task automatic test_stored_values();
+      logic [31:0] data;
+      logic [1:0] resp;
+      logic [7:0] stored_addr [6];
+      logic [31:0] stored_write [6];
+      logic [31:0] stored_value [6];
+    // AVG_COUP AND ID against values given outright, not through the model
+    stored_addr = '{8'h10, 8'h10, 8'h10, 8'h10, 8'h10, 8'h00};
+    stored_write = '{32'd0, 32'd9, 32'(AVG_COUP_MAX), 32'(AVG_COUP_MAX + 1), 32'd15, 32'd0};
+    stored_value = '{32'd1, 32'd9, 32'(AVG_COUP_MAX), 32'(AVG_COUP_MAX), 32'(AVG_COUP_MAX), ID_VALUE};
+    for (int i = 0; i < 6; i++) begin
+      write_check(stored_addr[i], stored_write[i]);
+      axi_read(stored_addr[i], data, resp);
+      if (data !== stored_value[i]) fail($sformatf("write of %0d to %h stored %0d, expected %0d", stored_write[i],
+                                                  stored_addr[i], data, stored_value[i]));
+    end
 
   endtask
 
@@ -756,6 +778,7 @@ module sfs_regs_tb;
     test_closing_window();
     test_aresetn_alone();
     test_both_resets();
+    test_stored_values();
 
     if (errors != 0) $fatal(1, "TEST FAIL sfs_regs: %0d errors", errors);
     $display("TEST PASS sfs_regs");

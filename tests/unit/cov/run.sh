@@ -11,8 +11,11 @@ mkdir -p "$build"
 verilator --binary --timing -j 4 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module tb_cov \
   -Mdir "$build/verilator" -o tb_cov -f "$files" > "$build/verilator.log" 2>&1 \
   || { cat "$build/verilator.log"; exit 1; }
-"$build/verilator/tb_cov"
 
-SIM_DEFINES=FUNCTIONAL "$SIM_RUN" "$files" tb_cov > "$build/fourstate.log" 2>&1 \
-  || { cat "$build/fourstate.log"; exit 1; }
-grep "PASS tb_cov" "$build/fourstate.log"
+# AVG_COUP up to 8, then above 8
+for cases in tests/cases/cov tests/cases/cov_long; do
+  "$build/verilator/tb_cov" +cases=$cases
+  SIM_DEFINES=FUNCTIONAL "$SIM_RUN" "$files" tb_cov +cases=$cases > "$build/fourstate.log" 2>&1 \
+    || { cat "$build/fourstate.log"; exit 1; }
+  grep "PASS tb_cov" "$build/fourstate.log"
+done

@@ -2,7 +2,8 @@
 module tb_cov;
 
   localparam int MAX_BEATS = 256;
-  localparam string CASES = "tests/cases/cov/";
+
+  string cases = "tests/cases/cov/";
 
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
@@ -144,7 +145,7 @@ module tb_cov;
     string line;
     int    fields;
     int    count;
-    file = $fopen({CASES, "beats.txt"}, "r");
+    file = $fopen({cases, "beats.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open beats.txt");
     while ($fgets(line, file) > 0) begin
       if (line.len() < 2 || line[0] == "#") continue;
@@ -154,7 +155,7 @@ module tb_cov;
       beat_count++;
     end
     $fclose(file);
-    file = $fopen({CASES, "hold.txt"}, "r");
+    file = $fopen({cases, "hold.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open hold.txt");
     count = 0;
     while ($fgets(line, file) > 0) begin
@@ -166,7 +167,7 @@ module tb_cov;
     end
     $fclose(file);
     if (count != beat_count || beat_count == 0) $fatal(1, "%0d beats but %0d hold lines", beat_count, count);
-    file = $fopen({CASES, "final.txt"}, "r");
+    file = $fopen({cases, "final.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open final.txt");
     while ($fgets(line, file) > 0) begin
       if (line.len() < 2 || line[0] == "#") continue;
@@ -306,6 +307,9 @@ module tb_cov;
   // Beats are driven at C0 as the clk_qtr ingress register would: every fourth core
   // edge, with beat_valid high for four core cycles.
   initial begin
+    if ($value$plusargs("cases=%s", cases)) begin
+      cases = {cases, "/"};
+    end
     load_vectors();
     repeat (3) @(posedge clk_core);
     rst_core_n <= 1'b1;
@@ -344,7 +348,7 @@ module tb_cov;
       end
     end
     if (errors == 0) begin
-      $display("PASS tb_cov: %0d beats, %0d tones checked", beat_count, final_count);
+      $display("PASS tb_cov: %s, %0d beats, %0d tones checked", cases, beat_count, final_count);
     end else begin
       $fatal(1, "FAIL tb_cov: %0d errors", errors);
     end

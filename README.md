@@ -44,6 +44,12 @@ the synthesized size. The sign-off's size check passes against the locked limits
 
 ## Status
 
+Main is on its way to release 1.2, register clock gating on a new layout of release 1.1's function. Release 1.1's
+patch (`eco/release_1_1.patch`) is applied to the sources, so the RTL, testbench, vectors, model and `design.json` are
+release 1.1's and the ID register reads 0x53465302. `make signoff` now builds and signs off one layout, `sfs`, from
+these sources; the functional ECO's scripts stay in `flow/func_eco.mk` for a next ECO and run only with `ECO_PATCH`
+set. The figures below are still those of release 1.1 until the release 1.2 run replaces them.
+
 Release 1.1 is commit 3cabb85: the functional ECO that widens AVG_COUP to 1 to 13 on the routed database of release
 1.0.1. Its release run on a clean clone gave **SIGNOFF PASS** for both designs: `sfs`, release 1.0.1's layout rebuilt
 (29 checks passed; frozen, rebuilt, levels and faults do not apply, and `--record` wrote the figures), and `sfs_eco`,
@@ -54,7 +60,7 @@ views read back, the hand-off netlist proved equal to the patched RTL by the equ
 timed alone against the sign-off's slacks, the crossing report and the integration tables. The release bars
 (`signoff run signoff/sfs_eco.toml --release`) on the same build gave SIGNOFF PASS for `sfs_eco` as well (32 passed,
 the figures within the record); they leave the kit's extra DRC rules out at this size. Release 1.0.1 (commit 7607259)
-stays rebuildable as it was, and `make signoff` on any later commit rebuilds and signs off both.
+stays rebuildable as it was (section Release 1.0.1).
 
 The sign-off's rtl check had failed at release 1.0 on the solver's take flag chain. Its RTL reader numbers a one-bit
 unpacked array from the last element, so the names of the copies met the netlist's on the wrong registers. The schedule
@@ -120,7 +126,9 @@ come from the ECO's layout; the integration notes' tables too. To rebuild the re
     make signoff SIGNOFF_FLAGS=--record
 
 `make signoff` rebuilds release 1.0.1's layout and then the ECO's, and signs off both, `sfs` and `sfs_eco`, with
-the project's checks on each. The later commits carry the record that the release run wrote, so on them a plain
+the project's checks on each. The sign-off's lock check compares a rebuild with the lock of its time, which held the
+limits alone (`signoff/sfs.limits.toml`, `signoff/sfs_eco.limits.toml`); the testbench and vectors of release 1.1 are
+locked since, as `eco/release_1_1.patch` makes them, and 3cabb85 keeps release 1.0.1's unpatched bench in `tb/`. The commits up to f51cfd2 carry the record that the release run wrote, so on them a plain
 `make signoff` compares its figures with it. Of the later commits, only 69849de and 4112f33 touch sources: the block model looks G up by
 bisection, with a test (`model/tests/test_out_gain.py`) that holds it equal to the former scan; the RTL, the layout's
 scripts and the vectors are unchanged.
@@ -156,6 +164,7 @@ To rebuild the release from a clean checkout, with `build/` empty or a link to a
     git checkout 7607259
     make signoff SIGNOFF_FLAGS=--record
 
+As for release 1.1, a rebuild compares with the lock of its time, the limits alone.
 `--record` is needed at that commit because its `runs/signoff.csv` still holds the figures of release 1.0; the release
 run wrote the new ones, which later commits carry, so on them a plain `make signoff` compares its figures with the
 record. `make signoff` rebuilds synthesis, the layout, the hand-off views (in `build/sfs/handoff/`) and runs the sign-off
