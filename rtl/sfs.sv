@@ -175,6 +175,7 @@ module sfs #(
   sfs_regs u_regs (
     .clk_half        (clk_half),
     .rst_half_n      (rst_half_n),
+    .scan_en         (scan_en),
     .s_axi_aresetn   (s_axi_aresetn),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
@@ -211,6 +212,7 @@ module sfs #(
   sfs_ingress u_ingress (
     .clk_qtr        (clk_qtr),
     .rst_qtr_n      (rst_qtr_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
@@ -244,6 +246,7 @@ module sfs #(
   sfs_cov u_cov (
     .clk_core       (clk_core_g),
     .rst_core_n     (rst_core_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_tone      (beat_tone),
@@ -305,6 +308,7 @@ module sfs #(
   ) u_solver (
     .clk_core_g     (clk_core_g),
     .rst_core_n     (rst_core_n),
+    .scan_en        (scan_en),
     .hold_valid     (hold_valid),
     .hold_tone      (hold_tone),
     .hold_r         (hold_r),
@@ -323,6 +327,7 @@ module sfs #(
   sfs_combiner u_combiner (
     .clk_core     (clk_core_g),
     .rst_core_n   (rst_core_n),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_tone    (beat_tone),
@@ -353,6 +358,7 @@ module sfs #(
   sfs_gain u_gain (
     .clk_core      (clk_core_g),
     .rst_core_n    (rst_core_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_first    (beat_first),
@@ -372,6 +378,7 @@ module sfs #(
   sfs_egress u_egress (
     .clk_qtr      (clk_qtr),
     .rst_qtr_n    (rst_qtr_n),
+    .scan_en      (scan_en),
     .y_valid      (y_valid),
     .y_data       (y_data),
     .y_tone       (y_tone),

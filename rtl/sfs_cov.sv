@@ -4,6 +4,7 @@ module sfs_cov #(
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic [119:0] beat_data,

@@ -2,6 +2,7 @@
 module sfs_egress (
   input  logic        clk_qtr,
   input  logic        rst_qtr_n,
+  input  logic        scan_en,
 
   input  logic        y_valid,
   input  logic [31:0] y_data,

@@ -2,6 +2,7 @@
 module sfs_ingress (
   input  logic         clk_qtr,
   input  logic         rst_qtr_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,

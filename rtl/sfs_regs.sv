@@ -9,6 +9,7 @@ module sfs_regs #(
 ) (
   input  logic        clk_half,
   input  logic        rst_half_n,
+  input  logic        scan_en,
   input  logic        s_axi_aresetn,
 
   input  logic        s_axi_awvalid,

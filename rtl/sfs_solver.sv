@@ -4,6 +4,7 @@ module sfs_solver #(
 ) (
   input  logic         clk_core_g,
   input  logic         rst_core_n,
+  input  logic         scan_en,
   input  logic         hold_valid,
   input  logic [8:0]   hold_tone,
   input  logic [255:0] hold_r,

@@ -23,6 +23,8 @@ module sfs_egress_tb;
   int full_cycles = 0;
   logic [40:0] expect_out [$];
 
+  logic scan_en = 1'b0;
+
   sfs_egress dut (.*);
 
   always #(PERIOD / 2) clk_qtr = ~clk_qtr;

@@ -51,11 +51,14 @@ module sfs_ingress_tb;
   int last_accept_edge = -100;
   int ready_rise_edge = -1;
 
+  logic scan_en = 1'b0;
+
   sfs_ingress dut (.*);
 
   sfs_egress u_egress (
     .clk_qtr      (clk_qtr),
     .rst_qtr_n    (rst_qtr_n),
+    .scan_en      (1'b0),
     .y_valid      (y_valid),
     .y_data       (y_data),
     .y_tone       (y_tone),

@@ -51,6 +51,8 @@ module sfs_regs_tb;
   int ar_edge;
   logic [31:0] model [0:12];
 
+  logic scan_en = 1'b0;
+
   sfs_regs dut (.*);
 
   always #(PERIOD / 2) clk_half = ~clk_half;

@@ -36,6 +36,7 @@ module tb_cov;
   sfs_cov dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
+    .scan_en        (1'b0),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_tone      (beat_tone),

@@ -20,6 +20,8 @@ module sfs_gain_tb;
   wire  [15:0]  residual;
   wire  [31:0]  symbol_count;
 
+  logic scan_en = 1'b0;
+
   sfs_gain dut (.*);
 
   always #4 clk_core = ~clk_core;

@@ -25,6 +25,7 @@ module sfs_solver_tb #(
   sfs_solver #(.SOLVER_MULTS(SOLVER_MULTS)) dut (
     .clk_core_g     (clk),
     .rst_core_n     (rst_n),
+    .scan_en        (1'b0),
     .hold_valid     (hold_valid),
     .hold_tone      (hold_tone),
     .hold_r         (hold_r),
