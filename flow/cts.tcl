@@ -83,21 +83,66 @@ foreach net $trunk_nets {
 }
 puts "clock nets: [llength $trunk_nets] trunk, [llength $leaf_nets] leaf"
 
+# REGISTER CLOCK GATES
+# Every gate behind the clock root drives one buffer of the tree's list, so that each gated branch
+# has the same cells below its gate. The tree builder counts the gate and its branch as the delay of
+# the gate's clock pin and balances the pin against the ungated registers.
+set clock_gates [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_clkgen.* [$inst getName]] ? $inst : [continue]}
+}]
+foreach gate $clock_gates {
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+    }]
+    if {[llength $loads] != 1 || [lindex $loads 0] ni $::env(CTS_BUF_LIST)} {
+        error "clock gate [$gate getName] drives $loads, not one buffer of the tree's list"
+    }
+}
+puts "register clock gates: [llength $clock_gates], each driving one buffer"
+
 # SRAM CLOCKS
-# The SRAM clock pins move from their leaf buffers to the net that feeds those buffers, one tree level
-# ahead of the registers, so that the read path gains the leaf's delay. Where that net already drives
-# the fanout limit, a buffer like its driver, fed from the level above, drives them instead. A leaf
-# that is left without loads goes.
+# The SRAM clock pins move one tree level ahead of a register leaf, so that the read path gains the
+# leaf's delay. The leaf is the SRAM pin's own when it drives only registers and SRAMs, else the
+# nearest one that does: a net that also feeds a clock gate lies higher in the tree, and a move from
+# there would put the SRAM a gated branch ahead of the registers. Where the feed net already drives the
+# fanout limit, a buffer like its driver, fed from the level above, drives them instead. A leaf that
+# is left without loads goes.
 proc loads {net} {
     expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
 }
+proc register_leaf {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master findMTerm Q] eq "NULL" && ![$master isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+set register_leaves [lmap net $leaf_nets {expr {[register_leaf $net] ? $net : [continue]}}]
 set srams [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq $::env(SRAM_MASTER) ? $inst : [continue]}
 }]
 set leaf_pins [dict create]
+set moved_to_other_leaf 0
 foreach inst $srams {
     set clock_pin [$inst findITerm A_CLK]
-    dict lappend leaf_pins [[$clock_pin getNet] getName] $clock_pin
+    set leaf_net [$clock_pin getNet]
+    if {![register_leaf $leaf_net]} {
+        lassign [$clock_pin getAvgXY] found x y
+        set best ""
+        foreach net $register_leaves {
+            lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        set leaf_net $best
+        incr moved_to_other_leaf
+    }
+    dict lappend leaf_pins [$leaf_net getName] $clock_pin
 }
 set early_buffers 0
 dict for {leaf_name clock_pins} $leaf_pins {
@@ -121,15 +166,16 @@ dict for {leaf_name clock_pins} $leaf_pins {
         $buffer setPlacementStatus PLACED
     }
     foreach clock_pin $clock_pins {
+        set old_net [$clock_pin getNet]
         $clock_pin disconnect
         $clock_pin connect $feed_net
-    }
-    if {[loads $leaf_net] == 0} {
-        odb::dbInst_destroy $leaf_buffer
-        odb::dbNet_destroy $leaf_net
+        if {[loads $old_net] == 0} {
+            odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
+            odb::dbNet_destroy $old_net
+        }
     }
 }
-puts "SRAM clock pins taken one level early, $early_buffers buffers added"
+puts "SRAM clock pins taken one level ahead of a register leaf, $moved_to_other_leaf from a leaf that fed a gate, $early_buffers buffers added"
 
 # CONSTRAINTS
 # Port budgets follow the built tree, so the constraints are read again.
