@@ -83,6 +83,13 @@ module sfs_cov #(
 
   assign start = beat_valid & ~seen;
 
+  // The gates of registers with an asynchronous reset also open while the core
+  // reset is held. A reset held from power-up makes no falling edge in simulation,
+  // so these registers would otherwise stay unknown until their first load.
+  logic in_reset;
+
+  assign in_reset = ~rst_core_n;
+
   always_comb begin
     if (start) begin
       step_next = 4'd1;
@@ -117,15 +124,28 @@ module sfs_cov #(
   end
 
   // INITIALIZATION SWEEP
+  logic clk_sweep;
+
+  sfs_clock_gate u_gate_sweep (
+    .clk         (clk_core),
+    .enable      (init_active),
+    .test_enable (scan_en),
+    .gclk        (clk_sweep)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       init_active <= 1'b1;
+    end else if (init_active & (init_addr == 9'd511)) begin
+      init_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_sweep or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       init_addr <= 9'd0;
-    end else if (init_active) begin
+    end else begin
       init_addr <= init_addr + 9'd1;
-      if (init_addr == 9'd511) begin
-        init_active <= 1'b0;
-      end
     end
   end
 
@@ -314,6 +334,8 @@ module sfs_cov #(
   logic [22:0]        square_first;
   logic [22:0]        power_round;
   logic [15:0]        power;
+  logic               clk_square;
+  logic               clk_power;
 
   always_ff @(posedge clk_core) begin
     square_operand <= (step == 4'd1) ? sample_q[4] : sample_i[4];
@@ -328,13 +350,26 @@ module sfs_cov #(
 
   assign power_round = 23'((24'(square_first) + 24'(square[22:0]) + 24'd1) >> 1);
 
-  always_ff @(posedge clk_core) begin
-    if (step == 4'd2) begin
-      square_first <= square[22:0];
-    end
-    if (step == 4'd3) begin
-      power <= (|power_round[22:16]) ? 16'hFFFF : power_round[15:0];
-    end
+  sfs_clock_gate u_gate_square (
+    .clk         (clk_core),
+    .enable      (step == 4'd2),
+    .test_enable (scan_en),
+    .gclk        (clk_square)
+  );
+
+  sfs_clock_gate u_gate_power (
+    .clk         (clk_core),
+    .enable      (step == 4'd3),
+    .test_enable (scan_en),
+    .gclk        (clk_power)
+  );
+
+  always_ff @(posedge clk_square) begin
+    square_first <= square[22:0];
+  end
+
+  always_ff @(posedge clk_power) begin
+    power <= (|power_round[22:16]) ? 16'hFFFF : power_round[15:0];
   end
 
   // BLEND CONTROL
@@ -354,6 +389,7 @@ module sfs_cov #(
   logic               coupling_next;
   logic [3:0]         align_exponent;
   logic [3:0]         k_less;
+  logic               clk_copy;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
@@ -384,10 +420,19 @@ module sfs_cov #(
     end else begin
       align_exponent <= r_exponent_new;
     end
-    if (step == 4'd2) begin
-      r_exponent_old <= r_exponent_read;
-      p_exponent_old <= dout[4][55:52];
-    end
+  end
+
+  // The two exponents and the old sigma_t^2 share this gate.
+  sfs_clock_gate u_gate_copy (
+    .clk         (clk_core),
+    .enable      (step == 4'd2),
+    .test_enable (scan_en),
+    .gclk        (clk_copy)
+  );
+
+  always_ff @(posedge clk_copy) begin
+    r_exponent_old <= r_exponent_read;
+    p_exponent_old <= dout[4][55:52];
   end
 
   // fields of unit A and unit B for groups 1 to 12
@@ -521,25 +566,40 @@ module sfs_cov #(
   logic [AVG_COUP_MAX-1:0]     sigma_dither;
   logic [SIGMA_TOTAL_BITS-1:0] sigma_total;
   logic [15:0]                 sigma;
+  logic                        clk_dither;
+  logic                        clk_sigma;
 
   assign sigma_draw = AVG_COUP_MAX'({dither[23:16], dither[31:24]});
 
-  always_ff @(posedge clk_core) begin
-    if (step == 4'd2) begin
-      sigma_old <= {dout[5][63:56], dout[4][63:56]};
-    end
-    if (step == STEP_FIRST_BLEND) begin
-      sigma_dither <= sigma_draw & ~((DRAW_ONES << 1) << coup_less);
-    end
+  always_ff @(posedge clk_copy) begin
+    sigma_old <= {dout[5][63:56], dout[4][63:56]};
+  end
+
+  sfs_clock_gate u_gate_dither (
+    .clk         (clk_core),
+    .enable      (step == STEP_FIRST_BLEND),
+    .test_enable (scan_en),
+    .gclk        (clk_dither)
+  );
+
+  always_ff @(posedge clk_dither) begin
+    sigma_dither <= sigma_draw & ~((DRAW_ONES << 1) << coup_less);
   end
 
   assign sigma_total = ((SIGMA_TOTAL_BITS'(sigma_old) << 1) << coup_less) - SIGMA_TOTAL_BITS'(sigma_old)
                        + SIGMA_TOTAL_BITS'(power) + SIGMA_TOTAL_BITS'(sigma_dither);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  sfs_clock_gate u_gate_sigma (
+    .clk         (clk_core),
+    .enable      ((step == STEP_SIGMA) | in_reset),
+    .test_enable (scan_en),
+    .gclk        (clk_sigma)
+  );
+
+  always_ff @(posedge clk_sigma or negedge rst_core_n) begin
     if (!rst_core_n) begin
       sigma <= 16'd0;
-    end else if (step == STEP_SIGMA) begin
+    end else begin
       sigma <= 16'((sigma_total >> 1) >> coup_less);
     end
   end
@@ -566,6 +626,8 @@ module sfs_cov #(
   logic               normalize_r;
   logic               normalize_p;
   logic [15:0]        normalized [2];
+  logic               clk_r_decision;
+  logic               clk_p_decision;
 
   always_comb begin
     r_magnitude = diagonal[0] | diagonal[1] | diagonal[2] | diagonal[3];
@@ -592,42 +654,55 @@ module sfs_cov #(
   assign p_grow_now = |p_magnitude[22:12];
   assign p_shrink_now = ~|p_magnitude[22:11] & (p_exponent_old != 4'd0);
 
-  always_ff @(posedge clk_core) begin
-    if (step == STEP_R_DECIDE) begin
-      r_grow <= r_grow_now;
-      r_shrink <= r_shrink_now;
-      r_up <= r_up_now;
-    end
-    if (step == STEP_P_DECIDE) begin
-      p_grow <= p_grow_now;
-      p_shrink <= p_shrink_now;
-      p_up <= p_up_now;
+  // decision and new exponent of R
+  sfs_clock_gate u_gate_r_decision (
+    .clk         (clk_core),
+    .enable      ((step == STEP_R_DECIDE) | in_reset),
+    .test_enable (scan_en),
+    .gclk        (clk_r_decision)
+  );
+
+  always_ff @(posedge clk_r_decision) begin
+    r_grow <= r_grow_now;
+    r_shrink <= r_shrink_now;
+    r_up <= r_up_now;
+  end
+
+  always_ff @(posedge clk_r_decision or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      r_exponent_new <= 4'd0;
+    end else if (r_grow_now) begin
+      r_exponent_new <= r_exponent_old + r_up_now;
+    end else if (r_shrink_now) begin
+      r_exponent_new <= r_exponent_old - 4'd1;
+    end else begin
+      r_exponent_new <= r_exponent_old;
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // decision and new exponent of p
+  sfs_clock_gate u_gate_p_decision (
+    .clk         (clk_core),
+    .enable      ((step == STEP_P_DECIDE) | in_reset),
+    .test_enable (scan_en),
+    .gclk        (clk_p_decision)
+  );
+
+  always_ff @(posedge clk_p_decision) begin
+    p_grow <= p_grow_now;
+    p_shrink <= p_shrink_now;
+    p_up <= p_up_now;
+  end
+
+  always_ff @(posedge clk_p_decision or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      r_exponent_new <= 4'd0;
       p_exponent_new <= 4'd0;
+    end else if (p_grow_now) begin
+      p_exponent_new <= p_exponent_old + p_up_now;
+    end else if (p_shrink_now) begin
+      p_exponent_new <= p_exponent_old - 4'd1;
     end else begin
-      if (step == STEP_R_DECIDE) begin
-        if (r_grow_now) begin
-          r_exponent_new <= r_exponent_old + r_up_now;
-        end else if (r_shrink_now) begin
-          r_exponent_new <= r_exponent_old - 4'd1;
-        end else begin
-          r_exponent_new <= r_exponent_old;
-        end
-      end
-      if (step == STEP_P_DECIDE) begin
-        if (p_grow_now) begin
-          p_exponent_new <= p_exponent_old + p_up_now;
-        end else if (p_shrink_now) begin
-          p_exponent_new <= p_exponent_old - 4'd1;
-        end else begin
-          p_exponent_new <= p_exponent_old;
-        end
-      end
+      p_exponent_new <= p_exponent_old;
     end
   end
 
@@ -662,78 +737,106 @@ module sfs_cov #(
   assign normalized[1] = normalize(head[1], grow, shrink, up);
 
   // BLENDED VALUES
-  logic [15:0] off_field [12];         // R10 to R32, I and Q
+  // Every pair of fields has a gate of its own, open at its blend step and, in the
+  // two chains, at every normalization step.
+  logic [15:0]        off_field [12];  // R10 to R32, I and Q
+  logic signed [23:0] coupling_shifted [8];
+  logic               clk_diagonal_head;
+  logic               clk_diagonal_tail;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      coupling_shifted[index] = coupling_value[index + 2];
+    end
+    coupling_shifted[6] = 24'(signed'(normalized[0]));
+    coupling_shifted[7] = 24'(signed'(normalized[1]));
+  end
+
+  // R00 and R11, the head of the diagonal chain
+  sfs_clock_gate u_gate_diagonal_head (
+    .clk         (clk_core),
+    .enable      ((step == 4'd3) | normalize_r | in_reset),
+    .test_enable (scan_en),
+    .gclk        (clk_diagonal_head)
+  );
+
+  always_ff @(posedge clk_diagonal_head or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      diagonal <= '{default: 24'sd0};
-      coupling_value <= '{default: 24'sd0};
-      off_field <= '{default: 16'd0};
+      diagonal[0] <= 24'sd0;
+      diagonal[1] <= 24'sd0;
+    end else if (normalize_r) begin
+      diagonal[0] <= diagonal[2];
+      diagonal[1] <= diagonal[3];
     end else begin
-      case (step)
-        4'd3: begin
-          diagonal[0] <= new_a;
-          diagonal[1] <= new_b;
-        end
-        4'd4: begin
-          diagonal[2] <= new_a;
-          diagonal[3] <= new_b;
-        end
-        4'd5: begin
-          coupling_value[0] <= new_a;
-          coupling_value[1] <= new_b;
-        end
-        4'd6: begin
-          coupling_value[2] <= new_a;
-          coupling_value[3] <= new_b;
-        end
-        4'd7: begin
-          coupling_value[4] <= new_a;
-          coupling_value[5] <= new_b;
-        end
-        4'd8: begin
-          coupling_value[6] <= new_a;
-          coupling_value[7] <= new_b;
-        end
-        4'd9: begin
-          off_field[0] <= new_a[15:0];
-          off_field[1] <= new_b[15:0];
-        end
-        4'd10: begin
-          off_field[2] <= new_a[15:0];
-          off_field[3] <= new_b[15:0];
-        end
-        4'd11: begin
-          off_field[4] <= new_a[15:0];
-          off_field[5] <= new_b[15:0];
-        end
-        4'd12: begin
-          off_field[6] <= new_a[15:0];
-          off_field[7] <= new_b[15:0];
-        end
-        4'd13: begin
-          off_field[8] <= new_a[15:0];
-          off_field[9] <= new_b[15:0];
-        end
-        4'd14: begin
-          off_field[10] <= new_a[15:0];
-          off_field[11] <= new_b[15:0];
-        end
-        default: begin
-        end
-      endcase
-      if (normalize_r) begin
-        diagonal[0] <= diagonal[2];
-        diagonal[1] <= diagonal[3];
-        diagonal[2] <= 24'(signed'(normalized[0]));
-        diagonal[3] <= 24'(signed'(normalized[1]));
+      diagonal[0] <= new_a;
+      diagonal[1] <= new_b;
+    end
+  end
+
+  // R22 and R33, the tail
+  sfs_clock_gate u_gate_diagonal_tail (
+    .clk         (clk_core),
+    .enable      ((step == 4'd4) | normalize_r | in_reset),
+    .test_enable (scan_en),
+    .gclk        (clk_diagonal_tail)
+  );
+
+  always_ff @(posedge clk_diagonal_tail or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      diagonal[2] <= 24'sd0;
+      diagonal[3] <= 24'sd0;
+    end else if (normalize_r) begin
+      diagonal[2] <= 24'(signed'(normalized[0]));
+      diagonal[3] <= 24'(signed'(normalized[1]));
+    end else begin
+      diagonal[2] <= new_a;
+      diagonal[3] <= new_b;
+    end
+  end
+
+  // p0 to p3, blended at steps 5 to 8
+  for (genvar pair = 0; pair < 4; pair++) begin : g_coupling
+    logic clk_coupling;
+
+    sfs_clock_gate u_gate_coupling (
+      .clk         (clk_core),
+      .enable      ((step == 4'(5 + pair)) | normalize_p | in_reset),
+      .test_enable (scan_en),
+      .gclk        (clk_coupling)
+    );
+
+    always_ff @(posedge clk_coupling or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        coupling_value[2 * pair] <= 24'sd0;
+        coupling_value[2 * pair + 1] <= 24'sd0;
+      end else if (normalize_p) begin
+        coupling_value[2 * pair] <= coupling_shifted[2 * pair];
+        coupling_value[2 * pair + 1] <= coupling_shifted[2 * pair + 1];
+      end else begin
+        coupling_value[2 * pair] <= new_a;
+        coupling_value[2 * pair + 1] <= new_b;
       end
-      if (normalize_p) begin
-        for (int index = 0; index < 6; index++) begin
-          coupling_value[index] <= coupling_value[index + 2];
-        end
-        coupling_value[6] <= 24'(signed'(normalized[0]));
-        coupling_value[7] <= 24'(signed'(normalized[1]));
+    end
+  end
+
+  // R10 to R32, blended at steps 9 to 14
+  for (genvar pair = 0; pair < 6; pair++) begin : g_off_field
+    logic clk_off_field;
+
+    sfs_clock_gate u_gate_off_field (
+      .clk         (clk_core),
+      .enable      ((step == 4'(9 + pair)) | in_reset),
+      .test_enable (scan_en),
+      .gclk        (clk_off_field)
+    );
+
+    always_ff @(posedge clk_off_field or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        off_field[2 * pair] <= 16'd0;
+        off_field[2 * pair + 1] <= 16'd0;
+      end else begin
+        off_field[2 * pair] <= new_a[15:0];
+        off_field[2 * pair + 1] <= new_b[15:0];
       end
     end
   end
@@ -743,6 +846,9 @@ module sfs_cov #(
   // sign-extended in the 14-bit fields the solver reads, and neither exponent is
   // passed on.
   logic [13:0] hold_field [8];
+  logic        clk_hold_tag;
+  logic        clk_hold_r;
+  logic        clk_hold_p;
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
@@ -760,15 +866,42 @@ module sfs_cov #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (step == STEP_LAST_BLEND) begin
-      hold_tone <= beat_tone;
-      hold_loading <= sym_loading;
-      hold_freeze <= sym_freeze;
-      hold_r <= {new_b[15:0], new_a[15:0], din[3][31:0], din[2], din[1], din[0]};
-      hold_p <= {sigma[15:8], hold_field[7], hold_field[6], hold_field[5], hold_field[4],
-                 sigma[7:0], hold_field[3], hold_field[2], hold_field[1], hold_field[0]};
-    end
+  // The holding register's 398 bits take one gate per register group, so that the
+  // flops of each gate can sit together.
+  sfs_clock_gate u_gate_hold_tag (
+    .clk         (clk_core),
+    .enable      (step == STEP_LAST_BLEND),
+    .test_enable (scan_en),
+    .gclk        (clk_hold_tag)
+  );
+
+  sfs_clock_gate u_gate_hold_r (
+    .clk         (clk_core),
+    .enable      (step == STEP_LAST_BLEND),
+    .test_enable (scan_en),
+    .gclk        (clk_hold_r)
+  );
+
+  sfs_clock_gate u_gate_hold_p (
+    .clk         (clk_core),
+    .enable      (step == STEP_LAST_BLEND),
+    .test_enable (scan_en),
+    .gclk        (clk_hold_p)
+  );
+
+  always_ff @(posedge clk_hold_tag) begin
+    hold_tone <= beat_tone;
+    hold_loading <= sym_loading;
+    hold_freeze <= sym_freeze;
+  end
+
+  always_ff @(posedge clk_hold_r) begin
+    hold_r <= {new_b[15:0], new_a[15:0], din[3][31:0], din[2], din[1], din[0]};
+  end
+
+  always_ff @(posedge clk_hold_p) begin
+    hold_p <= {sigma[15:8], hold_field[7], hold_field[6], hold_field[5], hold_field[4],
+               sigma[7:0], hold_field[3], hold_field[2], hold_field[1], hold_field[0]};
   end
 
   // WRITE DATA

@@ -1,3 +1,5 @@
+rtl/sfs_clock_gate.sv
+tests/sim/sg13g2_cells.sv
 rtl/sfs_cov.sv
 rtl/sfs_cov_blend.sv
 rtl/sfs_cov_lfsr.sv
