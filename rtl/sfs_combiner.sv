@@ -145,15 +145,24 @@ module sfs_combiner (
   logic signed [31:0] sum_q;
   logic signed [31:0] base_i;
   logic signed [31:0] base_q;
+  logic               load_sum;
+  logic               clk_sum;
 
   assign base_i = (step == STEP_FIRST_SUM) ? 32'sd0 : sum_i;
   assign base_q = (step == STEP_FIRST_SUM) ? 32'sd0 : sum_q;
 
-  always_ff @(posedge clk_core) begin
-    if ((step >= STEP_FIRST_SUM) && (step <= STEP_LAST_SUM)) begin
-      sum_i <= base_i + 32'(product[0]) + 32'(product[1]);
-      sum_q <= base_q + 32'(product[2]) - 32'(product[3]);
-    end
+  assign load_sum = (step >= STEP_FIRST_SUM) & (step <= STEP_LAST_SUM);
+
+  sfs_clock_gate u_gate_sum (
+    .clk         (clk_core),
+    .enable      (load_sum),
+    .test_enable (scan_en),
+    .gclk        (clk_sum)
+  );
+
+  always_ff @(posedge clk_sum) begin
+    sum_i <= base_i + 32'(product[0]) + 32'(product[1]);
+    sum_q <= base_q + 32'(product[2]) - 32'(product[3]);
   end
 
   // ROUND AND SATURATE
@@ -169,6 +178,8 @@ module sfs_combiner (
   assign y_q = (rounded_q > 21'sd32767) ? 16'h7FFF : (rounded_q < -21'sd32768) ? 16'h8000 : rounded_q[15:0];
 
   // OUTPUT
+  logic clk_output;
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       y_valid <= 1'b0;
@@ -177,11 +188,16 @@ module sfs_combiner (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (step == STEP_OUTPUT) begin
-      y_data <= {y_q, y_i};
-      y_tone <= beat_tone;
-    end
+  sfs_clock_gate u_gate_output (
+    .clk         (clk_core),
+    .enable      (step == STEP_OUTPUT),
+    .test_enable (scan_en),
+    .gclk        (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
+    y_data <= {y_q, y_i};
+    y_tone <= beat_tone;
   end
 
 endmodule
