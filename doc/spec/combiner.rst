@@ -92,3 +92,22 @@ combinationally on ``beat_valid``, ``seen`` and ``init_active``, not on
 ``wt_wr_valid``. A write can therefore never meet the read of the same tone in
 one cycle, and a beat reads the weights of every write accepted before its C1.
 A write that is held back by the read is accepted at C2.
+
+
+Clock gates
+~~~~~~~~~~~
+
+The two banks that load on a step decode are clocked through their own
+``sfs_clock_gate``, with ``scan_en`` as the test enable. The weight read data
+and the products load every cycle, and ``step`` (4 bits) keeps its
+multiplexer.
+
+=================  ==========================  =====  ================================================
+Gate               Registers                   Bits   Enable
+=================  ==========================  =====  ================================================
+``u_gate_sum``     ``sum_i``, ``sum_q``        64     ``load_sum``, steps 3 to 6, a compare of the step
+                                                      counter
+``u_gate_output``  ``y_data``, ``y_tone``      41     step 10, a decode of the step counter
+Total, 2 gates     flip-flops behind a gate,   105
+                   of the unit's 351
+=================  ==========================  =====  ================================================

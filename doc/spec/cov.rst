@@ -369,3 +369,51 @@ writes 0 everywhere and leaves both exponents at 0. ``init_done`` is the
 inverse of ``init_active``. The combiner writes w = e0 into the weight memories
 at the same edges. The memories are also written at address 0 while the reset
 is held, which is harmless.
+
+
+Clock gates
+~~~~~~~~~~~
+
+Every register bank of 8 bits or more that loads on a condition is clocked
+through its own ``sfs_clock_gate``, with ``scan_en`` as the test enable. In the
+enables, step is the slot step counter, and reset means that ``rst_core_n`` is
+low. Banks with an asynchronous reset keep it, and their gates also open while
+the reset is held, because a reset held from power-up makes no falling edge in
+simulation.
+
+===================================  ==========================================  =====  ==========================================
+Gate                                 Registers                                   Bits   Enable
+===================================  ==========================================  =====  ==========================================
+``u_gate_sweep``                     ``init_addr``                               9      ``init_active``, a register
+``u_gate_square``                    ``square_first``                            23     step 2, a decode of the step counter
+``u_gate_power``                     ``power``                                   16     step 3, a decode
+``u_gate_copy``                      ``r_exponent_old``, ``p_exponent_old``,     24     step 2, a decode
+                                     ``sigma_old``
+``u_gate_dither``                    ``sigma_dither``                            13     step 3, a decode
+``u_gate_sigma``                     ``sigma``                                   16     step 4 or reset
+``u_gate_r_decision``                ``r_grow``, ``r_shrink``, ``r_up``,         10     step 5 or reset
+                                     ``r_exponent_new``
+``u_gate_p_decision``                ``p_grow``, ``p_shrink``, ``p_up``,         10     step 9 or reset
+                                     ``p_exponent_new``
+``u_gate_diagonal_head``             ``diagonal[0:1]``                           48     step 3, ``normalize_r`` (a register) or
+                                                                                        reset
+``u_gate_diagonal_tail``             ``diagonal[2:3]``                           48     step 4, ``normalize_r`` or reset
+``g_coupling[k].u_gate_coupling``    ``coupling_value[2k:2k+1]``, k = 0 to 3     4x48   step 5 + k, ``normalize_p`` (a register)
+                                                                                        or reset
+``g_off_field[k].u_gate_off_field``  ``off_field[2k:2k+1]``, k = 0 to 5          6x32   step 9 + k or reset
+``u_gate_hold_tag``                  ``hold_tone``, ``hold_loading``,            14     step 14, a decode
+                                     ``hold_freeze``
+``u_gate_hold_r``                    ``hold_r``                                  256    step 14, a decode
+``u_gate_hold_p``                    ``hold_p``                                  128    step 14, a decode
+Total, 23 gates                      flip-flops behind a gate, of the unit's     999
+                                     1,808
+===================================  ==========================================  =====  ==========================================
+
+The rest load every cycle, except four registers that keep their multiplexer.
+``cov_less`` and ``coup_less`` load at the beat's start but hold only 7 bits,
+and ``init_active`` and ``hold_valid`` are single bits. The dither generator
+(``u_lfsr.state``, 32 bits) also keeps its multiplexer. Its reset value is not
+zero, so with its gate closed during the reset it would start at zero in a
+simulation whose reset makes no edge. With its gate opened by the reset, it
+moves one step at the release in the unit bench, where the release is seen at
+the clock edge itself.
