@@ -37,6 +37,7 @@ module sfs_gain (
   logic [11:0] current_step;
   logic        current_freeze;
   logic        current_frozen;
+  logic        clk_current;
 
   assign before_end = start_q & beat_first & ~previous_last;
 
@@ -55,16 +56,21 @@ module sfs_gain (
     end
   end
 
+  sfs_clock_gate u_gate_current (
+    .clk         (clk_core),
+    .enable      (start_q),
+    .test_enable (scan_en),
+    .gclk        (clk_current)
+  );
+
   // The symbol's settings are copied at C2, after any job of the previous
   // symbol has taken the old copy at the same edge.
-  always_ff @(posedge clk_core) begin
-    if (start_q) begin
-      current_min <= sym_gain_min;
-      current_max <= sym_gain_max;
-      current_step <= sym_gain_step;
-      current_freeze <= sym_ctrl[1];
-      current_frozen <= sym_ctrl[0];
-    end
+  always_ff @(posedge clk_current) begin
+    current_min <= sym_gain_min;
+    current_max <= sym_gain_max;
+    current_step <= sym_gain_step;
+    current_freeze <= sym_ctrl[1];
+    current_frozen <= sym_ctrl[0];
   end
 
   // COMBINER OUTPUT CAPTURE
@@ -168,6 +174,13 @@ module sfs_gain (
   logic               tone_counts;
   logic               job_end;
   logic               job_fire;
+  logic               load_accumulator;
+  logic               load_reference;
+  logic               clk_tone_i;
+  logic               clk_tone_q;
+  logic               clk_tone_b;
+  logic               clk_accumulator;
+  logic               clk_reference;
 
   assign after_check = y_pipe[5];
   assign after_end = after_check & y_last;
@@ -182,28 +195,80 @@ module sfs_gain (
 
   // The tone registers hold until C14 of the next beat, at least 12 cycles
   // after the job, and the job stages read them up to J + 2.
-  always_ff @(posedge clk_core) begin
-    if (y_pipe[2]) begin
-      tone_i <= 29'(product_0) + 29'(product_1);
+  sfs_clock_gate u_gate_tone_i (
+    .clk         (clk_core),
+    .enable      (y_pipe[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_tone_i)
+  );
+
+  sfs_clock_gate u_gate_tone_q (
+    .clk         (clk_core),
+    .enable      (y_pipe[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_tone_q)
+  );
+
+  sfs_clock_gate u_gate_tone_b (
+    .clk         (clk_core),
+    .enable      (y_pipe[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_tone_b)
+  );
+
+  always_ff @(posedge clk_tone_i) begin
+    tone_i <= 29'(product_0) + 29'(product_1);
+  end
+
+  always_ff @(posedge clk_tone_q) begin
+    tone_q <= 29'(product_0) - 29'(product_1);
+  end
+
+  always_ff @(posedge clk_tone_b) begin
+    tone_b <= 24'(product_0) + 24'(product_1);
+  end
+
+  // A gate of a register with a reset also opens while the reset is low. A
+  // reset that is low from time zero has no falling edge in simulation, and
+  // such a register would otherwise take it at a clock edge that never comes.
+  assign load_accumulator = (y_pipe[4] & ~group_restart) | ~rst_core_n;
+  assign load_reference = group_full | ~rst_core_n;
+
+  sfs_clock_gate u_gate_accumulator (
+    .clk         (clk_core),
+    .enable      (load_accumulator),
+    .test_enable (scan_en),
+    .gclk        (clk_accumulator)
+  );
+
+  sfs_clock_gate u_gate_reference (
+    .clk         (clk_core),
+    .enable      (load_reference),
+    .test_enable (scan_en),
+    .gclk        (clk_reference)
+  );
+
+  always_ff @(posedge clk_accumulator or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      acc_b <= 27'd0;
+    end else begin
+      acc_b <= (group_fresh ? 27'd0 : acc_b) + 27'(product_0) + 27'(product_1);
     end
-    if (y_pipe[3]) begin
-      tone_q <= 29'(product_0) - 29'(product_1);
-    end
-    if (y_pipe[4]) begin
-      tone_b <= 24'(product_0) + 24'(product_1);
+  end
+
+  always_ff @(posedge clk_reference or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reference <= 27'd0;
+    end else begin
+      reference <= acc_b;
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      acc_b <= 27'd0;
-      reference <= 27'd0;
       group_beats <= 4'd0;
       group_fresh <= 1'b1;
     end else begin
-      if (group_full) begin
-        reference <= acc_b;
-      end
       if (group_restart) begin
         group_beats <= 4'd0;
         group_fresh <= 1'b1;
@@ -212,7 +277,6 @@ module sfs_gain (
           group_beats <= group_beats + 4'd1;
         end
         if (y_pipe[4]) begin
-          acc_b <= (group_fresh ? 27'd0 : acc_b) + 27'(product_0) + 27'(product_1);
           group_fresh <= 1'b0;
         end
       end
@@ -260,6 +324,7 @@ module sfs_gain (
   logic [11:0] job_step;
   logic        job_freeze;
   logic        job_frozen;
+  logic        clk_job;
 
   assign magnitude_i = tone_i[28] ? 28'(-tone_i) : tone_i[27:0];
   assign magnitude_q = tone_q[28] ? 28'(-tone_q) : tone_q[27:0];
@@ -273,16 +338,21 @@ module sfs_gain (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (job_fire) begin
-      job_ends <= job_end;
-      job_counts <= tone_counts;
-      job_min <= current_min;
-      job_max <= current_max;
-      job_step <= current_step;
-      job_freeze <= current_freeze;
-      job_frozen <= current_frozen;
-    end
+  sfs_clock_gate u_gate_job (
+    .clk         (clk_core),
+    .enable      (job_fire),
+    .test_enable (scan_en),
+    .gclk        (clk_job)
+  );
+
+  always_ff @(posedge clk_job) begin
+    job_ends <= job_end;
+    job_counts <= tone_counts;
+    job_min <= current_min;
+    job_max <= current_max;
+    job_step <= current_step;
+    job_freeze <= current_freeze;
+    job_frozen <= current_frozen;
   end
 
   // LEADING ONES (J + 1)
@@ -293,6 +363,7 @@ module sfs_gain (
   logic [4:0]  norm_a_top;
   logic [4:0]  norm_b_top;
   logic        norm_zero;
+  logic        clk_leading;
 
   assign magnitude_or = magnitude_i | magnitude_q;
 
@@ -322,12 +393,17 @@ module sfs_gain (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (job_pulse) begin
-      norm_a_top <= a_top;
-      norm_b_top <= b_top;
-      norm_zero <= (magnitude_or == 28'd0);
-    end
+  sfs_clock_gate u_gate_leading (
+    .clk         (clk_core),
+    .enable      (job_pulse),
+    .test_enable (scan_en),
+    .gclk        (clk_leading)
+  );
+
+  always_ff @(posedge clk_leading) begin
+    norm_a_top <= a_top;
+    norm_b_top <= b_top;
+    norm_zero <= (magnitude_or == 28'd0);
   end
 
   // NORMALIZATION (J + 2)
@@ -339,6 +415,7 @@ module sfs_gain (
   logic [34:0] wide_b;
   logic [11:0] b_norm;
   logic [5:0]  exponent_base;
+  logic        clk_normalized;
 
   assign wide_i = {magnitude_i, 10'd0} >> norm_a_top;
   assign wide_q = {magnitude_q, 10'd0} >> norm_a_top;
@@ -352,13 +429,18 @@ module sfs_gain (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (norm_pulse) begin
-      part_i <= wide_i[10:0];
-      part_q <= wide_q[10:0];
-      b_norm <= wide_b[11:0];
-      exponent_base <= 6'(6'd30 + {1'b0, norm_a_top} - {1'b0, norm_b_top});
-    end
+  sfs_clock_gate u_gate_normalized (
+    .clk         (clk_core),
+    .enable      (norm_pulse),
+    .test_enable (scan_en),
+    .gclk        (clk_normalized)
+  );
+
+  always_ff @(posedge clk_normalized) begin
+    part_i <= wide_i[10:0];
+    part_q <= wide_q[10:0];
+    b_norm <= wide_b[11:0];
+    exponent_base <= 6'(6'd30 + {1'b0, norm_a_top} - {1'b0, norm_b_top});
   end
 
   // SQUARE ROOT (load at J + 5, root at J + 17)
@@ -376,6 +458,7 @@ module sfs_gain (
   logic [11:0] root_step;
   logic        root_freeze;
   logic        root_frozen;
+  logic        clk_root;
 
   assign square_sum = 23'(product_0) + 23'(product_1);
 
@@ -390,25 +473,31 @@ module sfs_gain (
   sfs_gain_sqrt u_sqrt (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
+    .scan_en    (scan_en),
     .start      (square_wait[1]),
     .radicand   (square_sum),
     .done       (root_done),
     .root       (root)
   );
 
-  always_ff @(posedge clk_core) begin
-    if (square_wait[1]) begin
-      root_b_norm <= b_norm;
-      root_exponent <= exponent_base;
-      root_zero <= norm_zero;
-      root_ends <= job_ends;
-      root_counts <= job_counts;
-      root_min <= job_min;
-      root_max <= job_max;
-      root_step <= job_step;
-      root_freeze <= job_freeze;
-      root_frozen <= job_frozen;
-    end
+  sfs_clock_gate u_gate_root (
+    .clk         (clk_core),
+    .enable      (square_wait[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_root)
+  );
+
+  always_ff @(posedge clk_root) begin
+    root_b_norm <= b_norm;
+    root_exponent <= exponent_base;
+    root_zero <= norm_zero;
+    root_ends <= job_ends;
+    root_counts <= job_counts;
+    root_min <= job_min;
+    root_max <= job_max;
+    root_step <= job_step;
+    root_freeze <= job_freeze;
+    root_frozen <= job_frozen;
   end
 
   // GROUP RESIDUAL (load at J + 18, quotient at J + 31)
@@ -424,6 +513,7 @@ module sfs_gain (
   logic [11:0] ratio_step;
   logic        ratio_freeze;
   logic        ratio_frozen;
+  logic        clk_ratio;
 
   // A nonzero root is at least 1024, so one shift normalizes it.
   assign root_norm = root[11] ? root : {root[10:0], 1'b0};
@@ -431,6 +521,7 @@ module sfs_gain (
   sfs_gain_divide u_ratio (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
     .start       (root_done),
     .numerator   ({1'b0, root_norm}),
     .denominator (root_b_norm),
@@ -438,18 +529,23 @@ module sfs_gain (
     .quotient    (quotient)
   );
 
-  always_ff @(posedge clk_core) begin
-    if (root_done) begin
-      ratio_exponent <= root_exponent + {5'd0, root[11]};
-      ratio_zero <= root_zero;
-      ratio_ends <= root_ends;
-      ratio_counts <= root_counts;
-      ratio_min <= root_min;
-      ratio_max <= root_max;
-      ratio_step <= root_step;
-      ratio_freeze <= root_freeze;
-      ratio_frozen <= root_frozen;
-    end
+  sfs_clock_gate u_gate_ratio (
+    .clk         (clk_core),
+    .enable      (root_done),
+    .test_enable (scan_en),
+    .gclk        (clk_ratio)
+  );
+
+  always_ff @(posedge clk_ratio) begin
+    ratio_exponent <= root_exponent + {5'd0, root[11]};
+    ratio_zero <= root_zero;
+    ratio_ends <= root_ends;
+    ratio_counts <= root_counts;
+    ratio_min <= root_min;
+    ratio_max <= root_max;
+    ratio_step <= root_step;
+    ratio_freeze <= root_freeze;
+    ratio_frozen <= root_frozen;
   end
 
   // SYMBOL MAXIMUM (J + 32)
@@ -478,6 +574,7 @@ module sfs_gain (
 
   logic        tone_valid;
   logic        end_now;
+  logic        clk_best;
 
   assign tone_valid = quotient_done & ratio_counts;
   assign end_now = (quotient_done & ratio_ends) | before_ready;
@@ -494,11 +591,16 @@ module sfs_gain (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (quotient_done) begin
-      best_exponent <= next_exponent;
-      best_mantissa <= next_mantissa;
-    end
+  sfs_clock_gate u_gate_best (
+    .clk         (clk_core),
+    .enable      (quotient_done),
+    .test_enable (scan_en),
+    .gclk        (clk_best)
+  );
+
+  always_ff @(posedge clk_best) begin
+    best_exponent <= next_exponent;
+    best_mantissa <= next_mantissa;
   end
 
   // SYMBOL END (load at J + 32)
@@ -511,6 +613,7 @@ module sfs_gain (
   logic [11:0] end_step;
   logic        end_freeze;
   logic        end_frozen;
+  logic        clk_end;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -520,17 +623,22 @@ module sfs_gain (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (end_now) begin
-      end_any <= next_any;
-      end_exponent <= next_exponent;
-      end_mantissa <= next_mantissa;
-      end_min <= ratio_min;
-      end_max <= ratio_max;
-      end_step <= ratio_step;
-      end_freeze <= ratio_freeze;
-      end_frozen <= ratio_frozen;
-    end
+  sfs_clock_gate u_gate_end (
+    .clk         (clk_core),
+    .enable      (end_now),
+    .test_enable (scan_en),
+    .gclk        (clk_end)
+  );
+
+  always_ff @(posedge clk_end) begin
+    end_any <= next_any;
+    end_exponent <= next_exponent;
+    end_mantissa <= next_mantissa;
+    end_min <= ratio_min;
+    end_max <= ratio_max;
+    end_step <= ratio_step;
+    end_freeze <= ratio_freeze;
+    end_frozen <= ratio_frozen;
   end
 
   // GAIN TARGET (load at J + 33, quotient at J + 46)
@@ -551,6 +659,7 @@ module sfs_gain (
   sfs_gain_divide u_target (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
     .start       (end_pulse),
     .numerator   (k_value),
     .denominator (end_mantissa),
@@ -599,6 +708,12 @@ module sfs_gain (
   logic [11:0] limited;
   logic [11:0] ceiling_applied;
   logic [11:0] next_gain;
+  logic        load_previous;
+  logic        clk_previous;
+  logic        clk_final;
+  logic        clk_limited;
+  logic        load_output;
+  logic        clk_output;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -610,32 +725,51 @@ module sfs_gain (
     end
   end
 
+  assign load_previous = target_done | ~rst_core_n;
+
+  sfs_clock_gate u_gate_previous (
+    .clk         (clk_core),
+    .enable      (load_previous),
+    .test_enable (scan_en),
+    .gclk        (clk_previous)
+  );
+
+  sfs_clock_gate u_gate_final (
+    .clk         (clk_core),
+    .enable      (target_done),
+    .test_enable (scan_en),
+    .gclk        (clk_final)
+  );
+
   // The larger residual of the last two symbols limits G, so a tone that one
   // symbol leaves out or reads low still counts.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_previous or negedge rst_core_n) begin
     if (!rst_core_n) begin
       previous_target <= 12'hFFF;
-    end else if (target_done) begin
+    end else begin
       previous_target <= end_any ? target : 12'hFFF;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (target_done) begin
-      final_target <= (target < previous_target) ? target : previous_target;
-      final_raise <= {1'b0, gain} + {1'b0, end_step};
-      final_any <= end_any;
-      final_min <= end_min;
-      final_max <= end_max;
-      final_freeze <= end_freeze;
-      final_residual <= residual_value;
-    end
+  always_ff @(posedge clk_final) begin
+    final_target <= (target < previous_target) ? target : previous_target;
+    final_raise <= {1'b0, gain} + {1'b0, end_step};
+    final_any <= end_any;
+    final_min <= end_min;
+    final_max <= end_max;
+    final_freeze <= end_freeze;
+    final_residual <= residual_value;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (final_pulse) begin
-      limited <= ({1'b0, final_target} < final_raise) ? final_target : final_raise[11:0];
-    end
+  sfs_clock_gate u_gate_limited (
+    .clk         (clk_core),
+    .enable      (final_pulse),
+    .test_enable (scan_en),
+    .gclk        (clk_limited)
+  );
+
+  always_ff @(posedge clk_limited) begin
+    limited <= ({1'b0, final_target} < final_raise) ? final_target : final_raise[11:0];
   end
 
   assign ceiling_applied = (limited < final_max) ? limited : final_max;
@@ -652,12 +786,21 @@ module sfs_gain (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  assign load_output = limit_pulse | ~rst_core_n;
+
+  sfs_clock_gate u_gate_output (
+    .clk         (clk_core),
+    .enable      (load_output),
+    .test_enable (scan_en),
+    .gclk        (clk_output)
+  );
+
+  always_ff @(posedge clk_output or negedge rst_core_n) begin
     if (!rst_core_n) begin
       gain <= RESET_GAIN;
       residual <= 16'd0;
       symbol_count <= 32'd0;
-    end else if (limit_pulse) begin
+    end else begin
       gain <= next_gain;
       residual <= final_residual;
       symbol_count <= symbol_count + 32'd1;

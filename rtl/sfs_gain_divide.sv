@@ -2,6 +2,7 @@
 module sfs_gain_divide (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [12:0] numerator,      // below twice the denominator
   input  logic [11:0] denominator,
@@ -14,6 +15,9 @@ module sfs_gain_divide (
   logic [11:0] divisor;
   logic        fits;
   logic [12:0] reduced;
+  logic        load_step;
+  logic        clk_divisor;
+  logic        clk_step;
 
   // ONE QUOTIENT BIT
   assign fits = (remainder >= {1'b0, divisor});
@@ -35,12 +39,31 @@ module sfs_gain_divide (
   end
 
   // DATAPATH
-  always_ff @(posedge clk_core) begin
+  assign load_step = start | (steps != 4'd0);
+
+  sfs_clock_gate u_gate_divisor (
+    .clk         (clk_core),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (clk_divisor)
+  );
+
+  sfs_clock_gate u_gate_step (
+    .clk         (clk_core),
+    .enable      (load_step),
+    .test_enable (scan_en),
+    .gclk        (clk_step)
+  );
+
+  always_ff @(posedge clk_divisor) begin
+    divisor <= denominator;
+  end
+
+  always_ff @(posedge clk_step) begin
     if (start) begin
       remainder <= numerator;
-      divisor <= denominator;
       quotient <= 13'd0;
-    end else if (steps != 4'd0) begin
+    end else begin
       remainder <= {reduced[11:0], 1'b0};
       quotient <= {quotient[11:0], fits};
     end

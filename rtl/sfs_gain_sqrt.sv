@@ -2,6 +2,7 @@
 module sfs_gain_sqrt (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [22:0] radicand,
   output logic        done,
@@ -14,6 +15,8 @@ module sfs_gain_sqrt (
   logic [14:0] shifted;
   logic [13:0] trial;
   logic        fits;
+  logic        load_step;
+  logic        clk_step;
 
   // ONE ROOT BIT
   assign shifted = {remainder, pending[23:22]};
@@ -36,13 +39,22 @@ module sfs_gain_sqrt (
   end
 
   // DATAPATH
+  assign load_step = start | (steps != 4'd0);
+
+  sfs_clock_gate u_gate_step (
+    .clk         (clk_core),
+    .enable      (load_step),
+    .test_enable (scan_en),
+    .gclk        (clk_step)
+  );
+
   // The remainder stays below 2 * root + 1, so 13 bits hold it.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_step) begin
     if (start) begin
       pending <= {1'b0, radicand};
       remainder <= 13'd0;
       root <= 12'd0;
-    end else if (steps != 4'd0) begin
+    end else begin
       pending <= {pending[21:0], 2'b00};
       if (fits) begin
         remainder <= 13'(shifted - {1'b0, trial});
