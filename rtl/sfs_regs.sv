@@ -98,6 +98,18 @@ module sfs_regs #(
   logic        read_legal;
   logic [5:0]  read_index;
 
+  logic        load_tone_count;
+  logic        load_gain_min;
+  logic        load_gain_max;
+  logic        load_gain_step;
+  logic        load_read_data;
+  logic        clk_write_data;
+  logic        clk_tone_count;
+  logic        clk_gain_min;
+  logic        clk_gain_max;
+  logic        clk_gain_step;
+  logic        clk_read_data;
+
   // PORT OPEN
   // The rst_n side is sampled through two flops before it closes the ready
   // outputs, so that they never change between clk_half edges. The first
@@ -153,10 +165,18 @@ module sfs_regs #(
     if (aw_accept) begin
       aw_index <= s_axi_awaddr[7:2];
     end
-    if (w_accept) begin
-      w_data <= s_axi_wdata;
-      w_strb <= s_axi_wstrb;
-    end
+  end
+
+  sfs_clock_gate u_gate_write_data (
+    .clk         (clk_half),
+    .enable      (w_accept),
+    .test_enable (scan_en),
+    .gclk        (clk_write_data)
+  );
+
+  always_ff @(posedge clk_write_data) begin
+    w_data <= s_axi_wdata;
+    w_strb <= s_axi_wstrb;
   end
 
   // WRITE MERGE
@@ -187,26 +207,13 @@ module sfs_regs #(
   always_ff @(posedge clk_half or negedge s_axi_aresetn) begin
     if (!s_axi_aresetn) begin
       cfg_ctrl <= 2'd0;
-      cfg_tone_count <= RESET_TONE_COUNT;
       cfg_avg_cov <= RESET_AVG_COV;
       cfg_avg_coup <= RESET_AVG_COUP;
       cfg_loading <= RESET_LOADING;
-      cfg_gain_min <= RESET_GAIN_MIN;
-      cfg_gain_max <= RESET_GAIN_MAX;
-      cfg_gain_step <= RESET_GAIN_STEP;
     end else if (write_go) begin
       case (aw_index)
         IDX_CTRL: begin
           cfg_ctrl <= write_merged[1:0];
-        end
-        IDX_TONE_COUNT: begin
-          if (write_merged == 32'd0) begin
-            cfg_tone_count <= 10'd1;
-          end else if (write_merged > 32'd512) begin
-            cfg_tone_count <= 10'd512;
-          end else begin
-            cfg_tone_count <= write_merged[9:0];
-          end
         end
         IDX_AVG_COV: begin
           if (write_merged < AVG_COV_MIN) begin
@@ -235,24 +242,85 @@ module sfs_regs #(
             cfg_loading <= write_merged[3:0];
           end
         end
-        IDX_GAIN_MIN: begin
-          if (write_merged == 32'd0) begin
-            cfg_gain_min <= 12'd1;
-          end else if (merged_high12) begin
-            cfg_gain_min <= 12'hFFF;
-          end else begin
-            cfg_gain_min <= write_merged[11:0];
-          end
-        end
-        IDX_GAIN_MAX: begin
-          cfg_gain_max <= merged_high12 ? 12'hFFF : write_merged[11:0];
-        end
-        IDX_GAIN_STEP: begin
-          cfg_gain_step <= merged_high12 ? 12'hFFF : write_merged[11:0];
-        end
         default: begin
         end
       endcase
+    end
+  end
+
+  // The four wide registers have a gate each, opened by a write to the
+  // register's index. A gate also opens while s_axi_aresetn is low, because
+  // a reset that is low from time zero has no falling edge in simulation.
+  assign load_tone_count = (write_go & (aw_index == IDX_TONE_COUNT)) | ~s_axi_aresetn;
+  assign load_gain_min = (write_go & (aw_index == IDX_GAIN_MIN)) | ~s_axi_aresetn;
+  assign load_gain_max = (write_go & (aw_index == IDX_GAIN_MAX)) | ~s_axi_aresetn;
+  assign load_gain_step = (write_go & (aw_index == IDX_GAIN_STEP)) | ~s_axi_aresetn;
+
+  sfs_clock_gate u_gate_tone_count (
+    .clk         (clk_half),
+    .enable      (load_tone_count),
+    .test_enable (scan_en),
+    .gclk        (clk_tone_count)
+  );
+
+  sfs_clock_gate u_gate_gain_min (
+    .clk         (clk_half),
+    .enable      (load_gain_min),
+    .test_enable (scan_en),
+    .gclk        (clk_gain_min)
+  );
+
+  sfs_clock_gate u_gate_gain_max (
+    .clk         (clk_half),
+    .enable      (load_gain_max),
+    .test_enable (scan_en),
+    .gclk        (clk_gain_max)
+  );
+
+  sfs_clock_gate u_gate_gain_step (
+    .clk         (clk_half),
+    .enable      (load_gain_step),
+    .test_enable (scan_en),
+    .gclk        (clk_gain_step)
+  );
+
+  always_ff @(posedge clk_tone_count or negedge s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
+      cfg_tone_count <= RESET_TONE_COUNT;
+    end else if (write_merged == 32'd0) begin
+      cfg_tone_count <= 10'd1;
+    end else if (write_merged > 32'd512) begin
+      cfg_tone_count <= 10'd512;
+    end else begin
+      cfg_tone_count <= write_merged[9:0];
+    end
+  end
+
+  always_ff @(posedge clk_gain_min or negedge s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
+      cfg_gain_min <= RESET_GAIN_MIN;
+    end else if (write_merged == 32'd0) begin
+      cfg_gain_min <= 12'd1;
+    end else if (merged_high12) begin
+      cfg_gain_min <= 12'hFFF;
+    end else begin
+      cfg_gain_min <= write_merged[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_gain_max or negedge s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
+      cfg_gain_max <= RESET_GAIN_MAX;
+    end else begin
+      cfg_gain_max <= merged_high12 ? 12'hFFF : write_merged[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_gain_step or negedge s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
+      cfg_gain_step <= RESET_GAIN_STEP;
+    end else begin
+      cfg_gain_step <= merged_high12 ? 12'hFFF : write_merged[11:0];
     end
   end
 
@@ -298,14 +366,29 @@ module sfs_regs #(
   always_ff @(posedge clk_half or negedge s_axi_aresetn) begin
     if (!s_axi_aresetn) begin
       s_axi_rvalid <= 1'b0;
-      s_axi_rdata <= 32'd0;
-      s_axi_rresp <= RESP_OKAY;
     end else if (ar_accept) begin
       s_axi_rvalid <= 1'b1;
-      s_axi_rdata <= read_value;
-      s_axi_rresp <= read_legal ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  assign load_read_data = ar_accept | ~s_axi_aresetn;
+
+  sfs_clock_gate u_gate_read_data (
+    .clk         (clk_half),
+    .enable      (load_read_data),
+    .test_enable (scan_en),
+    .gclk        (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data or negedge s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
+      s_axi_rdata <= 32'd0;
+      s_axi_rresp <= RESP_OKAY;
+    end else begin
+      s_axi_rdata <= read_value;
+      s_axi_rresp <= read_legal ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

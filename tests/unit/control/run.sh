@@ -20,9 +20,9 @@ printf '`verilator_config\nlint_off -file "%s/*"\n' "$kit" > "$out/kit.vlt"
 for bench in $benches; do
   case $bench in
     clkgen)  rtl="sfs_clock_mux sfs_clock_gate sfs_reset_sync sfs_clkgen" ; cells=1 ;;
-    regs)    rtl="sfs_regs" ; cells=0 ;;
-    ingress) rtl="sfs_ingress sfs_egress" ; cells=0 ;;
-    egress)  rtl="sfs_egress" ; cells=0 ;;
+    regs)    rtl="sfs_clock_gate sfs_regs" ; cells=3 ;;
+    ingress) rtl="sfs_clock_gate sfs_ingress sfs_egress" ; cells=3 ;;
+    egress)  rtl="sfs_clock_gate sfs_egress" ; cells=3 ;;
     freeze)  rtl=$(sed -n 's|^rtl/\(.*\)\.sv$|\1|p' "$root/rtl/files.f") ; cells=2 ;;
     *) echo "unknown bench $bench"; exit 2 ;;
   esac
@@ -32,7 +32,10 @@ for bench in $benches; do
 
   list=$dir/files.f
   : > "$list"
-  if [ $cells != 0 ]; then
+  # The register clock gates run on the project's gate model, as in the block testbench.
+  if [ $cells = 3 ]; then
+    echo "$root/tests/sim/sg13g2_cells.sv" >> "$list"
+  elif [ $cells != 0 ]; then
     echo "$kit/sg13g2_udp.v" >> "$list"
     echo "$kit/sg13g2_stdcell.v" >> "$list"
   fi
