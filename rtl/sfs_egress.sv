@@ -27,6 +27,9 @@ module sfs_egress (
   logic        load_head_y;
   logic        load_head_tail;
   logic        load_tail;
+  logic        load_head;
+  logic        clk_head;
+  logic        clk_tail;
 
   assign out_valid = (egress_count != 2'd0);
   assign push = y_valid;
@@ -41,25 +44,47 @@ module sfs_egress (
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       egress_count <= 2'd0;
-      out_data <= 32'd0;
-      out_tone <= 9'd0;
     end else begin
       egress_count <= egress_count + {1'b0, push} - {1'b0, pop};
-      if (load_head_y) begin
-        out_data <= y_data;
-        out_tone <= y_tone;
-      end else if (load_head_tail) begin
-        out_data <= tail_data;
-        out_tone <= tail_tone;
-      end
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    if (load_tail) begin
-      tail_data <= y_data;
-      tail_tone <= y_tone;
+  // Both entries take y_valid from clk_core into their gate's enable, so that
+  // crossing ends at the gate. The head's gate also opens while the reset is
+  // low, because a reset that is low from time zero has no falling edge in
+  // simulation.
+  assign load_head = load_head_y | load_head_tail | ~rst_qtr_n;
+
+  sfs_clock_gate u_gate_head (
+    .clk         (clk_qtr),
+    .enable      (load_head),
+    .test_enable (scan_en),
+    .gclk        (clk_head)
+  );
+
+  sfs_clock_gate u_gate_tail (
+    .clk         (clk_qtr),
+    .enable      (load_tail),
+    .test_enable (scan_en),
+    .gclk        (clk_tail)
+  );
+
+  always_ff @(posedge clk_head or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      out_data <= 32'd0;
+      out_tone <= 9'd0;
+    end else if (load_head_y) begin
+      out_data <= y_data;
+      out_tone <= y_tone;
+    end else begin
+      out_data <= tail_data;
+      out_tone <= tail_tone;
     end
+  end
+
+  always_ff @(posedge clk_tail) begin
+    tail_data <= y_data;
+    tail_tone <= y_tone;
   end
 
   // GAIN OUTPUT

@@ -56,6 +56,14 @@ module sfs_ingress (
   logic [9:0] symbol_length;
   logic [9:0] next_position;
 
+  logic       load_beat;
+  logic       load_symbol;
+  logic       clk_beat;
+  logic       clk_antennas_low;
+  logic       clk_antennas_high;
+  logic       clk_transmit;
+  logic       clk_symbol;
+
   // READY AND CREDIT
   // A beat accepted here reaches the egress queue three clk_qtr edges later,
   // while slot_wait still holds in_ready low, so no beat is in flight
@@ -86,31 +94,85 @@ module sfs_ingress (
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  // A gate of a register with a reset also opens while the reset is low,
+  // because a reset that is low from time zero has no falling edge in
+  // simulation.
+  assign load_beat = accept | ~rst_qtr_n;
+
+  sfs_clock_gate u_gate_beat (
+    .clk         (clk_qtr),
+    .enable      (load_beat),
+    .test_enable (scan_en),
+    .gclk        (clk_beat)
+  );
+
+  always_ff @(posedge clk_beat or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
       have_beat <= 1'b0;
       beat_tone <= 9'd0;
       beat_first <= 1'b0;
       beat_last <= 1'b0;
       symbol_beats <= 10'd0;
     end else begin
-      beat_valid <= accept;
-      if (accept) begin
-        have_beat <= 1'b1;
-        beat_tone <= in_tone;
-        beat_first <= starts_symbol;
-        beat_last <= (next_position == symbol_length);
-        symbol_beats <= next_position;
-      end
+      have_beat <= 1'b1;
+      beat_tone <= in_tone;
+      beat_first <= starts_symbol;
+      beat_last <= (next_position == symbol_length);
+      symbol_beats <= next_position;
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    if (accept) begin
-      beat_data <= in_data;
-    end
+  // The 120 bits of beat data take three gates, one for x0 and x1, one for x2 and x3 and
+  // one for s, so that each gate's flops sit together.
+  sfs_clock_gate u_gate_antennas_low (
+    .clk         (clk_qtr),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (clk_antennas_low)
+  );
+
+  sfs_clock_gate u_gate_antennas_high (
+    .clk         (clk_qtr),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (clk_antennas_high)
+  );
+
+  sfs_clock_gate u_gate_transmit (
+    .clk         (clk_qtr),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (clk_transmit)
+  );
+
+  always_ff @(posedge clk_antennas_low) begin
+    beat_data[47:0] <= in_data[47:0];
+  end
+
+  always_ff @(posedge clk_antennas_high) begin
+    beat_data[95:48] <= in_data[95:48];
+  end
+
+  always_ff @(posedge clk_transmit) begin
+    beat_data[119:96] <= in_data[119:96];
   end
 
   // SYMBOL CONFIGURATION
-  always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
+  assign load_symbol = (accept & starts_symbol) | ~rst_qtr_n;
+
+  sfs_clock_gate u_gate_symbol (
+    .clk         (clk_qtr),
+    .enable      (load_symbol),
+    .test_enable (scan_en),
+    .gclk        (clk_symbol)
+  );
+
+  always_ff @(posedge clk_symbol or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       sym_ctrl <= 2'd0;
       sym_tone_count <= RESET_TONE_COUNT;
@@ -120,7 +182,7 @@ module sfs_ingress (
       sym_gain_min <= RESET_GAIN_MIN;
       sym_gain_max <= RESET_GAIN_MAX;
       sym_gain_step <= RESET_GAIN_STEP;
-    end else if (accept && starts_symbol) begin
+    end else begin
       sym_ctrl <= cfg_ctrl;
       sym_tone_count <= cfg_tone_count;
       sym_avg_cov <= cfg_avg_cov;
