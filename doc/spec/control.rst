@@ -238,6 +238,41 @@ configuration only with ``s_axi_aresetn`` makes that reset a power-up
 requirement, which the ports and registers document states.
 
 
+Clock gates
+~~~~~~~~~~~
+
+The banks of 8 bits or more that load on a condition are clocked through an
+``sfs_clock_gate`` with ``scan_en`` as its test enable, and have no load
+multiplexer. A gate of registers with a reset also opens while
+``s_axi_aresetn`` is low, because a reset that is low from time zero has no
+falling edge in simulation and would otherwise wait for a clock edge through
+the gate.
+
+======================  ===================================  =====  ============================================
+Gate                    Registers                            Bits   Enable
+======================  ===================================  =====  ============================================
+``u_gate_write_data``   ``w_data``, ``w_strb``               36     ``w_accept``, ``s_axi_wvalid`` and
+                                                                    ``s_axi_wready``
+``u_gate_tone_count``   ``cfg_tone_count``                   10     ``write_go`` and a decode of ``aw_index``,
+                                                                    or reset
+``u_gate_gain_min``     ``cfg_gain_min``                     12     ``write_go`` and a decode of ``aw_index``,
+                                                                    or reset
+``u_gate_gain_max``     ``cfg_gain_max``                     12     ``write_go`` and a decode of ``aw_index``,
+                                                                    or reset
+``u_gate_gain_step``    ``cfg_gain_step``                    12     ``write_go`` and a decode of ``aw_index``,
+                                                                    or reset
+``u_gate_read_data``    ``s_axi_rdata``, ``s_axi_rresp``     34     ``ar_accept``, ``s_axi_arvalid`` and
+                                                                    ``s_axi_arready``, or reset
+All gates                                                    116    of the unit's 144 flip-flops
+======================  ===================================  =====  ============================================
+
+``write_go`` is a gate of the held flags and ``s_axi_bvalid``. The enables of
+the held data and the read data take an AXI input, which arrives 9 ns into the
+16.7 ns clk_half cycle. ``aw_index`` (6 bits) and the four narrow
+configuration registers (``cfg_ctrl``, ``cfg_avg_cov``, ``cfg_avg_coup``,
+``cfg_loading``) keep their multiplexer.
+
+
 Ingress
 -------
 
@@ -322,6 +357,32 @@ register write lands in ``cfg_*`` at the clk_half edge at which its
 clk_qtr edge, and never by one accepted at that edge or earlier.
 
 
+Clock gates
+~~~~~~~~~~~
+
+The banks of 8 bits or more are clocked through an ``sfs_clock_gate`` with
+``scan_en`` as its test enable, and a gate of registers with a reset also
+opens while ``rst_qtr_n`` is low, as in the register port. The beat data is
+split by sample into three gates so that each gate's flops sit together.
+
+=========================  ==========================================  =====  ============================================
+Gate                       Registers                                   Bits   Enable
+=========================  ==========================================  =====  ============================================
+``u_gate_beat``            ``have_beat``, ``beat_tone``,               22     ``accept``, or reset
+                           ``beat_first``, ``beat_last``,
+                           ``symbol_beats``
+``u_gate_antennas_low``    ``beat_data[47:0]`` (x0, x1)                48     ``accept``
+``u_gate_antennas_high``   ``beat_data[95:48]`` (x2, x3)               48     ``accept``
+``u_gate_transmit``        ``beat_data[119:96]`` (s)                   24     ``accept``
+``u_gate_symbol``          ``sym_*``                                   60     ``accept`` and ``starts_symbol``, or reset
+All gates                                                              202    of the unit's 206 flip-flops
+=========================  ==========================================  =====  ============================================
+
+``accept`` is ``in_valid`` and ``in_ready``, a gate of registers.
+``starts_symbol`` adds a 9-bit compare of ``in_tone`` with ``beat_tone``.
+``slot_wait`` keeps its multiplexer.
+
+
 Egress
 ------
 
@@ -351,6 +412,28 @@ clk_qtr edge, so every port register sits in the clk_qtr domain and a change of
 G reaches the port at the next clk_qtr edge. ``rst_qtr_n`` clears the queue
 and sets ``out_gain`` to 0x010, the reset value of GAIN_MIN. The head entry is
 cleared too, so no egress output is unknown after reset.
+
+
+Clock gates
+~~~~~~~~~~~
+
+Both queue entries are clocked through an ``sfs_clock_gate`` with ``scan_en``
+as its test enable. Their enables take ``y_valid``, which clk_core launches
+and clk_qtr captures, so both banks are crossing-fed and the crossing ends at
+the gate's enable pin. The head's gate also opens while ``rst_qtr_n`` is low,
+as in the register port.
+
+================  =============================  =====  ==================================================
+Gate              Registers                      Bits   Enable
+================  =============================  =====  ==================================================
+``u_gate_head``   ``out_data``, ``out_tone``     41     ``load_head_y`` or ``load_head_tail``, or reset,
+                                                        crossing-fed
+``u_gate_tail``   ``tail_data``, ``tail_tone``   41     ``load_tail``, crossing-fed
+All gates                                        82     of the unit's 96 flip-flops
+================  =============================  =====  ==================================================
+
+The load terms are ``y_valid``, ``out_ready`` and a decode of
+``egress_count``. ``egress_count`` and ``out_gain`` load at every edge.
 
 
 Unit testbenches

@@ -182,6 +182,57 @@ apart. These figures assume the dividers stay in phase, since a ``sync_in``
 strobe that stretches a clk_qtr cycle also delays ``out_gain``.
 
 
+Clock gates
+~~~~~~~~~~~
+
+Every bank of 8 bits or more that loads on a condition is clocked through an
+``sfs_clock_gate`` whose enable is that condition and whose test enable is
+``scan_en``. The registers behind a gate have no load multiplexer. A gate of
+registers with a reset also opens while ``rst_core_n`` is low. The reset is
+asynchronous and acts with the gate closed, but a reset that is low from time
+zero has no falling edge in simulation, and the registers would otherwise take
+it at the next clock edge through the gate.
+
+==============================  ===============================================  =====  ================================================
+Gate                            Registers                                        Bits   Enable
+==============================  ===============================================  =====  ================================================
+``u_gate_current``              ``current_*``                                    38     ``start_q``, register
+``u_gate_tone_i``               ``tone_i``                                       29     ``y_pipe[2]``, register
+``u_gate_tone_q``               ``tone_q``                                       29     ``y_pipe[3]``, register
+``u_gate_tone_b``               ``tone_b``                                       24     ``y_pipe[4]``, register
+``u_gate_accumulator``          ``acc_b``                                        27     ``y_pipe[4]`` and no group restart, or reset,
+                                                                                        crossing-fed (``beat_first`` from clk_qtr)
+``u_gate_reference``            ``reference``                                    27     ``group_full`` (``y_pipe[5]`` and a compare of
+                                                                                        ``group_beats``), or reset
+``u_gate_job``                  ``job_*``                                        40     ``job_fire``, register ``y_pipe[5]``
+``u_gate_leading``              ``norm_a_top``, ``norm_b_top``, ``norm_zero``    11     ``job_pulse``, register
+``u_gate_normalized``           ``part_i``, ``part_q``, ``b_norm``,              40     ``norm_pulse``, register
+                                ``exponent_base``
+``u_gate_root``                 ``root_*``                                       59     ``square_wait[1]``, register
+``u_gate_ratio``                ``ratio_*``                                      47     ``root_done``, register of ``u_sqrt``
+``u_gate_best``                 ``best_exponent``, ``best_mantissa``             18     ``quotient_done``, register of ``u_ratio``
+``u_gate_end``                  ``end_*``                                        57     ``end_now``, registers and a compare of
+                                                                                        ``before_wait_1``
+``u_gate_previous``             ``previous_target``                              12     ``target_done`` (register of ``u_target``),
+                                                                                        or reset
+``u_gate_final``                ``final_*``                                      67     ``target_done``, register of ``u_target``
+``u_gate_limited``              ``limited``                                      12     ``final_pulse``, register
+``u_gate_output``               ``gain``, ``residual``, ``symbol_count``         60     ``limit_pulse`` (register), or reset
+``u_sqrt.u_gate_step``          ``pending``, ``remainder``, ``root``             49     ``start`` or ``steps`` not 0, register and a
+                                                                                        compare of a counter
+``u_ratio.u_gate_divisor``      ``divisor``                                      12     ``start``, register ``root_done``
+``u_ratio.u_gate_step``         ``remainder``, ``quotient``                      26     ``start`` or ``steps`` not 0
+``u_target.u_gate_divisor``     ``divisor``                                      12     ``start``, register ``end_pulse``
+``u_target.u_gate_step``        ``remainder``, ``quotient``                      26     ``start`` or ``steps`` not 0
+All gates                                                                        722    of the unit's 916 flip-flops
+==============================  ===============================================  =====  ================================================
+
+The banks under 8 bits keep their multiplexer: ``previous_last``, ``y_last``,
+``group_beats`` and ``group_fresh``, the two ``before_wait`` counters,
+``best_any`` and the step counters of the square root and the dividers. The
+pulses, ``y_pipe`` and the multiplier stages load at every edge.
+
+
 Limits of the rule
 ~~~~~~~~~~~~~~~~~~
 
