@@ -49,10 +49,10 @@ module sfs_egress (
     end
   end
 
-  // Both entries take y_valid from clk_core into their gate's enable, so that
-  // crossing ends at the gate. The head's gate also opens while the reset is
-  // low, because a reset that is low from time zero has no falling edge in
-  // simulation.
+  // Both entries take y_valid, which clk_core launches, into their gate's
+  // enable, so the crossing ends at the gate. The head's gate also opens while
+  // the reset is low, because a reset that is low from time zero has no
+  // falling edge in simulation.
   assign load_head = load_head_y | load_head_tail | ~rst_qtr_n;
 
   sfs_clock_gate u_gate_head (

@@ -127,8 +127,8 @@ module sfs_ingress (
     end
   end
 
-  // The 120 bits of beat data take three gates, one for x0 and x1, one for x2 and x3 and
-  // one for s, so that each gate's flops sit together.
+  // The 120 bits of beat data take three gates, for x0 and x1, for x2 and x3
+  // and for s, so that each gate's flops sit together.
   sfs_clock_gate u_gate_antennas_low (
     .clk         (clk_qtr),
     .enable      (accept),
