@@ -89,6 +89,8 @@ export CTS_TRUNK_LAYERS = Metal4-Metal5
 # Liberty's fanout limit of 8 binds the clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Each register clock gate drives one buffer of this size, which drives its branch.
+export CTS_GATE_BUFFER = sg13g2_buf_8
 # The specification's limits over every sink of the three functional clocks, in ns; the cts and eco
 # stages fail above them.
 export CLOCK_SKEW_LIMIT = 0.6

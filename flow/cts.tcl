@@ -39,6 +39,23 @@ place_root_cell u_clkgen.u_gate_half.u_cell [expr {$mux_x - $gap - $gate_width}]
 place_root_cell u_clkgen.u_gate_qtr.u_cell [expr {$mux_x + $mux_width + $gap}] $root_y R0
 detailed_placement
 
+# REGISTER CLOCK GATES
+# Every gate behind the clock root drives one buffer of the tree's list, which the tree builder
+# keeps as the design's own, so that each gated branch has the same cells below its gate. The tree
+# builder counts the gate and its branch as the delay of the gate's clock pin and balances the pin
+# against the ungated registers.
+set clock_gates [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_clkgen.* [$inst getName]] ? $inst : [continue]}
+}]
+foreach gate $clock_gates {
+    lassign [$gate getLocation] x y
+    set name [string map {.u_cell {}} [$gate getName]]
+    insert_buffer -buffer_cell $::env(CTS_GATE_BUFFER) -net [[[$gate findITerm GCLK] getNet] getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name.buffer \
+        -net_name $name.clock
+}
+detailed_placement
+
 # TREE
 # Nets between tree cells run on Metal4 and Metal5 at double width and spacing; the leaves take the
 # signal layers with the default rule.
@@ -83,13 +100,7 @@ foreach net $trunk_nets {
 }
 puts "clock nets: [llength $trunk_nets] trunk, [llength $leaf_nets] leaf"
 
-# REGISTER CLOCK GATES
-# Every gate behind the clock root drives one buffer of the tree's list, so that each gated branch
-# has the same cells below its gate. The tree builder counts the gate and its branch as the delay of
-# the gate's clock pin and balances the pin against the ungated registers.
-set clock_gates [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_clkgen.* [$inst getName]] ? $inst : [continue]}
-}]
+# Every gate must still drive its one buffer after the tree is built.
 foreach gate $clock_gates {
     set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}

@@ -52,7 +52,7 @@ grt_FILES = $(FLOW_COMMON) $(RESULTS_DIR)/2_place.def flow/grt.tcl
 grt_SETTINGS = $(SETTINGS_COMMON) ROUTING_LAYER_ADJUSTMENTS
 cts_FILES = $(FLOW_COMMON) $(RESULTS_DIR)/2_place.def flow/cts.tcl flow/clock_report.tcl flow/reports.tcl flow/ties.tcl \
             flow/ports.tcl
-cts_SETTINGS = $(SETTINGS_COMMON) DONT_BUFFER_PORTS PORT_BUFFER_CELL SRAM_MASTER CTS_ROOT_ROW CTS_TRUNK_LAYERS CTS_CLUSTER_SIZE CTS_BUF_LIST \
+cts_SETTINGS = $(SETTINGS_COMMON) DONT_BUFFER_PORTS PORT_BUFFER_CELL SRAM_MASTER CTS_ROOT_ROW CTS_TRUNK_LAYERS CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_GATE_BUFFER \
                PNR_CTS_ARGS CLOCK_SKEW_LIMIT CLOCK_INSERTION_LIMIT
 hold_FILES = $(FLOW_COMMON) $(RESULTS_DIR)/4_cts.def flow/hold.tcl flow/clock_report.tcl flow/reports.tcl flow/ties.tcl \
              flow/ports.tcl
