@@ -1,5 +1,6 @@
 """Bit-exact model of the weight solver (sfs_solver)."""
 
+import os
 from dataclasses import dataclass, field
 
 # FORMATS
@@ -711,6 +712,8 @@ META_VALUES = (("tone", 9), ("valid", 1))
 # an unpacked one-bit array, the sign-off's RTL reader numbered its elements in reverse, so that its
 # register names met the netlist's on the wrong copies (run record Take flag chain in the rtl check).
 PACKED_CHAINS = ("valid",)
+# A bank of fewer bits keeps its load multiplexer instead of a clock gate.
+GATE_MIN_BITS = 8
 
 
 def _sv(name):
@@ -888,6 +891,7 @@ def write_rtl(mults, path):
     emit(f"module sfs_solver_schedule{mults} (")
     emit("  input  logic                    clk,")
     emit("  input  logic                    rst_n,")
+    emit("  input  logic                    scan_en,")
     emit(f"  input  logic [{period - 1}:0]             slot,")
     emit(f"  input  logic [16:0]             in_values [{INPUT_SHIFTERS}],")
     emit("  input  logic [15:0]             in_pivot_floor,")
@@ -1092,35 +1096,85 @@ def write_rtl(mults, path):
     for j in range(4):
         sources[f"dv{j}"] = ("unit", f"scale_dv[{j}]")
     sources["q_base"] = ("unit", "scale_q_base")
+    # A chain loads once an interval, on the slot bit of its write offset, which is a register and so the
+    # enable of the chain's clock gate. A chain under GATE_MIN_BITS joins a neighbour with the same slot bit
+    # and reset, or keeps its multiplexer.
+    chains = []
     for name in names:
         kind, source = sources[name]
         start = 1 if kind == "input" else 0
-        if kind == "input" and name not in PACKED_CHAINS:
-            emit(f"  assign {_sv(name)}_copy[0] = {source};")
+        width = 1 if name in PACKED_CHAINS else _width(name)
+        chains.append({"name": name, "kind": kind, "source": source, "start": start,
+                       "slot": written[name] % period, "bits": width * (depth[name] - start)})
+    banks = []
+    for chain in chains:
+        last = banks[-1] if banks else None
+        joins = (last is not None and chain["bits"] > 0 and last[-1]["bits"] > 0
+                 and last[-1]["slot"] == chain["slot"]
+                 and (last[-1]["name"] == "valid") == (chain["name"] == "valid")
+                 and (sum(c["bits"] for c in last) < GATE_MIN_BITS or chain["bits"] < GATE_MIN_BITS))
+        if joins:
+            last.append(chain)
+        else:
+            banks.append([chain])
 
-        def previous(k):
-            return source if k == 1 and name in PACKED_CHAINS else f"{_sv(name)}_copy[{k - 1}]"
+    def bank_name(bank):
+        if len(bank) == 1:
+            return _sv(bank[0]["name"])
+        common = os.path.commonprefix([_sv(c["name"]) for c in bank]).rstrip("_")
+        assert common, [c["name"] for c in bank]
+        return common
 
-        if depth[name] > start and name == "valid":
-            emit("  always_ff @(posedge clk or negedge rst_n) begin")
-            emit("    if (!rst_n) begin")
-            for k in range(1, depth[name]):
-                emit(f"      {_sv(name)}_copy[{k}] <= 1'b0;")
-            emit(f"    end else if (slot[{written[name] % period}]) begin")
-            for k in range(1, depth[name]):
-                emit(f"      {_sv(name)}_copy[{k}] <= {previous(k)};")
-            emit("    end")
-            emit("  end")
-        elif depth[name] > start:
-            emit("  always_ff @(posedge clk) begin")
-            emit(f"    if (slot[{written[name] % period}]) begin")
-            if kind != "input":
-                emit(f"      {_sv(name)}_copy[0] <= {source};")
-            for k in range(1, depth[name]):
-                emit(f"      {_sv(name)}_copy[{k}] <= {previous(k)};")
-            emit("    end")
-            emit("  end")
-        emit("")
+    for bank in banks:
+        gated = sum(c["bits"] for c in bank) >= GATE_MIN_BITS
+        clock = "clk"
+        if gated:
+            clock = f"clk_{bank_name(bank)}"
+            emit(f"  logic {clock};")
+            emit("")
+            emit(f"  sfs_clock_gate u_gate_{bank_name(bank)} (")
+            emit("    .clk         (clk),")
+            emit(f"    .enable      (slot[{bank[0]['slot']}]),")
+            emit("    .test_enable (scan_en),")
+            emit(f"    .gclk        ({clock})")
+            emit("  );")
+            emit("")
+        for chain in bank:
+            name = chain["name"]
+            source = chain["source"]
+            start = chain["start"]
+            indent = "    " if gated else "      "
+            if chain["kind"] == "input" and name not in PACKED_CHAINS:
+                emit(f"  assign {_sv(name)}_copy[0] = {source};")
+
+            def previous(k):
+                return source if k == 1 and name in PACKED_CHAINS else f"{_sv(name)}_copy[{k - 1}]"
+
+            if depth[name] > start and name == "valid":
+                emit(f"  always_ff @(posedge {clock} or negedge rst_n) begin")
+                emit("    if (!rst_n) begin")
+                for k in range(1, depth[name]):
+                    emit(f"      {_sv(name)}_copy[{k}] <= 1'b0;")
+                if gated:
+                    emit("    end else begin")
+                else:
+                    emit(f"    end else if (slot[{chain['slot']}]) begin")
+                for k in range(1, depth[name]):
+                    emit(f"      {_sv(name)}_copy[{k}] <= {previous(k)};")
+                emit("    end")
+                emit("  end")
+            elif depth[name] > start:
+                emit(f"  always_ff @(posedge {clock}) begin")
+                if not gated:
+                    emit(f"    if (slot[{chain['slot']}]) begin")
+                if chain["kind"] != "input":
+                    emit(f"{indent}{_sv(name)}_copy[0] <= {source};")
+                for k in range(1, depth[name]):
+                    emit(f"{indent}{_sv(name)}_copy[{k}] <= {previous(k)};")
+                if not gated:
+                    emit("    end")
+                emit("  end")
+            emit("")
 
     # Keep flags, one per tone in flight: set by any saturated result one cycle after it is written, by q at
     # or above the reciprocal range and by the q floor. The input stage's own flag joins as the tone leaves

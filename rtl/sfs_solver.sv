@@ -78,6 +78,7 @@ module sfs_solver #(
     sfs_solver_schedule7 u_schedule (
       .clk            (clk_core_g),
       .rst_n          (rst_core_n),
+      .scan_en        (scan_en),
       .slot           (slot),
       .in_values      (in_values),
       .in_pivot_floor (in_pivot_floor),
@@ -95,6 +96,7 @@ module sfs_solver #(
     sfs_solver_schedule8 u_schedule (
       .clk            (clk_core_g),
       .rst_n          (rst_core_n),
+      .scan_en        (scan_en),
       .slot           (slot),
       .in_values      (in_values),
       .in_pivot_floor (in_pivot_floor),

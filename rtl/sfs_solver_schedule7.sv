@@ -2,6 +2,7 @@
 module sfs_solver_schedule7 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [14:0]             slot,
   input  logic [16:0]             in_values [3],
   input  logic [15:0]             in_pivot_floor,
@@ -678,552 +679,1050 @@ module sfs_solver_schedule7 (
   assign q_low = ~recip_positive | (q_exponent > 7'sd14) | (q_log2 < -9'sd10);
 
   // STORE WRITES
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      a00_copy[0] <= in_values[0];
-    end
+  logic clk_a00;
+
+  sfs_clock_gate u_gate_a00 (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_a00)
+  );
+
+  always_ff @(posedge clk_a00) begin
+    a00_copy[0] <= in_values[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[5]) begin
-      a10_i_copy[0] <= in_values[0];
-    end
+  logic clk_a10_i;
+
+  sfs_clock_gate u_gate_a10_i (
+    .clk         (clk),
+    .enable      (slot[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_a10_i)
+  );
+
+  always_ff @(posedge clk_a10_i) begin
+    a10_i_copy[0] <= in_values[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      a10_r_copy[0] <= in_values[2];
-    end
+  logic clk_a10_r;
+
+  sfs_clock_gate u_gate_a10_r (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_a10_r)
+  );
+
+  always_ff @(posedge clk_a10_r) begin
+    a10_r_copy[0] <= in_values[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[7]) begin
-      a11_copy[0] <= in_values[0];
-    end
+  logic clk_a11;
+
+  sfs_clock_gate u_gate_a11 (
+    .clk         (clk),
+    .enable      (slot[7]),
+    .test_enable (scan_en),
+    .gclk        (clk_a11)
+  );
+
+  always_ff @(posedge clk_a11) begin
+    a11_copy[0] <= in_values[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[5]) begin
-      a20_i_copy[0] <= in_values[2];
-      a20_i_copy[1] <= a20_i_copy[0];
-    end
+  logic clk_a20_i;
+
+  sfs_clock_gate u_gate_a20_i (
+    .clk         (clk),
+    .enable      (slot[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_a20_i)
+  );
+
+  always_ff @(posedge clk_a20_i) begin
+    a20_i_copy[0] <= in_values[2];
+    a20_i_copy[1] <= a20_i_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[5]) begin
-      a20_r_copy[0] <= in_values[1];
-    end
+  logic clk_a20_r;
+
+  sfs_clock_gate u_gate_a20_r (
+    .clk         (clk),
+    .enable      (slot[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_a20_r)
+  );
+
+  always_ff @(posedge clk_a20_r) begin
+    a20_r_copy[0] <= in_values[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      a21_i_copy[0] <= in_values[0];
-    end
+  logic clk_a21_i;
+
+  sfs_clock_gate u_gate_a21_i (
+    .clk         (clk),
+    .enable      (slot[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_a21_i)
+  );
+
+  always_ff @(posedge clk_a21_i) begin
+    a21_i_copy[0] <= in_values[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[7]) begin
-      a21_r_copy[0] <= in_values[2];
-    end
+  logic clk_a21_r;
+
+  sfs_clock_gate u_gate_a21_r (
+    .clk         (clk),
+    .enable      (slot[7]),
+    .test_enable (scan_en),
+    .gclk        (clk_a21_r)
+  );
+
+  always_ff @(posedge clk_a21_r) begin
+    a21_r_copy[0] <= in_values[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[11]) begin
-      a22_copy[0] <= in_values[0];
-    end
+  logic clk_a22;
+
+  sfs_clock_gate u_gate_a22 (
+    .clk         (clk),
+    .enable      (slot[11]),
+    .test_enable (scan_en),
+    .gclk        (clk_a22)
+  );
+
+  always_ff @(posedge clk_a22) begin
+    a22_copy[0] <= in_values[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[6]) begin
-      a30_i_copy[0] <= in_values[1];
-      a30_i_copy[1] <= a30_i_copy[0];
-    end
+  logic clk_a30_i;
+
+  sfs_clock_gate u_gate_a30_i (
+    .clk         (clk),
+    .enable      (slot[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_a30_i)
+  );
+
+  always_ff @(posedge clk_a30_i) begin
+    a30_i_copy[0] <= in_values[1];
+    a30_i_copy[1] <= a30_i_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[6]) begin
-      a30_r_copy[0] <= in_values[0];
-      a30_r_copy[1] <= a30_r_copy[0];
-    end
+  logic clk_a30_r;
+
+  sfs_clock_gate u_gate_a30_r (
+    .clk         (clk),
+    .enable      (slot[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_a30_r)
+  );
+
+  always_ff @(posedge clk_a30_r) begin
+    a30_r_copy[0] <= in_values[0];
+    a30_r_copy[1] <= a30_r_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      a31_i_copy[0] <= in_values[2];
-    end
+  logic clk_a31_i;
+
+  sfs_clock_gate u_gate_a31_i (
+    .clk         (clk),
+    .enable      (slot[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_a31_i)
+  );
+
+  always_ff @(posedge clk_a31_i) begin
+    a31_i_copy[0] <= in_values[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      a31_r_copy[0] <= in_values[1];
-    end
+  logic clk_a31_r;
+
+  sfs_clock_gate u_gate_a31_r (
+    .clk         (clk),
+    .enable      (slot[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_a31_r)
+  );
+
+  always_ff @(posedge clk_a31_r) begin
+    a31_r_copy[0] <= in_values[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      a32_i_copy[0] <= in_values[0];
-    end
+  logic clk_a32_i;
+
+  sfs_clock_gate u_gate_a32_i (
+    .clk         (clk),
+    .enable      (slot[10]),
+    .test_enable (scan_en),
+    .gclk        (clk_a32_i)
+  );
+
+  always_ff @(posedge clk_a32_i) begin
+    a32_i_copy[0] <= in_values[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[9]) begin
-      a32_r_copy[0] <= in_values[2];
-    end
+  logic clk_a32_r;
+
+  sfs_clock_gate u_gate_a32_r (
+    .clk         (clk),
+    .enable      (slot[9]),
+    .test_enable (scan_en),
+    .gclk        (clk_a32_r)
+  );
+
+  always_ff @(posedge clk_a32_r) begin
+    a32_r_copy[0] <= in_values[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[12]) begin
-      a33_copy[0] <= in_values[0];
-    end
+  logic clk_a33;
+
+  sfs_clock_gate u_gate_a33 (
+    .clk         (clk),
+    .enable      (slot[12]),
+    .test_enable (scan_en),
+    .gclk        (clk_a33)
+  );
+
+  always_ff @(posedge clk_a33) begin
+    a33_copy[0] <= in_values[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[5]) begin
-      c_i_copy[0] <= unit_result[1];
-    end
+  logic clk_c_i;
+
+  sfs_clock_gate u_gate_c_i (
+    .clk         (clk),
+    .enable      (slot[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_c_i)
+  );
+
+  always_ff @(posedge clk_c_i) begin
+    c_i_copy[0] <= unit_result[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      c_r_copy[0] <= unit_result[3];
-    end
+  logic clk_c_r;
+
+  sfs_clock_gate u_gate_c_r (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_c_r)
+  );
+
+  always_ff @(posedge clk_c_r) begin
+    c_r_copy[0] <= unit_result[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      d2_0_copy[0] <= unit_result[5];
-      d2_0_copy[1] <= d2_0_copy[0];
-    end
+  logic clk_d2_0;
+
+  sfs_clock_gate u_gate_d2_0 (
+    .clk         (clk),
+    .enable      (slot[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_d2_0)
+  );
+
+  always_ff @(posedge clk_d2_0) begin
+    d2_0_copy[0] <= unit_result[5];
+    d2_0_copy[1] <= d2_0_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[11]) begin
-      d3_0_copy[0] <= unit_result[3];
-    end
+  logic clk_d3_0;
+
+  sfs_clock_gate u_gate_d3_0 (
+    .clk         (clk),
+    .enable      (slot[11]),
+    .test_enable (scan_en),
+    .gclk        (clk_d3_0)
+  );
+
+  always_ff @(posedge clk_d3_0) begin
+    d3_0_copy[0] <= unit_result[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[12]) begin
-      d3_1_copy[0] <= unit_result[6];
-    end
+  logic clk_d3_1;
+
+  sfs_clock_gate u_gate_d3_1 (
+    .clk         (clk),
+    .enable      (slot[12]),
+    .test_enable (scan_en),
+    .gclk        (clk_d3_1)
+  );
+
+  always_ff @(posedge clk_d3_1) begin
+    d3_1_copy[0] <= unit_result[6];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      dv0_copy[0] <= scale_dv[0];
-    end
+  logic clk_dv;
+
+  sfs_clock_gate u_gate_dv (
+    .clk         (clk),
+    .enable      (slot[10]),
+    .test_enable (scan_en),
+    .gclk        (clk_dv)
+  );
+
+  always_ff @(posedge clk_dv) begin
+    dv0_copy[0] <= scale_dv[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      dv1_copy[0] <= scale_dv[1];
-    end
+  always_ff @(posedge clk_dv) begin
+    dv1_copy[0] <= scale_dv[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      dv2_copy[0] <= scale_dv[2];
-    end
+  always_ff @(posedge clk_dv) begin
+    dv2_copy[0] <= scale_dv[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      dv3_copy[0] <= scale_dv[3];
-    end
+  always_ff @(posedge clk_dv) begin
+    dv3_copy[0] <= scale_dv[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[14]) begin
-      inv0_e_copy[0] <= 7'(recip_zeros);
-      inv0_e_copy[1] <= inv0_e_copy[0];
-      inv0_e_copy[2] <= inv0_e_copy[1];
-      inv0_e_copy[3] <= inv0_e_copy[2];
-    end
+  logic clk_inv0_e;
+
+  sfs_clock_gate u_gate_inv0_e (
+    .clk         (clk),
+    .enable      (slot[14]),
+    .test_enable (scan_en),
+    .gclk        (clk_inv0_e)
+  );
+
+  always_ff @(posedge clk_inv0_e) begin
+    inv0_e_copy[0] <= 7'(recip_zeros);
+    inv0_e_copy[1] <= inv0_e_copy[0];
+    inv0_e_copy[2] <= inv0_e_copy[1];
+    inv0_e_copy[3] <= inv0_e_copy[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[14]) begin
-      inv0_m_copy[0] <= recip_mantissa[15:0];
-      inv0_m_copy[1] <= inv0_m_copy[0];
-      inv0_m_copy[2] <= inv0_m_copy[1];
-      inv0_m_copy[3] <= inv0_m_copy[2];
-    end
+  logic clk_inv0_m;
+
+  sfs_clock_gate u_gate_inv0_m (
+    .clk         (clk),
+    .enable      (slot[14]),
+    .test_enable (scan_en),
+    .gclk        (clk_inv0_m)
+  );
+
+  always_ff @(posedge clk_inv0_m) begin
+    inv0_m_copy[0] <= recip_mantissa[15:0];
+    inv0_m_copy[1] <= inv0_m_copy[0];
+    inv0_m_copy[2] <= inv0_m_copy[1];
+    inv0_m_copy[3] <= inv0_m_copy[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      inv1_e_copy[0] <= 7'(recip_zeros);
-      inv1_e_copy[1] <= inv1_e_copy[0];
-      inv1_e_copy[2] <= inv1_e_copy[1];
-    end
+  logic clk_inv1_e;
+
+  sfs_clock_gate u_gate_inv1_e (
+    .clk         (clk),
+    .enable      (slot[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_inv1_e)
+  );
+
+  always_ff @(posedge clk_inv1_e) begin
+    inv1_e_copy[0] <= 7'(recip_zeros);
+    inv1_e_copy[1] <= inv1_e_copy[0];
+    inv1_e_copy[2] <= inv1_e_copy[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      inv1_m_copy[0] <= recip_mantissa[15:0];
-      inv1_m_copy[1] <= inv1_m_copy[0];
-      inv1_m_copy[2] <= inv1_m_copy[1];
-    end
+  logic clk_inv1_m;
+
+  sfs_clock_gate u_gate_inv1_m (
+    .clk         (clk),
+    .enable      (slot[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_inv1_m)
+  );
+
+  always_ff @(posedge clk_inv1_m) begin
+    inv1_m_copy[0] <= recip_mantissa[15:0];
+    inv1_m_copy[1] <= inv1_m_copy[0];
+    inv1_m_copy[2] <= inv1_m_copy[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[5]) begin
-      inv2_e_copy[0] <= 7'(recip_zeros);
-      inv2_e_copy[1] <= inv2_e_copy[0];
-    end
+  logic clk_inv2_e;
+
+  sfs_clock_gate u_gate_inv2_e (
+    .clk         (clk),
+    .enable      (slot[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_inv2_e)
+  );
+
+  always_ff @(posedge clk_inv2_e) begin
+    inv2_e_copy[0] <= 7'(recip_zeros);
+    inv2_e_copy[1] <= inv2_e_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[5]) begin
-      inv2_m_copy[0] <= recip_mantissa[15:0];
-      inv2_m_copy[1] <= inv2_m_copy[0];
-    end
+  logic clk_inv2_m;
+
+  sfs_clock_gate u_gate_inv2_m (
+    .clk         (clk),
+    .enable      (slot[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_inv2_m)
+  );
+
+  always_ff @(posedge clk_inv2_m) begin
+    inv2_m_copy[0] <= recip_mantissa[15:0];
+    inv2_m_copy[1] <= inv2_m_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      inv3_e_copy[0] <= 7'(recip_zeros);
-    end
+  logic clk_inv3;
+
+  sfs_clock_gate u_gate_inv3 (
+    .clk         (clk),
+    .enable      (slot[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_inv3)
+  );
+
+  always_ff @(posedge clk_inv3) begin
+    inv3_e_copy[0] <= 7'(recip_zeros);
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      inv3_m_copy[0] <= recip_mantissa[15:0];
-    end
+  always_ff @(posedge clk_inv3) begin
+    inv3_m_copy[0] <= recip_mantissa[15:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      invq_e_copy[0] <= 7'(recip_zeros) - 7'd3;
-      invq_e_copy[1] <= invq_e_copy[0];
-    end
+  logic clk_invq_e;
+
+  sfs_clock_gate u_gate_invq_e (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_invq_e)
+  );
+
+  always_ff @(posedge clk_invq_e) begin
+    invq_e_copy[0] <= 7'(recip_zeros) - 7'd3;
+    invq_e_copy[1] <= invq_e_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      invq_m_copy[0] <= recip_mantissa[15:0];
-    end
+  logic clk_invq_m;
+
+  sfs_clock_gate u_gate_invq_m (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_invq_m)
+  );
+
+  always_ff @(posedge clk_invq_m) begin
+    invq_m_copy[0] <= recip_mantissa[15:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[3]) begin
-      l10_i_copy[0] <= unit_result[1];
-      l10_i_copy[1] <= l10_i_copy[0];
-      l10_i_copy[2] <= l10_i_copy[1];
-      l10_i_copy[3] <= l10_i_copy[2];
-      l10_i_copy[4] <= l10_i_copy[3];
-      l10_i_copy[5] <= l10_i_copy[4];
-    end
+  logic clk_l10_i;
+
+  sfs_clock_gate u_gate_l10_i (
+    .clk         (clk),
+    .enable      (slot[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_l10_i)
+  );
+
+  always_ff @(posedge clk_l10_i) begin
+    l10_i_copy[0] <= unit_result[1];
+    l10_i_copy[1] <= l10_i_copy[0];
+    l10_i_copy[2] <= l10_i_copy[1];
+    l10_i_copy[3] <= l10_i_copy[2];
+    l10_i_copy[4] <= l10_i_copy[3];
+    l10_i_copy[5] <= l10_i_copy[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[3]) begin
-      l10_r_copy[0] <= unit_result[3];
-      l10_r_copy[1] <= l10_r_copy[0];
-      l10_r_copy[2] <= l10_r_copy[1];
-      l10_r_copy[3] <= l10_r_copy[2];
-      l10_r_copy[4] <= l10_r_copy[3];
-      l10_r_copy[5] <= l10_r_copy[4];
-    end
+  logic clk_l10_r;
+
+  sfs_clock_gate u_gate_l10_r (
+    .clk         (clk),
+    .enable      (slot[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_l10_r)
+  );
+
+  always_ff @(posedge clk_l10_r) begin
+    l10_r_copy[0] <= unit_result[3];
+    l10_r_copy[1] <= l10_r_copy[0];
+    l10_r_copy[2] <= l10_r_copy[1];
+    l10_r_copy[3] <= l10_r_copy[2];
+    l10_r_copy[4] <= l10_r_copy[3];
+    l10_r_copy[5] <= l10_r_copy[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[3]) begin
-      l20_i_copy[0] <= unit_result[4];
-      l20_i_copy[1] <= l20_i_copy[0];
-      l20_i_copy[2] <= l20_i_copy[1];
-      l20_i_copy[3] <= l20_i_copy[2];
-      l20_i_copy[4] <= l20_i_copy[3];
-    end
+  logic clk_l20_i;
+
+  sfs_clock_gate u_gate_l20_i (
+    .clk         (clk),
+    .enable      (slot[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_l20_i)
+  );
+
+  always_ff @(posedge clk_l20_i) begin
+    l20_i_copy[0] <= unit_result[4];
+    l20_i_copy[1] <= l20_i_copy[0];
+    l20_i_copy[2] <= l20_i_copy[1];
+    l20_i_copy[3] <= l20_i_copy[2];
+    l20_i_copy[4] <= l20_i_copy[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[3]) begin
-      l20_r_copy[0] <= unit_result[0];
-      l20_r_copy[1] <= l20_r_copy[0];
-      l20_r_copy[2] <= l20_r_copy[1];
-      l20_r_copy[3] <= l20_r_copy[2];
-      l20_r_copy[4] <= l20_r_copy[3];
-    end
+  logic clk_l20_r;
+
+  sfs_clock_gate u_gate_l20_r (
+    .clk         (clk),
+    .enable      (slot[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_l20_r)
+  );
+
+  always_ff @(posedge clk_l20_r) begin
+    l20_r_copy[0] <= unit_result[0];
+    l20_r_copy[1] <= l20_r_copy[0];
+    l20_r_copy[2] <= l20_r_copy[1];
+    l20_r_copy[3] <= l20_r_copy[2];
+    l20_r_copy[4] <= l20_r_copy[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[6]) begin
-      l21_i_copy[0] <= unit_result[2];
-      l21_i_copy[1] <= l21_i_copy[0];
-      l21_i_copy[2] <= l21_i_copy[1];
-      l21_i_copy[3] <= l21_i_copy[2];
-    end
+  logic clk_l21_i;
+
+  sfs_clock_gate u_gate_l21_i (
+    .clk         (clk),
+    .enable      (slot[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_l21_i)
+  );
+
+  always_ff @(posedge clk_l21_i) begin
+    l21_i_copy[0] <= unit_result[2];
+    l21_i_copy[1] <= l21_i_copy[0];
+    l21_i_copy[2] <= l21_i_copy[1];
+    l21_i_copy[3] <= l21_i_copy[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[6]) begin
-      l21_r_copy[0] <= unit_result[3];
-      l21_r_copy[1] <= l21_r_copy[0];
-      l21_r_copy[2] <= l21_r_copy[1];
-      l21_r_copy[3] <= l21_r_copy[2];
-    end
+  logic clk_l21_r;
+
+  sfs_clock_gate u_gate_l21_r (
+    .clk         (clk),
+    .enable      (slot[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_l21_r)
+  );
+
+  always_ff @(posedge clk_l21_r) begin
+    l21_r_copy[0] <= unit_result[3];
+    l21_r_copy[1] <= l21_r_copy[0];
+    l21_r_copy[2] <= l21_r_copy[1];
+    l21_r_copy[3] <= l21_r_copy[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[3]) begin
-      l30_i_copy[0] <= unit_result[5];
-      l30_i_copy[1] <= l30_i_copy[0];
-      l30_i_copy[2] <= l30_i_copy[1];
-      l30_i_copy[3] <= l30_i_copy[2];
-      l30_i_copy[4] <= l30_i_copy[3];
-    end
+  logic clk_l30_i;
+
+  sfs_clock_gate u_gate_l30_i (
+    .clk         (clk),
+    .enable      (slot[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_l30_i)
+  );
+
+  always_ff @(posedge clk_l30_i) begin
+    l30_i_copy[0] <= unit_result[5];
+    l30_i_copy[1] <= l30_i_copy[0];
+    l30_i_copy[2] <= l30_i_copy[1];
+    l30_i_copy[3] <= l30_i_copy[2];
+    l30_i_copy[4] <= l30_i_copy[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[3]) begin
-      l30_r_copy[0] <= unit_result[2];
-      l30_r_copy[1] <= l30_r_copy[0];
-      l30_r_copy[2] <= l30_r_copy[1];
-      l30_r_copy[3] <= l30_r_copy[2];
-      l30_r_copy[4] <= l30_r_copy[3];
-    end
+  logic clk_l30_r;
+
+  sfs_clock_gate u_gate_l30_r (
+    .clk         (clk),
+    .enable      (slot[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_l30_r)
+  );
+
+  always_ff @(posedge clk_l30_r) begin
+    l30_r_copy[0] <= unit_result[2];
+    l30_r_copy[1] <= l30_r_copy[0];
+    l30_r_copy[2] <= l30_r_copy[1];
+    l30_r_copy[3] <= l30_r_copy[2];
+    l30_r_copy[4] <= l30_r_copy[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[6]) begin
-      l31_i_copy[0] <= unit_result[1];
-      l31_i_copy[1] <= l31_i_copy[0];
-      l31_i_copy[2] <= l31_i_copy[1];
-      l31_i_copy[3] <= l31_i_copy[2];
-    end
+  logic clk_l31_i;
+
+  sfs_clock_gate u_gate_l31_i (
+    .clk         (clk),
+    .enable      (slot[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_l31_i)
+  );
+
+  always_ff @(posedge clk_l31_i) begin
+    l31_i_copy[0] <= unit_result[1];
+    l31_i_copy[1] <= l31_i_copy[0];
+    l31_i_copy[2] <= l31_i_copy[1];
+    l31_i_copy[3] <= l31_i_copy[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[6]) begin
-      l31_r_copy[0] <= unit_result[0];
-      l31_r_copy[1] <= l31_r_copy[0];
-      l31_r_copy[2] <= l31_r_copy[1];
-      l31_r_copy[3] <= l31_r_copy[2];
-    end
+  logic clk_l31_r;
+
+  sfs_clock_gate u_gate_l31_r (
+    .clk         (clk),
+    .enable      (slot[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_l31_r)
+  );
+
+  always_ff @(posedge clk_l31_r) begin
+    l31_r_copy[0] <= unit_result[0];
+    l31_r_copy[1] <= l31_r_copy[0];
+    l31_r_copy[2] <= l31_r_copy[1];
+    l31_r_copy[3] <= l31_r_copy[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      l32_i_copy[0] <= unit_result[0];
-      l32_i_copy[1] <= l32_i_copy[0];
-      l32_i_copy[2] <= l32_i_copy[1];
-    end
+  logic clk_l32_i;
+
+  sfs_clock_gate u_gate_l32_i (
+    .clk         (clk),
+    .enable      (slot[10]),
+    .test_enable (scan_en),
+    .gclk        (clk_l32_i)
+  );
+
+  always_ff @(posedge clk_l32_i) begin
+    l32_i_copy[0] <= unit_result[0];
+    l32_i_copy[1] <= l32_i_copy[0];
+    l32_i_copy[2] <= l32_i_copy[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[9]) begin
-      l32_r_copy[0] <= unit_result[0];
-      l32_r_copy[1] <= l32_r_copy[0];
-      l32_r_copy[2] <= l32_r_copy[1];
-    end
+  logic clk_l32_r;
+
+  sfs_clock_gate u_gate_l32_r (
+    .clk         (clk),
+    .enable      (slot[9]),
+    .test_enable (scan_en),
+    .gclk        (clk_l32_r)
+  );
+
+  always_ff @(posedge clk_l32_r) begin
+    l32_r_copy[0] <= unit_result[0];
+    l32_r_copy[1] <= l32_r_copy[0];
+    l32_r_copy[2] <= l32_r_copy[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[7]) begin
-      p0_i_copy[0] <= in_values[1];
-      p0_i_copy[1] <= p0_i_copy[0];
-      p0_i_copy[2] <= p0_i_copy[1];
-      p0_i_copy[3] <= p0_i_copy[2];
-      p0_i_copy[4] <= p0_i_copy[3];
-      p0_i_copy[5] <= p0_i_copy[4];
-      p0_i_copy[6] <= p0_i_copy[5];
-    end
+  logic clk_p0_i;
+
+  sfs_clock_gate u_gate_p0_i (
+    .clk         (clk),
+    .enable      (slot[7]),
+    .test_enable (scan_en),
+    .gclk        (clk_p0_i)
+  );
+
+  always_ff @(posedge clk_p0_i) begin
+    p0_i_copy[0] <= in_values[1];
+    p0_i_copy[1] <= p0_i_copy[0];
+    p0_i_copy[2] <= p0_i_copy[1];
+    p0_i_copy[3] <= p0_i_copy[2];
+    p0_i_copy[4] <= p0_i_copy[3];
+    p0_i_copy[5] <= p0_i_copy[4];
+    p0_i_copy[6] <= p0_i_copy[5];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[6]) begin
-      p0_r_copy[0] <= in_values[2];
-      p0_r_copy[1] <= p0_r_copy[0];
-      p0_r_copy[2] <= p0_r_copy[1];
-      p0_r_copy[3] <= p0_r_copy[2];
-      p0_r_copy[4] <= p0_r_copy[3];
-      p0_r_copy[5] <= p0_r_copy[4];
-      p0_r_copy[6] <= p0_r_copy[5];
-    end
+  logic clk_p0_r;
+
+  sfs_clock_gate u_gate_p0_r (
+    .clk         (clk),
+    .enable      (slot[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_p0_r)
+  );
+
+  always_ff @(posedge clk_p0_r) begin
+    p0_r_copy[0] <= in_values[2];
+    p0_r_copy[1] <= p0_r_copy[0];
+    p0_r_copy[2] <= p0_r_copy[1];
+    p0_r_copy[3] <= p0_r_copy[2];
+    p0_r_copy[4] <= p0_r_copy[3];
+    p0_r_copy[5] <= p0_r_copy[4];
+    p0_r_copy[6] <= p0_r_copy[5];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[9]) begin
-      p1_i_copy[0] <= in_values[1];
-    end
+  logic clk_p1_i;
+
+  sfs_clock_gate u_gate_p1_i (
+    .clk         (clk),
+    .enable      (slot[9]),
+    .test_enable (scan_en),
+    .gclk        (clk_p1_i)
+  );
+
+  always_ff @(posedge clk_p1_i) begin
+    p1_i_copy[0] <= in_values[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[9]) begin
-      p1_r_copy[0] <= in_values[0];
-    end
+  logic clk_p1_r;
+
+  sfs_clock_gate u_gate_p1_r (
+    .clk         (clk),
+    .enable      (slot[9]),
+    .test_enable (scan_en),
+    .gclk        (clk_p1_r)
+  );
+
+  always_ff @(posedge clk_p1_r) begin
+    p1_r_copy[0] <= in_values[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      p2_i_copy[0] <= in_values[2];
-    end
+  logic clk_p2_i;
+
+  sfs_clock_gate u_gate_p2_i (
+    .clk         (clk),
+    .enable      (slot[10]),
+    .test_enable (scan_en),
+    .gclk        (clk_p2_i)
+  );
+
+  always_ff @(posedge clk_p2_i) begin
+    p2_i_copy[0] <= in_values[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      p2_r_copy[0] <= in_values[1];
-    end
+  logic clk_p2_r;
+
+  sfs_clock_gate u_gate_p2_r (
+    .clk         (clk),
+    .enable      (slot[10]),
+    .test_enable (scan_en),
+    .gclk        (clk_p2_r)
+  );
+
+  always_ff @(posedge clk_p2_r) begin
+    p2_r_copy[0] <= in_values[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[11]) begin
-      p3_i_copy[0] <= in_values[2];
-    end
+  logic clk_p3_i;
+
+  sfs_clock_gate u_gate_p3_i (
+    .clk         (clk),
+    .enable      (slot[11]),
+    .test_enable (scan_en),
+    .gclk        (clk_p3_i)
+  );
+
+  always_ff @(posedge clk_p3_i) begin
+    p3_i_copy[0] <= in_values[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[11]) begin
-      p3_r_copy[0] <= in_values[1];
-    end
+  logic clk_p3_r;
+
+  sfs_clock_gate u_gate_p3_r (
+    .clk         (clk),
+    .enable      (slot[11]),
+    .test_enable (scan_en),
+    .gclk        (clk_p3_r)
+  );
+
+  always_ff @(posedge clk_p3_r) begin
+    p3_r_copy[0] <= in_values[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      pivot_floor_copy[0] <= in_pivot_floor;
-      pivot_floor_copy[1] <= pivot_floor_copy[0];
-      pivot_floor_copy[2] <= pivot_floor_copy[1];
-      pivot_floor_copy[3] <= pivot_floor_copy[2];
-    end
+  logic clk_pivot_floor;
+
+  sfs_clock_gate u_gate_pivot_floor (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_pivot_floor)
+  );
+
+  always_ff @(posedge clk_pivot_floor) begin
+    pivot_floor_copy[0] <= in_pivot_floor;
+    pivot_floor_copy[1] <= pivot_floor_copy[0];
+    pivot_floor_copy[2] <= pivot_floor_copy[1];
+    pivot_floor_copy[3] <= pivot_floor_copy[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      q_base_copy[0] <= scale_q_base;
-      q_base_copy[1] <= q_base_copy[0];
-    end
+  logic clk_q_base;
+
+  sfs_clock_gate u_gate_q_base (
+    .clk         (clk),
+    .enable      (slot[10]),
+    .test_enable (scan_en),
+    .gclk        (clk_q_base)
+  );
+
+  always_ff @(posedge clk_q_base) begin
+    q_base_copy[0] <= scale_q_base;
+    q_base_copy[1] <= q_base_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      q_bias_copy[0] <= in_q_bias;
-      q_bias_copy[1] <= q_bias_copy[0];
-      q_bias_copy[2] <= q_bias_copy[1];
-      q_bias_copy[3] <= q_bias_copy[2];
-      q_bias_copy[4] <= q_bias_copy[3];
-    end
+  logic clk_q_bias;
+
+  sfs_clock_gate u_gate_q_bias (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_q_bias)
+  );
+
+  always_ff @(posedge clk_q_bias) begin
+    q_bias_copy[0] <= in_q_bias;
+    q_bias_copy[1] <= q_bias_copy[0];
+    q_bias_copy[2] <= q_bias_copy[1];
+    q_bias_copy[3] <= q_bias_copy[2];
+    q_bias_copy[4] <= q_bias_copy[3];
   end
+
+  logic clk_tone;
+
+  sfs_clock_gate u_gate_tone (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_tone)
+  );
 
   assign tone_copy[0] = in_tone;
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      tone_copy[1] <= tone_copy[0];
-      tone_copy[2] <= tone_copy[1];
-      tone_copy[3] <= tone_copy[2];
-      tone_copy[4] <= tone_copy[3];
-      tone_copy[5] <= tone_copy[4];
-      tone_copy[6] <= tone_copy[5];
-      tone_copy[7] <= tone_copy[6];
-      tone_copy[8] <= tone_copy[7];
-    end
+  always_ff @(posedge clk_tone) begin
+    tone_copy[1] <= tone_copy[0];
+    tone_copy[2] <= tone_copy[1];
+    tone_copy[3] <= tone_copy[2];
+    tone_copy[4] <= tone_copy[3];
+    tone_copy[5] <= tone_copy[4];
+    tone_copy[6] <= tone_copy[5];
+    tone_copy[7] <= tone_copy[6];
+    tone_copy[8] <= tone_copy[7];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      u21_i_copy[0] <= unit_result[1];
-    end
+  logic clk_u21_i;
+
+  sfs_clock_gate u_gate_u21_i (
+    .clk         (clk),
+    .enable      (slot[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_u21_i)
+  );
+
+  always_ff @(posedge clk_u21_i) begin
+    u21_i_copy[0] <= unit_result[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[9]) begin
-      u21_r_copy[0] <= unit_result[1];
-    end
+  logic clk_u21_r;
+
+  sfs_clock_gate u_gate_u21_r (
+    .clk         (clk),
+    .enable      (slot[9]),
+    .test_enable (scan_en),
+    .gclk        (clk_u21_r)
+  );
+
+  always_ff @(posedge clk_u21_r) begin
+    u21_r_copy[0] <= unit_result[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      u31_i_copy[0] <= unit_result[2];
-      u31_i_copy[1] <= u31_i_copy[0];
-    end
+  logic clk_u31_i;
+
+  sfs_clock_gate u_gate_u31_i (
+    .clk         (clk),
+    .enable      (slot[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_u31_i)
+  );
+
+  always_ff @(posedge clk_u31_i) begin
+    u31_i_copy[0] <= unit_result[2];
+    u31_i_copy[1] <= u31_i_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[9]) begin
-      u31_r_copy[0] <= unit_result[2];
-    end
+  logic clk_u31_r;
+
+  sfs_clock_gate u_gate_u31_r (
+    .clk         (clk),
+    .enable      (slot[9]),
+    .test_enable (scan_en),
+    .gclk        (clk_u31_r)
+  );
+
+  always_ff @(posedge clk_u31_r) begin
+    u31_r_copy[0] <= unit_result[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[11]) begin
-      u32_i_copy[0] <= unit_result[4];
-    end
+  logic clk_u32_i;
+
+  sfs_clock_gate u_gate_u32_i (
+    .clk         (clk),
+    .enable      (slot[11]),
+    .test_enable (scan_en),
+    .gclk        (clk_u32_i)
+  );
+
+  always_ff @(posedge clk_u32_i) begin
+    u32_i_copy[0] <= unit_result[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[12]) begin
-      u32_r_copy[0] <= unit_result[4];
-    end
+  logic clk_u32_r;
+
+  sfs_clock_gate u_gate_u32_r (
+    .clk         (clk),
+    .enable      (slot[12]),
+    .test_enable (scan_en),
+    .gclk        (clk_u32_r)
+  );
+
+  always_ff @(posedge clk_u32_r) begin
+    u32_r_copy[0] <= unit_result[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      u32_0_i_copy[0] <= unit_result[4];
-      u32_0_i_copy[1] <= u32_0_i_copy[0];
-    end
+  logic clk_u32_0_i;
+
+  sfs_clock_gate u_gate_u32_0_i (
+    .clk         (clk),
+    .enable      (slot[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_u32_0_i)
+  );
+
+  always_ff @(posedge clk_u32_0_i) begin
+    u32_0_i_copy[0] <= unit_result[4];
+    u32_0_i_copy[1] <= u32_0_i_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[9]) begin
-      u32_0_r_copy[0] <= unit_result[4];
-    end
+  logic clk_u32_0_r;
+
+  sfs_clock_gate u_gate_u32_0_r (
+    .clk         (clk),
+    .enable      (slot[9]),
+    .test_enable (scan_en),
+    .gclk        (clk_u32_0_r)
+  );
+
+  always_ff @(posedge clk_u32_0_r) begin
+    u32_0_r_copy[0] <= unit_result[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[13]) begin
-      v0_i_copy[0] <= unit_result[4];
-      v0_i_copy[1] <= v0_i_copy[0];
-    end
+  logic clk_v0_i;
+
+  sfs_clock_gate u_gate_v0_i (
+    .clk         (clk),
+    .enable      (slot[13]),
+    .test_enable (scan_en),
+    .gclk        (clk_v0_i)
+  );
+
+  always_ff @(posedge clk_v0_i) begin
+    v0_i_copy[0] <= unit_result[4];
+    v0_i_copy[1] <= v0_i_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[13]) begin
-      v0_r_copy[0] <= unit_result[6];
-      v0_r_copy[1] <= v0_r_copy[0];
-    end
+  logic clk_v0_r;
+
+  sfs_clock_gate u_gate_v0_r (
+    .clk         (clk),
+    .enable      (slot[13]),
+    .test_enable (scan_en),
+    .gclk        (clk_v0_r)
+  );
+
+  always_ff @(posedge clk_v0_r) begin
+    v0_r_copy[0] <= unit_result[6];
+    v0_r_copy[1] <= v0_r_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[14]) begin
-      v1_i_copy[0] <= unit_result[4];
-    end
+  logic clk_v1_i;
+
+  sfs_clock_gate u_gate_v1_i (
+    .clk         (clk),
+    .enable      (slot[14]),
+    .test_enable (scan_en),
+    .gclk        (clk_v1_i)
+  );
+
+  always_ff @(posedge clk_v1_i) begin
+    v1_i_copy[0] <= unit_result[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[14]) begin
-      v1_r_copy[0] <= unit_result[6];
-    end
+  logic clk_v1_r;
+
+  sfs_clock_gate u_gate_v1_r (
+    .clk         (clk),
+    .enable      (slot[14]),
+    .test_enable (scan_en),
+    .gclk        (clk_v1_r)
+  );
+
+  always_ff @(posedge clk_v1_r) begin
+    v1_r_copy[0] <= unit_result[6];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      v2_i_copy[0] <= unit_result[0];
-    end
+  logic clk_v2_i;
+
+  sfs_clock_gate u_gate_v2_i (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_v2_i)
+  );
+
+  always_ff @(posedge clk_v2_i) begin
+    v2_i_copy[0] <= unit_result[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      v2_r_copy[0] <= unit_result[0];
-    end
+  logic clk_v2_r;
+
+  sfs_clock_gate u_gate_v2_r (
+    .clk         (clk),
+    .enable      (slot[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_v2_r)
+  );
+
+  always_ff @(posedge clk_v2_r) begin
+    v2_r_copy[0] <= unit_result[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      v3_i_copy[0] <= unit_result[2];
-      v3_i_copy[1] <= v3_i_copy[0];
-      v3_i_copy[2] <= v3_i_copy[1];
-    end
+  logic clk_v3_i;
+
+  sfs_clock_gate u_gate_v3_i (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_v3_i)
+  );
+
+  always_ff @(posedge clk_v3_i) begin
+    v3_i_copy[0] <= unit_result[2];
+    v3_i_copy[1] <= v3_i_copy[0];
+    v3_i_copy[2] <= v3_i_copy[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      v3_r_copy[0] <= unit_result[1];
-      v3_r_copy[1] <= v3_r_copy[0];
-      v3_r_copy[2] <= v3_r_copy[1];
-    end
+  logic clk_v3_r;
+
+  sfs_clock_gate u_gate_v3_r (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_v3_r)
+  );
+
+  always_ff @(posedge clk_v3_r) begin
+    v3_r_copy[0] <= unit_result[1];
+    v3_r_copy[1] <= v3_r_copy[0];
+    v3_r_copy[2] <= v3_r_copy[1];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_valid;
+
+  sfs_clock_gate u_gate_valid (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_valid)
+  );
+
+  always_ff @(posedge clk_valid or negedge rst_n) begin
     if (!rst_n) begin
       valid_copy[1] <= 1'b0;
       valid_copy[2] <= 1'b0;
@@ -1233,7 +1732,7 @@ module sfs_solver_schedule7 (
       valid_copy[6] <= 1'b0;
       valid_copy[7] <= 1'b0;
       valid_copy[8] <= 1'b0;
-    end else if (slot[4]) begin
+    end else begin
       valid_copy[1] <= in_valid;
       valid_copy[2] <= valid_copy[1];
       valid_copy[3] <= valid_copy[2];
@@ -1245,213 +1744,437 @@ module sfs_solver_schedule7 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[1]) begin
-      w0_i_copy[0] <= unit_result[5];
-    end
+  logic clk_w0_i;
+
+  sfs_clock_gate u_gate_w0_i (
+    .clk         (clk),
+    .enable      (slot[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_w0_i)
+  );
+
+  always_ff @(posedge clk_w0_i) begin
+    w0_i_copy[0] <= unit_result[5];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      w0_r_copy[0] <= unit_result[5];
-    end
+  logic clk_w0_r;
+
+  sfs_clock_gate u_gate_w0_r (
+    .clk         (clk),
+    .enable      (slot[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_w0_r)
+  );
+
+  always_ff @(posedge clk_w0_r) begin
+    w0_r_copy[0] <= unit_result[5];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[1]) begin
-      w1_i_copy[0] <= unit_result[6];
-    end
+  logic clk_w1_i;
+
+  sfs_clock_gate u_gate_w1_i (
+    .clk         (clk),
+    .enable      (slot[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_w1_i)
+  );
+
+  always_ff @(posedge clk_w1_i) begin
+    w1_i_copy[0] <= unit_result[6];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      w1_r_copy[0] <= unit_result[6];
-    end
+  logic clk_w1_r;
+
+  sfs_clock_gate u_gate_w1_r (
+    .clk         (clk),
+    .enable      (slot[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_w1_r)
+  );
+
+  always_ff @(posedge clk_w1_r) begin
+    w1_r_copy[0] <= unit_result[6];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[1]) begin
-      w2_i_copy[0] <= unit_result[4];
-    end
+  logic clk_w2_i;
+
+  sfs_clock_gate u_gate_w2_i (
+    .clk         (clk),
+    .enable      (slot[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_w2_i)
+  );
+
+  always_ff @(posedge clk_w2_i) begin
+    w2_i_copy[0] <= unit_result[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      w2_r_copy[0] <= unit_result[4];
-    end
+  logic clk_w2_r;
+
+  sfs_clock_gate u_gate_w2_r (
+    .clk         (clk),
+    .enable      (slot[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_w2_r)
+  );
+
+  always_ff @(posedge clk_w2_r) begin
+    w2_r_copy[0] <= unit_result[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[1]) begin
-      w3_i_copy[0] <= unit_result[3];
-    end
+  logic clk_w3_i;
+
+  sfs_clock_gate u_gate_w3_i (
+    .clk         (clk),
+    .enable      (slot[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_w3_i)
+  );
+
+  always_ff @(posedge clk_w3_i) begin
+    w3_i_copy[0] <= unit_result[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      w3_r_copy[0] <= unit_result[3];
-    end
+  logic clk_w3_r;
+
+  sfs_clock_gate u_gate_w3_r (
+    .clk         (clk),
+    .enable      (slot[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_w3_r)
+  );
+
+  always_ff @(posedge clk_w3_r) begin
+    w3_r_copy[0] <= unit_result[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[8]) begin
-      y1_i_copy[0] <= unit_result[3];
-      y1_i_copy[1] <= y1_i_copy[0];
-      y1_i_copy[2] <= y1_i_copy[1];
-      y1_i_copy[3] <= y1_i_copy[2];
-    end
+  logic clk_y1_i;
+
+  sfs_clock_gate u_gate_y1_i (
+    .clk         (clk),
+    .enable      (slot[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_y1_i)
+  );
+
+  always_ff @(posedge clk_y1_i) begin
+    y1_i_copy[0] <= unit_result[3];
+    y1_i_copy[1] <= y1_i_copy[0];
+    y1_i_copy[2] <= y1_i_copy[1];
+    y1_i_copy[3] <= y1_i_copy[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[9]) begin
-      y1_r_copy[0] <= unit_result[3];
-      y1_r_copy[1] <= y1_r_copy[0];
-      y1_r_copy[2] <= y1_r_copy[1];
-      y1_r_copy[3] <= y1_r_copy[2];
-    end
+  logic clk_y1_r;
+
+  sfs_clock_gate u_gate_y1_r (
+    .clk         (clk),
+    .enable      (slot[9]),
+    .test_enable (scan_en),
+    .gclk        (clk_y1_r)
+  );
+
+  always_ff @(posedge clk_y1_r) begin
+    y1_r_copy[0] <= unit_result[3];
+    y1_r_copy[1] <= y1_r_copy[0];
+    y1_r_copy[2] <= y1_r_copy[1];
+    y1_r_copy[3] <= y1_r_copy[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[11]) begin
-      y2_i_copy[0] <= unit_result[2];
-      y2_i_copy[1] <= y2_i_copy[0];
-      y2_i_copy[2] <= y2_i_copy[1];
-    end
+  logic clk_y2_i;
+
+  sfs_clock_gate u_gate_y2_i (
+    .clk         (clk),
+    .enable      (slot[11]),
+    .test_enable (scan_en),
+    .gclk        (clk_y2_i)
+  );
+
+  always_ff @(posedge clk_y2_i) begin
+    y2_i_copy[0] <= unit_result[2];
+    y2_i_copy[1] <= y2_i_copy[0];
+    y2_i_copy[2] <= y2_i_copy[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[12]) begin
-      y2_r_copy[0] <= unit_result[2];
-      y2_r_copy[1] <= y2_r_copy[0];
-      y2_r_copy[2] <= y2_r_copy[1];
-    end
+  logic clk_y2_r;
+
+  sfs_clock_gate u_gate_y2_r (
+    .clk         (clk),
+    .enable      (slot[12]),
+    .test_enable (scan_en),
+    .gclk        (clk_y2_r)
+  );
+
+  always_ff @(posedge clk_y2_r) begin
+    y2_r_copy[0] <= unit_result[2];
+    y2_r_copy[1] <= y2_r_copy[0];
+    y2_r_copy[2] <= y2_r_copy[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[10]) begin
-      y2_0_i_copy[0] <= unit_result[5];
-    end
+  logic clk_y2_0_i;
+
+  sfs_clock_gate u_gate_y2_0_i (
+    .clk         (clk),
+    .enable      (slot[10]),
+    .test_enable (scan_en),
+    .gclk        (clk_y2_0_i)
+  );
+
+  always_ff @(posedge clk_y2_0_i) begin
+    y2_0_i_copy[0] <= unit_result[5];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[11]) begin
-      y2_0_r_copy[0] <= unit_result[5];
-    end
+  logic clk_y2_0_r;
+
+  sfs_clock_gate u_gate_y2_0_r (
+    .clk         (clk),
+    .enable      (slot[11]),
+    .test_enable (scan_en),
+    .gclk        (clk_y2_0_r)
+  );
+
+  always_ff @(posedge clk_y2_0_r) begin
+    y2_0_r_copy[0] <= unit_result[5];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[0]) begin
-      y3_i_copy[0] <= unit_result[0];
-      y3_i_copy[1] <= y3_i_copy[0];
-    end
+  logic clk_y3_i;
+
+  sfs_clock_gate u_gate_y3_i (
+    .clk         (clk),
+    .enable      (slot[0]),
+    .test_enable (scan_en),
+    .gclk        (clk_y3_i)
+  );
+
+  always_ff @(posedge clk_y3_i) begin
+    y3_i_copy[0] <= unit_result[0];
+    y3_i_copy[1] <= y3_i_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[1]) begin
-      y3_r_copy[0] <= unit_result[0];
-      y3_r_copy[1] <= y3_r_copy[0];
-    end
+  logic clk_y3_r;
+
+  sfs_clock_gate u_gate_y3_r (
+    .clk         (clk),
+    .enable      (slot[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_y3_r)
+  );
+
+  always_ff @(posedge clk_y3_r) begin
+    y3_r_copy[0] <= unit_result[0];
+    y3_r_copy[1] <= y3_r_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[12]) begin
-      y3_0_i_copy[0] <= unit_result[0];
-    end
+  logic clk_y3_0_i;
+
+  sfs_clock_gate u_gate_y3_0_i (
+    .clk         (clk),
+    .enable      (slot[12]),
+    .test_enable (scan_en),
+    .gclk        (clk_y3_0_i)
+  );
+
+  always_ff @(posedge clk_y3_0_i) begin
+    y3_0_i_copy[0] <= unit_result[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[13]) begin
-      y3_0_r_copy[0] <= unit_result[0];
-    end
+  logic clk_y3_0_r;
+
+  sfs_clock_gate u_gate_y3_0_r (
+    .clk         (clk),
+    .enable      (slot[13]),
+    .test_enable (scan_en),
+    .gclk        (clk_y3_0_r)
+  );
+
+  always_ff @(posedge clk_y3_0_r) begin
+    y3_0_r_copy[0] <= unit_result[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[13]) begin
-      y3_1_i_copy[0] <= unit_result[3];
-    end
+  logic clk_y3_1_i;
+
+  sfs_clock_gate u_gate_y3_1_i (
+    .clk         (clk),
+    .enable      (slot[13]),
+    .test_enable (scan_en),
+    .gclk        (clk_y3_1_i)
+  );
+
+  always_ff @(posedge clk_y3_1_i) begin
+    y3_1_i_copy[0] <= unit_result[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[14]) begin
-      y3_1_r_copy[0] <= unit_result[3];
-    end
+  logic clk_y3_1_r;
+
+  sfs_clock_gate u_gate_y3_1_r (
+    .clk         (clk),
+    .enable      (slot[14]),
+    .test_enable (scan_en),
+    .gclk        (clk_y3_1_r)
+  );
+
+  always_ff @(posedge clk_y3_1_r) begin
+    y3_1_r_copy[0] <= unit_result[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[1]) begin
-      z0_i_copy[0] <= unit_result[2];
-    end
+  logic clk_z0_i;
+
+  sfs_clock_gate u_gate_z0_i (
+    .clk         (clk),
+    .enable      (slot[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_z0_i)
+  );
+
+  always_ff @(posedge clk_z0_i) begin
+    z0_i_copy[0] <= unit_result[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      z0_r_copy[0] <= unit_result[2];
-    end
+  logic clk_z0_r;
+
+  sfs_clock_gate u_gate_z0_r (
+    .clk         (clk),
+    .enable      (slot[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_z0_r)
+  );
+
+  always_ff @(posedge clk_z0_r) begin
+    z0_r_copy[0] <= unit_result[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[1]) begin
-      z0_0_i_copy[0] <= unit_result[1];
-    end
+  logic clk_z0_0_i;
+
+  sfs_clock_gate u_gate_z0_0_i (
+    .clk         (clk),
+    .enable      (slot[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_z0_0_i)
+  );
+
+  always_ff @(posedge clk_z0_0_i) begin
+    z0_0_i_copy[0] <= unit_result[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[2]) begin
-      z0_0_r_copy[0] <= unit_result[1];
-    end
+  logic clk_z0_0_r;
+
+  sfs_clock_gate u_gate_z0_0_r (
+    .clk         (clk),
+    .enable      (slot[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_z0_0_r)
+  );
+
+  always_ff @(posedge clk_z0_0_r) begin
+    z0_0_r_copy[0] <= unit_result[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[5]) begin
-      z0_1_i_copy[0] <= unit_result[4];
-    end
+  logic clk_z0_1_i;
+
+  sfs_clock_gate u_gate_z0_1_i (
+    .clk         (clk),
+    .enable      (slot[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_z0_1_i)
+  );
+
+  always_ff @(posedge clk_z0_1_i) begin
+    z0_1_i_copy[0] <= unit_result[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[6]) begin
-      z0_1_r_copy[0] <= unit_result[4];
-    end
+  logic clk_z0_1_r;
+
+  sfs_clock_gate u_gate_z0_1_r (
+    .clk         (clk),
+    .enable      (slot[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_z0_1_r)
+  );
+
+  always_ff @(posedge clk_z0_1_r) begin
+    z0_1_r_copy[0] <= unit_result[4];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[5]) begin
-      z1_i_copy[0] <= unit_result[5];
-      z1_i_copy[1] <= z1_i_copy[0];
-    end
+  logic clk_z1_i;
+
+  sfs_clock_gate u_gate_z1_i (
+    .clk         (clk),
+    .enable      (slot[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_z1_i)
+  );
+
+  always_ff @(posedge clk_z1_i) begin
+    z1_i_copy[0] <= unit_result[5];
+    z1_i_copy[1] <= z1_i_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[6]) begin
-      z1_r_copy[0] <= unit_result[5];
-      z1_r_copy[1] <= z1_r_copy[0];
-    end
+  logic clk_z1_r;
+
+  sfs_clock_gate u_gate_z1_r (
+    .clk         (clk),
+    .enable      (slot[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_z1_r)
+  );
+
+  always_ff @(posedge clk_z1_r) begin
+    z1_r_copy[0] <= unit_result[5];
+    z1_r_copy[1] <= z1_r_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[13]) begin
-      z1_0_i_copy[0] <= unit_result[5];
-    end
+  logic clk_z1_0_i;
+
+  sfs_clock_gate u_gate_z1_0_i (
+    .clk         (clk),
+    .enable      (slot[13]),
+    .test_enable (scan_en),
+    .gclk        (clk_z1_0_i)
+  );
+
+  always_ff @(posedge clk_z1_0_i) begin
+    z1_0_i_copy[0] <= unit_result[5];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[14]) begin
-      z1_0_r_copy[0] <= unit_result[5];
-    end
+  logic clk_z1_0_r;
+
+  sfs_clock_gate u_gate_z1_0_r (
+    .clk         (clk),
+    .enable      (slot[14]),
+    .test_enable (scan_en),
+    .gclk        (clk_z1_0_r)
+  );
+
+  always_ff @(posedge clk_z1_0_r) begin
+    z1_0_r_copy[0] <= unit_result[5];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[13]) begin
-      z2_i_copy[0] <= unit_result[1];
-      z2_i_copy[1] <= z2_i_copy[0];
-      z2_i_copy[2] <= z2_i_copy[1];
-    end
+  logic clk_z2_i;
+
+  sfs_clock_gate u_gate_z2_i (
+    .clk         (clk),
+    .enable      (slot[13]),
+    .test_enable (scan_en),
+    .gclk        (clk_z2_i)
+  );
+
+  always_ff @(posedge clk_z2_i) begin
+    z2_i_copy[0] <= unit_result[1];
+    z2_i_copy[1] <= z2_i_copy[0];
+    z2_i_copy[2] <= z2_i_copy[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (slot[14]) begin
-      z2_r_copy[0] <= unit_result[1];
-      z2_r_copy[1] <= z2_r_copy[0];
-    end
+  logic clk_z2_r;
+
+  sfs_clock_gate u_gate_z2_r (
+    .clk         (clk),
+    .enable      (slot[14]),
+    .test_enable (scan_en),
+    .gclk        (clk_z2_r)
+  );
+
+  always_ff @(posedge clk_z2_r) begin
+    z2_r_copy[0] <= unit_result[1];
+    z2_r_copy[1] <= z2_r_copy[0];
   end
 
   // KEEP FLAGS

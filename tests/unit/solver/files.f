@@ -1,3 +1,5 @@
+tests/sim/sg13g2_cells.sv
+rtl/sfs_clock_gate.sv
 rtl/sfs_solver.sv
 rtl/sfs_solver_input.sv
 rtl/sfs_solver_schedule7.sv
