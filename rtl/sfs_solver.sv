@@ -52,6 +52,7 @@ module sfs_solver #(
   ) u_input (
     .clk            (clk_core_g),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .slot           (slot),
     .hold_valid     (hold_valid),
     .hold_tone      (hold_tone),

@@ -4,6 +4,7 @@ module sfs_solver_input #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [INTERVAL-1:0] slot,
   input  logic                hold_valid,
   input  logic [8:0]          hold_tone,
@@ -33,15 +34,33 @@ module sfs_solver_input #(
   logic         valid_q;
   logic         freeze_q;
 
-  always_ff @(posedge clk) begin
-    if (slot[0]) begin
-      r_q <= hold_r;
-      p_q <= {hold_p[119:64], hold_p[55:0]};
-      sigma_ok_q <= {hold_p[127:120], hold_p[63:56]} >= 16'(SIGMA_FLOOR);
-      loading_q <= hold_loading;
-      tone_q <= hold_tone;
-      freeze_q <= freeze_weights;
-    end
+  logic clk_covariance;
+  logic clk_coupling;
+
+  sfs_clock_gate u_gate_covariance (
+    .clk         (clk),
+    .enable      (slot[0]),
+    .test_enable (scan_en),
+    .gclk        (clk_covariance)
+  );
+
+  sfs_clock_gate u_gate_coupling (
+    .clk         (clk),
+    .enable      (slot[0]),
+    .test_enable (scan_en),
+    .gclk        (clk_coupling)
+  );
+
+  always_ff @(posedge clk_covariance) begin
+    r_q <= hold_r;
+  end
+
+  always_ff @(posedge clk_coupling) begin
+    p_q <= {hold_p[119:64], hold_p[55:0]};
+    sigma_ok_q <= {hold_p[127:120], hold_p[63:56]} >= 16'(SIGMA_FLOOR);
+    loading_q <= hold_loading;
+    tone_q <= hold_tone;
+    freeze_q <= freeze_weights;
   end
 
   // The valid flag alone is reset, so that no write comes from the unknown start state of the datapath.
@@ -247,12 +266,19 @@ module sfs_solver_input #(
   assign pivot_floor = values[1][15:0];
 
   // TONE FLAGS
-  always_ff @(posedge clk) begin
-    if (slot[4]) begin
-      tone <= tone_q;
-      keep <= ~(p_nonzero_q & sigma_ok_q) | freeze_q;
-      q_bias <= 7'(a_shift_q) + 7'd12 - 7'({p_shift_q, 1'b0});
-    end
+  logic clk_flags;
+
+  sfs_clock_gate u_gate_flags (
+    .clk         (clk),
+    .enable      (slot[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_flags)
+  );
+
+  always_ff @(posedge clk_flags) begin
+    tone <= tone_q;
+    keep <= ~(p_nonzero_q & sigma_ok_q) | freeze_q;
+    q_bias <= 7'(a_shift_q) + 7'd12 - 7'({p_shift_q, 1'b0});
   end
 
 endmodule
