@@ -149,10 +149,19 @@ module sfs_solver #(
   assign wt_wr_data = packed_weights;
 
   // SOLVE COUNT
-  always_ff @(posedge clk_core_g or negedge rst_core_n) begin
+  logic clk_count;
+
+  sfs_clock_gate u_gate_count (
+    .clk         (clk_core_g),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gclk        (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_core_n) begin
     if (!rst_core_n) begin
       solve_count <= '0;
-    end else if (complete) begin
+    end else begin
       solve_count <= solve_count + 32'd1;
     end
   end
