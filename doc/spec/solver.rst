@@ -442,6 +442,42 @@ and it goes through the unit's one shifter at t + 2. At M = 7 the chains hold
 3,325 bits, and the signed-off netlist has 5,659 registers in the solver.
 
 
+Clock gates
+~~~~~~~~~~~
+
+Every bank of registers that loads on one condition and holds 8 bits or more
+is clocked through an ``sfs_clock_gate``, with the load condition as its enable
+and ``scan_en`` as its test enable. A value chain of the store loads once an
+interval, at the slot bit of its write offset, so the schedule generator gives
+each chain its own gate ``u_gate_<chain>``, with the value's name as the chain's
+(``a10_i`` for a10.i). The four dv shifts share ``u_gate_dv`` and the exponent
+and mantissa of 1/D_3 share ``u_gate_inv3``, as each of them is under 8 bits.
+The valid chain and the solve count keep their asynchronous reset, which acts
+while the gate is closed.
+
+==================================  ===========================================  ======  ==========================================
+Gate                                Registers                                    Bits    Enable
+==================================  ===========================================  ======  ==========================================
+``u_input.u_gate_covariance``       ``r_q``                                      256     ``slot[0]``, a register
+``u_input.u_gate_coupling``         ``p_q``, ``sigma_ok_q``, ``loading_q``,      127     ``slot[0]``, a register
+                                    ``tone_q``, ``freeze_q``
+``u_input.u_gate_flags``            ``tone``, ``keep``, ``q_bias``               17      ``slot[4]``, a register
+``u_gate_count``                    ``solve_count``                              32      ``complete``, the output slot bit ANDed
+                                                                                         with the tone's copy of the valid flag
+``u_schedule.u_gate_<chain>``       the value chains, 104 gates at M = 7         3,405   ``slot[W mod II]``, a register
+``u_schedule.u_gate_<chain>``       the value chains, 104 gates at M = 8         4,088   ``slot[W mod II]``, a register
+==================================  ===========================================  ======  ==========================================
+
+A chain holds 8 to 119 bits at M = 7 and 9 to 136 at M = 8. The banks under
+8 bits keep their load multiplexers. These are the two valid flags of the input
+stage (``valid_q`` and ``valid``), ``wt_wr_valid``, the last keep flag of the
+schedule and the 6-bit ``extract_shift`` of every unit. The other registers
+load in every cycle. No bank was left on its multiplexer for a long enable.
+
+Counted from the RTL, 3,837 of the solver's 5,726 flip-flops are behind a gate
+at M = 7, and 4,520 of 6,571 at M = 8.
+
+
 Latency and weight visibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
