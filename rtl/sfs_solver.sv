@@ -52,6 +52,7 @@ module sfs_solver #(
   ) u_input (
     .clk            (clk_core_g),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .slot           (slot),
     .hold_valid     (hold_valid),
     .hold_tone      (hold_tone),
@@ -78,6 +79,7 @@ module sfs_solver #(
     sfs_solver_schedule7 u_schedule (
       .clk            (clk_core_g),
       .rst_n          (rst_core_n),
+      .scan_en        (scan_en),
       .slot           (slot),
       .in_values      (in_values),
       .in_pivot_floor (in_pivot_floor),
@@ -95,6 +97,7 @@ module sfs_solver #(
     sfs_solver_schedule8 u_schedule (
       .clk            (clk_core_g),
       .rst_n          (rst_core_n),
+      .scan_en        (scan_en),
       .slot           (slot),
       .in_values      (in_values),
       .in_pivot_floor (in_pivot_floor),
@@ -146,10 +149,19 @@ module sfs_solver #(
   assign wt_wr_data = packed_weights;
 
   // SOLVE COUNT
-  always_ff @(posedge clk_core_g or negedge rst_core_n) begin
+  logic clk_count;
+
+  sfs_clock_gate u_gate_count (
+    .clk         (clk_core_g),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gclk        (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_core_n) begin
     if (!rst_core_n) begin
       solve_count <= '0;
-    end else if (complete) begin
+    end else begin
       solve_count <= solve_count + 32'd1;
     end
   end
