@@ -8,9 +8,11 @@ EQ_TOOL := eqcheck
 PNR_FLAGS := -no_init -no_splash -exit
 PNR = $(PNR_TOOL) $(PNR_FLAGS)
 # Settings of the place-and-route tool's own, sourced by every layout stage, and the tree
-# builder's skew bound: without it the tree spent 0.64 ns of skew on timing.
+# builder's skew bound: without it the tree spent 0.64 ns of skew on timing. The tree builder
+# copied the buffer behind a register clock gate (CTS-0908), so that the gate drove two; it
+# makes no copies with -no_gate_clones.
 export PNR_SETTINGS := tools/pnr_settings.tcl
-export PNR_CTS_ARGS := -max_skew 0.3
+export PNR_CTS_ARGS := -max_skew 0.3 -no_gate_clones
 # Settings of its own for the repairs of the functional ECO's new logic.
 export PNR_ECO_SETTINGS := tools/pnr_eco_settings.tcl
 
