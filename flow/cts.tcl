@@ -43,13 +43,14 @@ detailed_placement
 # Every gate behind the clock root drives one buffer of the tree's list, which the tree builder
 # keeps as the design's own, so that each gated branch has the same cells below its gate. The tree
 # builder counts the gate and its branch as the delay of the gate's clock pin and balances the pin
-# against the ungated registers.
+# against the ungated registers. The new names keep no brackets or dots, which parasitics files
+# would have to escape.
 set clock_gates [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_clkgen.* [$inst getName]] ? $inst : [continue]}
 }]
 foreach gate $clock_gates {
     lassign [$gate getLocation] x y
-    set name [string map {.u_cell {}} [$gate getName]]
+    set name [string map {\\ {} \[ _ \] _ . _} [string map {.u_cell {}} [$gate getName]]]
     insert_buffer -buffer_cell $::env(CTS_GATE_BUFFER) -net [[[$gate findITerm GCLK] getNet] getName] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name.buffer \
         -net_name $name.clock
