@@ -109,6 +109,27 @@ proc owned {pins clock} {
     return $kept
 }
 
+# CLOCK GATES
+# Integrated clock gates are not registers to the timer, but their enable pins are checked against the
+# clock at their clock pin.
+source [file join [file dirname [info script]] clock_gates.tcl]
+set gate_cells [clock_gate_cells $::env(CROSSING_LIBS)]
+set gate_clock {}
+dict for {cell roles} $gate_cells {
+    foreach inst [get_cells -quiet -filter "ref_name == $cell" *] {
+        set name [get_full_name $inst]
+        set enable [get_pins $name/[dict get $roles enable]]
+        set best ""
+        foreach clock [get_property [get_pins $name/[dict get $roles clock]] clocks] {
+            set clock [get_name $clock]
+            if {$clock in $clocks && ($best eq "" || [dict get $sizes $clock] < [dict get $sizes $best])} {
+                set best $clock
+            }
+        }
+        dict set gate_clock [get_full_name $enable] [expr {$best eq "" ? "none" : $best}]
+    }
+}
+
 set objects [open $out/objects.txt w]
 foreach clock $clocks {
     puts $objects "clock $clock [get_property [get_clocks $clock] period]"
@@ -120,6 +141,9 @@ foreach clock $clocks {
     foreach pin [owned [all_registers -clock $clock -data_pins] $clock] {
         puts $objects "data $clock [get_full_name $pin]"
     }
+}
+dict for {pin clock} $gate_clock {
+    puts $objects "gate $clock $pin"
 }
 foreach direction {input output} {
     if {[dict exists $port_clock $direction]} {
@@ -158,6 +182,16 @@ foreach launch $clocks {
                 -group_path_count 1000000 -endpoint_path_count 1 -format full -digits 3 \
                 > $out/${launch}-${capture}.$delay.rpt
         }
+    }
+}
+
+# The worst path from each clock into each gate enable, crossing or not.
+set enables [get_pins [dict keys $gate_clock]]
+foreach launch $clocks {
+    foreach delay {max min} {
+        report_checks -from [get_clocks $launch] -to $enables -path_delay $delay \
+            -group_path_count 1000000 -endpoint_path_count 1 -format full -digits 3 \
+            > $out/gates-${launch}.$delay.rpt
     }
 }
 puts "crossing data written: $out"

@@ -138,7 +138,8 @@ handoff-commit:
 
 # CLOCK CROSSINGS
 # Every path among the three functional clocks in func mode, at the slow and the fast corner, on the
-# final DEF. The sign-off's extraction is used once it is newer than the DEF, else the hand-off's own.
+# final DEF. Its endpoints are the registers' data pins, the outputs and the enable pins of the clock
+# gates, each gate's taken as an endpoint of the clock at its clock pin. The sign-off's extraction is used once it is newer than the DEF, else the hand-off's own.
 CROSSING_CLOCKS = clk_core clk_half clk_qtr
 CROSSING_SDC ?= $(FUNC_SDC)
 CROSSING_SIGNOFF_SPEF_slow = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef

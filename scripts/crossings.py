@@ -71,7 +71,7 @@ def read_exceptions(path, reasons):
 
 
 def read_objects(path):
-    clocks, registers, data, inputs, outputs = {}, {}, {}, {}, {}
+    clocks, registers, data, inputs, outputs, gates = {}, {}, {}, {}, {}, {}
     for line in Path(path).read_text().splitlines():
         kind, clock, name = line.split(" ", 2)
         if kind == "clock":
@@ -84,7 +84,9 @@ def read_objects(path):
             inputs[name] = clock
         elif kind == "output":
             outputs[name] = clock
-    return clocks, registers, data, inputs, outputs
+        elif kind == "gate":
+            gates[name] = clock
+    return clocks, registers, data, inputs, outputs, gates
 
 
 def read_reach(path):
@@ -177,19 +179,22 @@ def covering(exceptions, delay, start, start_clock, end, end_clock, tables):
 def corner_result(folder, reasons):
     folder = Path(folder)
     exceptions = read_exceptions(folder / "exceptions.txt", reasons)
-    clocks, registers, data, inputs, outputs = read_objects(folder / "objects.txt")
+    clocks, registers, data, inputs, outputs, gates = read_objects(folder / "objects.txt")
     reach = read_reach(folder / "reach.txt")
     tables = (registers, inputs, outputs)
     if len(clocks) < 2:
         raise Unreadable(f"{folder}: fewer than two clocks were found")
+    if not gates:
+        raise Unreadable(f"{folder}: no clock gate was found, not even those of the clock root")
     rows, problems, used = [], [], {}
     for launch in clocks:
         for capture in clocks:
             if launch == capture:
                 continue
-            ends = {pin for pin in reach.get(launch, set()) if data.get(pin) == capture or outputs.get(pin) == capture}
+            ends = {pin for pin in reach.get(launch, set())
+                    if capture in (data.get(pin), outputs.get(pin), gates.get(pin))}
             row = {"launch": launch, "capture": capture, "crossing": len(ends),
-                   "intended": min(clocks[launch], clocks[capture])}
+                   "gates": len(ends & set(gates)), "intended": min(clocks[launch], clocks[capture])}
             for delay in ("max", "min"):
                 paths = read_paths(folder / f"{launch}-{capture}.{delay}.rpt")
                 timed = {entry["end"] for entry in paths}
@@ -203,7 +208,9 @@ def corner_result(folder, reasons):
                             used.setdefault(number, set()).add(f"{launch} to {capture} hold, {end}")
                         continue
                     row[f"untimed_{delay}"].append(end)
-                    problems.append(f"{launch} to {capture}: {end} has no {'setup' if delay == 'max' else 'hold'} check")
+                    kind = " (gate enable)" if end in gates else ""
+                    problems.append(f"{launch} to {capture}: {end}{kind} has no "
+                                    f"{'setup' if delay == 'max' else 'hold'} check")
                 expected = row["intended"] if delay == "max" else 0.0
                 worst = None
                 for entry in paths:
@@ -224,26 +231,65 @@ def corner_result(folder, reasons):
             if ends and row["timed_max"] == 0:
                 problems.append(f"{launch} to {capture}: {len(ends)} crossing endpoints and no timed path")
             rows.append(row)
-    return rows, problems, exceptions, used
+    enables = gate_result(folder, clocks, gates, reach)
+    for entry in enables:
+        if entry["clock"] not in clocks:
+            problems.append(f"{entry['pin']}: no functional clock reaches its gate's clock pin")
+    return rows, problems, exceptions, used, enables
+
+
+def gate_result(folder, clocks, gates, reach):
+    """Every gate enable with its clock and, for each clock that reaches it, its worst setup and hold path."""
+    worst = {}
+    for launch in clocks:
+        for delay in ("max", "min"):
+            for entry in read_paths(folder / f"gates-{launch}.{delay}.rpt"):
+                worst[(entry["end"], launch, delay)] = entry
+    enables = []
+    for pin in sorted(gates):
+        launches = [launch for launch in clocks if pin in reach.get(launch, set())]
+        enables.append({"pin": pin, "clock": gates[pin], "launches": [
+            (launch, worst.get((pin, launch, "max")), worst.get((pin, launch, "min"))) for launch in launches]})
+    return enables
 
 
 # REPORT
 def edge_text(entry):
     if entry is None:
         return "-", "-"
+    if entry["launch"] is None or entry["capture"] is None:
+        return f"{entry['slack']:.3f}", entry["bound"] or "-"
     return f"{entry['slack']:.3f}", f"{entry['launch']:.3f} -> {entry['capture']:.3f}"
 
 
 def table(rows):
-    head = ("launch", "capture", "intended", "crossing", "timed setup", "timed hold", "setup slack",
-            "setup edges", "hold slack", "hold edges", "untimed")
+    head = ("launch", "capture", "intended", "crossing", "gate enables", "timed setup", "timed hold",
+            "setup slack", "setup edges", "hold slack", "hold edges", "untimed")
     lines = [head]
     for row in rows:
         setup_slack, setup_edges = edge_text(row["worst_max"])
         hold_slack, hold_edges = edge_text(row["worst_min"])
         lines.append((row["launch"], row["capture"], f"{row['intended']:.3f}", str(row["crossing"]),
-                      str(row["timed_max"]), str(row["timed_min"]), setup_slack, setup_edges, hold_slack,
-                      hold_edges, str(len(set(row["untimed_max"]) | set(row["untimed_min"])))))
+                      str(row["gates"]), str(row["timed_max"]), str(row["timed_min"]), setup_slack, setup_edges,
+                      hold_slack, hold_edges, str(len(set(row["untimed_max"]) | set(row["untimed_min"])))))
+    return aligned(lines)
+
+
+def gate_table(enables):
+    head = ("gate enable", "clock", "launch", "setup slack", "setup edges", "hold slack", "hold edges")
+    lines = [head]
+    for entry in enables:
+        if not entry["launches"]:
+            lines.append((entry["pin"], entry["clock"], "none", "-", "-", "-", "-"))
+        for launch, setup, hold in entry["launches"]:
+            setup_slack, setup_edges = edge_text(setup) if setup else ("untimed", "-")
+            hold_slack, hold_edges = edge_text(hold) if hold else ("untimed", "-")
+            lines.append((entry["pin"], entry["clock"], launch, setup_slack, setup_edges, hold_slack, hold_edges))
+    return aligned(lines)
+
+
+def aligned(lines):
+    head = lines[0]
     widths = [max(len(line[i]) for line in lines) for i in range(len(head))]
     text = ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in lines]
     text.insert(1, "  ".join("-" * width for width in widths))
@@ -271,15 +317,22 @@ def main():
             for required in ("exceptions.txt", "objects.txt", "reach.txt"):
                 if not (Path(folder) / required).is_file():
                     raise Unreadable(f"{folder}/{required} is missing")
-            rows, problems, exceptions, used = corner_result(folder, reasons)
+            rows, problems, exceptions, used, enables = corner_result(folder, reasons)
             out += ["", f"CORNER {name}", f"parasitics: {sources.get(name, 'not stated')}",
                     "Times in ns. Edges are the launch and capture edge times of the worst path; the intended gap",
-                    "is one period of the faster clock for setup and zero for hold.", ""]
+                    "is one period of the faster clock for setup and zero for hold. Gate enables are the enable",
+                    "pins of clock gates among the crossing endpoints, each an endpoint of the clock at its gate's",
+                    "clock pin.", ""]
             out += table(rows)
+            out += ["", f"Clock gate enables, {len(enables)}, with the worst path from each clock that reaches them",
+                    "(launch none: the enable is constant or driven from no register or port of these clocks):", ""]
+            out += gate_table(enables)
             out += ["", "Untimed crossing endpoints:"]
             untimed = sorted({(row["launch"], row["capture"], pin) for row in rows
                               for pin in row["untimed_max"] + row["untimed_min"]})
-            out += [f"  {launch} to {capture}: {pin}" for launch, capture, pin in untimed] or ["  none"]
+            gate_pins = {entry["pin"] for entry in enables}
+            out += [f"  {launch} to {capture}: {pin}{' (gate enable)' if pin in gate_pins else ''}"
+                    for launch, capture, pin in untimed] or ["  none"]
             out += ["", "Exceptions of the SDC and the crossing paths that they cover:"]
             for number, entry in enumerate(exceptions, 1):
                 out.append(f"  {number}. {entry['text']}")
@@ -316,16 +369,18 @@ def write_summary(path, summary, verdict):
     lines = ["Clock crossings", "===============", "",
              "Every path between clk_core, clk_half and clk_qtr in func mode, on the routed layout. The",
              "intended edge gap is one period of the faster clock for setup and zero for hold. Slack and",
-             "edge times are in ns, for the worst path of each ordered pair.", ""]
+             "edge times are in ns, for the worst path of each ordered pair. Gate enables counts the",
+             "enable pins of clock gates among the pair's crossing endpoints.", ""]
     for name, source, rows, untimed, problems in summary:
         lines += [f"{name.capitalize()} corner, {source}:", "", ".. list-table::", "   :header-rows: 1", ""]
-        head = ("Launch", "Capture", "Endpoints", "Setup slack", "Setup edges", "Hold slack", "Hold edges", "Untimed")
+        head = ("Launch", "Capture", "Endpoints", "Gate enables", "Setup slack", "Setup edges", "Hold slack",
+                "Hold edges", "Untimed")
         lines += ["   * - " + head[0]] + [f"     - {cell}" for cell in head[1:]]
         for row in rows:
             setup_slack, setup_edges = edge_text(row["worst_max"])
             hold_slack, hold_edges = edge_text(row["worst_min"])
-            cells = (row["launch"], row["capture"], str(row["timed_max"]), setup_slack, setup_edges,
-                     hold_slack, hold_edges, str(len(set(row["untimed_max"]) | set(row["untimed_min"]))))
+            cells = (row["launch"], row["capture"], str(row["timed_max"]), str(row["gates"]), setup_slack,
+                     setup_edges, hold_slack, hold_edges, str(len(set(row["untimed_max"]) | set(row["untimed_min"]))))
             lines += ["   * - " + cells[0]] + [f"     - {cell}" for cell in cells[1:]]
         lines += ["", f"Untimed crossing endpoints: {untimed}. Problems: {problems}.", ""]
     lines.append(f"Verdict: {verdict}.")
