@@ -31,7 +31,7 @@ env CHECK_CORNER=$(1) CHECK_DEF=$(CLOCK_CHECK_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_L
     CHECK_REPORT=$(3:.log=.sinks.tsv) CHECK_CASE=$(2) \
     TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
     $(CLOCK_CHECK_TOOL) scripts/clock_tree_check.tcl > $(3) 2>&1; \
-    status=$$?; grep -E '^(clk_|  (latest|earliest)|edit:|FAIL|PASS|clock check)' $(3); \
+    status=$$?; grep -E '^(clk_|  (latest|earliest)|register gates|gate |ungated |edit:|FAIL|PASS|clock check)' $(3); \
     test $$status -eq 0 && grep -q -E '^(clock check $(1): PASS|PASS case)' $(3)
 endef
 
@@ -42,7 +42,9 @@ $(CLOCK_CHECK_CORNERS:%=clock-check-%): clock-check-%:
 	@echo "clock check $*: $(CLOCK_CHECK_DEF) $(if $(CLOCK_CHECK_SPEF_DIR),with $(CLOCK_CHECK_SPEF_DIR)/$(CLOCK_CHECK_SPEF_$*),with estimated wires)"
 	@$(call clock_check_run,$*,,$(CLOCK_CHECK_DIR)/$*.log)
 
-# Each bad input must fail the item that it names, at the slow corner. They edit a built clock tree.
+# Each bad input must fail the item that it names, at the slow corner. They edit a built clock tree, the
+# final DEF's unless another is given.
+clock-check-cases: CLOCK_CHECK_DEF = $(FINAL_DIR)/sfs_final.def
 clock-check-cases:
 	@test -n "$(wildcard $(CHECK_CASES)/clock_*.txt)" || { echo "no clock cases in $(CHECK_CASES)"; exit 1; }
 	@failures=0; for case in $(wildcard $(CHECK_CASES)/clock_*.txt); do \

@@ -68,6 +68,63 @@ foreach lib $::env(CHECK_LIBS) {
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
+# CLOCK GATES
+# Each register belongs to the nearest clock gate up its clock net, found back through the tree's
+# one-input cells. A gate with another gate above it gates a register bank; the clock root's gates
+# feed the ungated registers.
+source [file join [file dirname [info script]] .. flow clock_gates.tcl]
+set gate_cells [clock_gate_cells $::env(CHECK_LIBS)]
+if {[dict size $gate_cells] == 0} {
+    fail gates "no clock gate cell in the Liberty files"
+}
+set net_gates {}
+
+proc net_gate {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set name [$net getName]
+    if {![dict exists $::net_gates $name]} {
+        set found ""
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            set inputs {}
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend inputs $input
+                }
+            }
+            if {[dict exists $::gate_cells $master]} {
+                set found [$inst getName]
+            } elseif {[llength $inputs] == 1} {
+                set found [net_gate [[lindex $inputs 0] getNet]]
+            }
+        }
+        dict set ::net_gates $name $found
+    }
+    return [dict get $::net_gates $name]
+}
+
+# Register gates by instance name, each with the name of its clock pin.
+proc register_gates {} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::gate_cells $master]} {
+            continue
+        }
+        set clock_pin [dict get $::gate_cells $master clock]
+        if {[net_gate [[$inst findITerm $clock_pin] getNet]] ne ""} {
+            dict set gates [$inst getName] [$inst getName]/$clock_pin
+        }
+    }
+    return $gates
+}
+
 # BAD INPUT
 # A case file holds one edit and the item that must fail with it, or the start of its name.
 set case_expect ""
@@ -88,11 +145,12 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     close $handle
 }
 
-# A register clock pin, its instance and the cell that drives its clock net.
+# A register clock pin, its instance and the cell that drives its clock net. Clock gates and the
+# registers right behind them are passed over, as their clock pins are not fed by a tree buffer.
 proc first_register_leaf {} {
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} {
+        if {[$master isBlock] || [dict exists $::gate_cells [$master getName]]} {
             continue
         }
         set clock_term [$inst findITerm CLK]
@@ -100,7 +158,7 @@ proc first_register_leaf {} {
             continue
         }
         foreach term [[$clock_term getNet] getITerms] {
-            if {[$term isOutputSignal]} {
+            if {[$term isOutputSignal] && ![dict exists $::gate_cells [[[$term getInst] getMaster] getName]]} {
                 return [list $inst [$term getInst]]
             }
         }
@@ -130,6 +188,21 @@ proc apply_edit {words} {
             puts "edit: moved [$sink getName] from [$sink getLocation] to $x $y"
             $sink setLocation $x $y
         }
+        move_gate_far {
+            # The first register gate by name goes to the die corner farthest from where it stands, so
+            # its whole bank takes the clock late over the long wires to and from it.
+            set gates [lsort [dict keys [register_gates]]]
+            if {[llength $gates] == 0} {
+                error "the layout has no register gate"
+            }
+            set gate [$::block findInst [lindex $gates 0]]
+            lassign [$gate getLocation] gate_x gate_y
+            set die [$::block getDieArea]
+            set x [expr {$gate_x - [$die xMin] > [$die xMax] - $gate_x ? [$die xMin] + 10000 : [$die xMax] - 10000}]
+            set y [expr {$gate_y - [$die yMin] > [$die yMax] - $gate_y ? [$die yMin] + 10000 : [$die yMax] - 10000}]
+            puts "edit: moved [$gate getName] from [$gate getLocation] to $x $y"
+            $gate setLocation $x $y
+        }
         default {
             error "unknown edit [lindex $words 0]"
         }
@@ -141,6 +214,7 @@ if {[llength $case_edits] > 0} {
         fail case_edit $message
         finish
     }
+    set net_gates {}
 }
 
 # CONSTRAINTS AND PARASITICS
@@ -296,6 +370,97 @@ foreach name $functional_clocks {
     if {$skew > $skew_limit} {
         fail "skew_$name" "[format %.3f $skew] ns between [lindex $low 2] and [lindex $high 2] (limit $skew_limit)"
     }
+}
+
+# REGISTER GATES
+set register_gates [register_gates]
+
+proc sink_gate {pin_name} {
+    set split [string last / $pin_name]
+    set inst [$::block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    set term [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    return [expr {$term eq "NULL" ? "" : [net_gate [$term getNet]]}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# A gate's bank is compared with the ungated registers of the clock at the gate's clock pin, the one
+# of fewest sinks where a divided clock also carries the core clock.
+proc gate_clock {clock_pin} {
+    set clock ""
+    foreach name [clock_names $clock_pin] {
+        if {$name in $::functional_clocks
+                && ($clock eq "" || [llength $::arrivals($name)] < [llength $::arrivals($clock)])} {
+            set clock $name
+        }
+    }
+    return $clock
+}
+
+proc sort_sinks {clock} {
+    set ::ungated($clock) {}
+    foreach entry [lsearch -all -inline -index 1 $::arrivals($clock) register] {
+        set owner [sink_gate [lindex $entry 2]]
+        if {[dict exists $::register_gates $owner]} {
+            lappend ::bank($owner,$clock) [lindex $entry 0]
+        } else {
+            lappend ::ungated($clock) [lindex $entry 0]
+        }
+    }
+}
+
+set gate_rows {}
+dict for {gate clock_pin_name} $register_gates {
+    set clock_pin [get_pins $clock_pin_name]
+    set clock [gate_clock $clock_pin]
+    if {$clock eq ""} {
+        fail gate_clock "no functional clock reaches the clock pin of $gate"
+        continue
+    }
+    if {![info exists ungated($clock)]} {
+        sort_sinks $clock
+    }
+    set sinks {}
+    if {[info exists bank($gate,$clock)]} {
+        set sinks [lsort -real $bank($gate,$clock)]
+    }
+    set row [list $gate $clock [llength $sinks] [format %.3f [get_property $clock_pin arrival_max_rise]]]
+    if {[llength $sinks] == 0 || [llength $ungated($clock)] == 0} {
+        lappend row - - - -
+    } else {
+        set reference [lsort -real $ungated($clock)]
+        lappend row [format %.3f [lindex $sinks 0]] [format %.3f [lindex $sinks end]] \
+            [format %+.3f [expr {[mean $sinks] - [mean $reference]}]] \
+            [format %+.3f [expr {[lindex $sinks end] - [lindex $reference end]}]]
+    }
+    lappend gate_rows $row
+}
+
+set gate_format "%-40s %-9s %6s %9s %9s %9s %12s %14s"
+puts "register gates $corner: [dict size $register_gates], arrivals in ns, offsets from the ungated registers of the gate's clock"
+puts [format "gate $gate_format" instance clock sinks clock_pin earliest latest mean_offset latest_offset]
+foreach row $gate_rows {
+    puts [format "gate $gate_format" {*}$row]
+}
+foreach name $functional_clocks {
+    if {[info exists ungated($name)] && [llength $ungated($name)] > 0} {
+        set reference [lsort -real $ungated($name)]
+        puts [format "ungated %s: %d registers, earliest %.3f, mean %.3f, latest %.3f" $name [llength $reference] \
+                  [lindex $reference 0] [mean $reference] [lindex $reference end]]
+    }
+}
+if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
+    set handle [open [regsub {(\.sinks)?\.tsv$} $::env(CHECK_REPORT) {}].gates.tsv w]
+    puts $handle "gate\tclock\tsinks\tclock_pin_ns\tearliest_ns\tlatest_ns\tmean_offset_ns\tlatest_offset_ns"
+    foreach row $gate_rows {
+        puts $handle [join $row "\t"]
+    }
+    close $handle
 }
 
 # BETWEEN CLOCKS
