@@ -9,6 +9,9 @@ SCAN_ENABLE_PIN = "SCE"
 # Cells that pass a chain's data on unclocked: buffers and delay cells, and inverters.
 REPEATERS = [(re.compile(r"_(buf|dlygate|dlyb)"), "A", "X", False), (re.compile(r"_inv_"), "A", "Y", True)]
 FLOP_OUTPUTS = [("Q", False), ("Q_N", True)]
+FLOP_CLOCK_PIN = "CLK"
+SCAN_ENABLE_PORT = "scan_en"
+GATE_ROLES = ("enable", "clock", "test", "out")
 
 
 # READERS
@@ -35,6 +38,29 @@ def read_directions(paths):
                 pins[name] = direction
             directions[match.group(1)] = pins
     return directions
+
+
+def read_gate_cells(paths):
+    """Integrated clock gate cells of Liberty files, with the pin of each role: enable, clock, test, out."""
+    cells = {}
+    for path in paths:
+        cell, pin, gate = None, None, False
+        for line in open(path):
+            found = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
+            if found:
+                cell, gate = found.group(1), False
+                continue
+            found = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+            if found:
+                pin = found.group(1)
+                continue
+            if re.search(r"clock_gating_integrated_cell\s*:", line):
+                gate = True
+                continue
+            found = re.search(r'clock_gate_(enable|clock|test|out)_pin\s*:\s*"?true', line)
+            if gate and found:
+                cells.setdefault(cell, {})[found.group(1)] = pin
+    return {cell: roles for cell, roles in cells.items() if all(role in roles for role in GATE_ROLES)}
 
 
 def net_name(expression):
@@ -147,18 +173,78 @@ class Tracer:
     def targets_scan(self, net, end_net):
         return any(t[0] != "NET" or t[1] == end_net for t in self.targets(net))
 
+    def source(self, net):
+        """The net and driver found back from a net through repeaters; the driver is None at a port or an open."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = self.driver_of.get(net)
+            if driver is None:
+                return net, None
+            inst, pin = driver
+            cell, pins = self.netlist.instances[inst]
+            repeater = next((r for r in REPEATERS if r[0].search(cell) and r[2] == pin), None)
+            if repeater is None or repeater[1] not in pins:
+                return net, driver
+            net = pins[repeater[1]]
+        return net, None
+
+
+# CLOCK GATES
+def gate_report(netlist, tracer, gate_cells, chained):
+    """Register gates with the flops behind them, and the problems: a test enable not from scan_en, or a
+    flop behind a gate in no chain. Gates with no other gate above them are the clock root's."""
+    def gate_above(net):
+        _, driver = tracer.source(net)
+        if driver is None:
+            return None
+        cell = netlist.instances[driver[0]][0]
+        return driver[0] if cell in gate_cells and driver[1] == gate_cells[cell]["out"] else None
+
+    gates = {name: pins for name, (cell, pins) in netlist.instances.items() if cell in gate_cells}
+    register_gates = {}
+    for name, pins in gates.items():
+        roles = gate_cells[netlist.instances[name][0]]
+        if gate_above(pins.get(roles["clock"], "")):
+            register_gates[name] = roles
+    behind = {name: [] for name in register_gates}
+    for name, (cell, pins) in netlist.instances.items():
+        if cell in gate_cells or FLOP_CLOCK_PIN not in pins:
+            continue
+        gate = gate_above(pins[FLOP_CLOCK_PIN])
+        if gate in behind:
+            behind[gate].append(name)
+
+    lines, problems = [], []
+    scan_enable = netlist.resolve(SCAN_ENABLE_PORT)
+    for name in sorted(register_gates):
+        roles, pins = register_gates[name], gates[name]
+        test_net, _ = tracer.source(pins.get(roles["test"], ""))
+        outside = sorted(set(behind[name]) - chained)
+        source = SCAN_ENABLE_PORT if test_net == scan_enable else test_net or "nothing"
+        lines.append(f"gate {name}: {len(behind[name])} flops, {len(behind[name]) - len(outside)} in chains, "
+                     f"test enable from {source}")
+        if test_net != scan_enable:
+            problems.append(f"gate {name}: the test enable {roles['test']} comes from {source}, not {SCAN_ENABLE_PORT}")
+        if not behind[name]:
+            problems.append(f"gate {name}: no flop behind it")
+        if outside:
+            problems.append(f"gate {name}: {len(outside)} flops behind it are in no chain, such as {outside[0]}")
+    flops = sum(len(members) for members in behind.values())
+    lines.append(f"{len(register_gates)} register gates of {len(gates)} clock gates, {flops} flops behind them")
+    return sorted(register_gates), lines, problems
+
 
 # BAD INPUTS
-def break_chain(netlist, chain, pin, value, out_path):
-    """Ties one pin of the middle flop of a chain to a constant, in a copy of the netlist."""
-    flop = chain[len(chain) // 2]
-    pattern = re.compile(r"(\b\w+\s+\\?" + re.escape(flop) + r"\s*\(.*?\." + pin + r"\s*\()[^()]*?(\))", re.S)
+def break_pin(netlist, instance, pin, value, out_path):
+    """Ties one pin of an instance to a constant, in a copy of the netlist."""
+    pattern = re.compile(r"(\b\w+\s+\\?" + re.escape(instance) + r"\s*\(.*?\." + pin + r"\s*\()[^()]*?(\))", re.S)
     text, count = pattern.subn(lambda m: m.group(1) + value + m.group(2), netlist.text, count=1)
     if count != 1:
-        raise ValueError(f"pin {pin} of {flop} not found")
+        raise ValueError(f"pin {pin} of {instance} not found")
     with open(out_path, "w") as handle:
         handle.write(text)
-    return flop
+    return instance
 
 
 def main():
@@ -166,15 +252,20 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="sfs")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models, for pin directions")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty, for the clock gate cells")
     parser.add_argument("--chains-out", required=True, help="plusargs file with each chain's length and inversion")
     parser.add_argument("--break-chain", nargs=3, metavar=("CHAIN", "PIN", "VALUE"),
-                        help="write a copy of the netlist with this pin of one flop of the chain tied")
+                        help="write a copy of the netlist with this pin of one flop of the chain tied, "
+                             "or of the first register gate for CHAIN gate")
     parser.add_argument("--broken-out", help="where the broken copy goes")
     args = parser.parse_args()
 
     try:
         netlist = Netlist(args.netlist, args.top)
         tracer = Tracer(netlist, read_directions(args.models))
+        gate_cells = read_gate_cells(args.liberty)
+        if not gate_cells:
+            raise ValueError("no clock gate cell in the Liberty files")
     except (OSError, ValueError) as error:
         print(f"FAIL scan trace: {error}")
         return 1
@@ -207,14 +298,30 @@ def main():
         handle.write(f"+chains={len(chains)}\n")
     print(f"{len(chains)} of {CHAINS} chains traced, {len(chained)} of {len(scan_flops)} scan flops in them")
 
+    # A gate that is not held open shows in the shift simulation too, which runs after these problems.
+    register_gates, gate_lines, gate_problems = gate_report(netlist, tracer, gate_cells, chained)
+    print("\n".join(gate_lines))
+    for problem in gate_problems:
+        print(f"FAIL {problem}")
+
     if args.break_chain:
-        index, pin, value = int(args.break_chain[0]), args.break_chain[1], args.break_chain[2]
-        if index not in chains or not chains[index][0]:
-            print(f"FAIL scan trace: chain {index} can't be broken, it was not traced")
-            return 1
-        flop = break_chain(netlist, chains[index][0], pin, value, args.broken_out)
-        print(f"broken copy: {pin} of {flop} tied to {value} in {args.broken_out}")
-    return 1 if problems else 0
+        target, pin, value = args.break_chain
+        if target == "gate":
+            if not register_gates:
+                print("FAIL scan trace: there is no register gate to break")
+                return 1
+            instance = register_gates[0]
+        else:
+            index = int(target)
+            if index not in chains or not chains[index][0]:
+                print(f"FAIL scan trace: chain {index} can't be broken, it was not traced")
+                return 1
+            instance = chains[index][0][len(chains[index][0]) // 2]
+        break_pin(netlist, instance, pin, value, args.broken_out)
+        print(f"broken copy: {pin} of {instance} tied to {value} in {args.broken_out}")
+    if problems:
+        return 1
+    return 3 if gate_problems else 0
 
 
 if __name__ == "__main__":
