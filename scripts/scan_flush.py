@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from clock_gates import read_gate_cells
+
 CHAINS = 8
 SCAN_DATA_PIN = "SCD"
 SCAN_ENABLE_PIN = "SCE"
@@ -11,7 +13,6 @@ REPEATERS = [(re.compile(r"_(buf|dlygate|dlyb)"), "A", "X", False), (re.compile(
 FLOP_OUTPUTS = [("Q", False), ("Q_N", True)]
 FLOP_CLOCK_PIN = "CLK"
 SCAN_ENABLE_PORT = "scan_en"
-GATE_ROLES = ("enable", "clock", "test", "out")
 
 
 # READERS
@@ -38,29 +39,6 @@ def read_directions(paths):
                 pins[name] = direction
             directions[match.group(1)] = pins
     return directions
-
-
-def read_gate_cells(paths):
-    """Integrated clock gate cells of Liberty files, with the pin of each role: enable, clock, test, out."""
-    cells = {}
-    for path in paths:
-        cell, pin, gate = None, None, False
-        for line in open(path):
-            found = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
-            if found:
-                cell, gate = found.group(1), False
-                continue
-            found = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
-            if found:
-                pin = found.group(1)
-                continue
-            if re.search(r"clock_gating_integrated_cell\s*:", line):
-                gate = True
-                continue
-            found = re.search(r'clock_gate_(enable|clock|test|out)_pin\s*:\s*"?true', line)
-            if gate and found:
-                cells.setdefault(cell, {})[found.group(1)] = pin
-    return {cell: roles for cell, roles in cells.items() if all(role in roles for role in GATE_ROLES)}
 
 
 def net_name(expression):
