@@ -67,3 +67,24 @@ scan-check-cases:
 # OUTLINE
 # The floorplan check already holds the design to the starting utilization and the die to 1.25:1.
 outline-check: check-floorplan
+
+# SLACK BY CLASS
+# The slack items of a sign-off run for the run record, with the clock gates' setup and hold as classes
+# of their own. SLACK_BEFORE names an earlier run's report.json to set beside it.
+SLACK_REPORT ?= $(SIGNOFF_OUT)/report.json
+SLACK_BEFORE ?=
+
+.PHONY: slack-classes slack-classes-cases
+slack-classes:
+	@python3 scripts/slack_by_class.py $(SLACK_BEFORE) $(SLACK_REPORT)
+
+# Each bad run must stop the table.
+slack-classes-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@failures=0; for case in tests/cases/slack_report_bad.json $(wildcard $(CHECK_CASES)/slack_*/report.json); do \
+	    if python3 scripts/slack_by_class.py $$case > /dev/null 2> $(CHECKS_DIR)/slack_case.txt; then \
+	        echo "FAIL case $$case: the table was written"; failures=$$((failures + 1)); \
+	    else \
+	        echo "PASS case $$case: $$(tail -1 $(CHECKS_DIR)/slack_case.txt)"; \
+	    fi; \
+	done; test $$failures -eq 0
