@@ -429,7 +429,7 @@ dict for {gate clock_pin_name} $register_gates {
     if {[info exists bank($gate,$clock)]} {
         set sinks [lsort -real $bank($gate,$clock)]
     }
-    set row [list $gate $clock [llength $sinks] [format %.3f [get_property $clock_pin arrival_max_rise]]]
+    set row [list [string map {\\ {}} $gate] $clock [llength $sinks] [format %.3f [get_property $clock_pin arrival_max_rise]]]
     if {[llength $sinks] == 0 || [llength $ungated($clock)] == 0} {
         lappend row - - - -
     } else {
@@ -441,7 +441,8 @@ dict for {gate clock_pin_name} $register_gates {
     lappend gate_rows $row
 }
 
-set gate_format "%-40s %-9s %6s %9s %9s %9s %12s %14s"
+set gate_rows [lsort -index 0 $gate_rows]
+set gate_format "%-50s %-9s %6s %9s %9s %9s %12s %14s"
 puts "register gates $corner: [dict size $register_gates], arrivals in ns, offsets from the ungated registers of the gate's clock"
 puts [format "gate $gate_format" instance clock sinks clock_pin earliest latest mean_offset latest_offset]
 foreach row $gate_rows {
