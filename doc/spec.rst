@@ -106,25 +106,31 @@ about 2,000 flip-flops for the tones in flight in the solver. The synthesized
 design corrects that estimate, and the plan is now about 68,000 cells. The
 cause is the solver's in-flight state, derived below.
 
-The table gives each unit as synthesized for the release 1.0.1 run (RTL of
-commit 3d09a8e, slow corner, before scan, the clock tree and repair), from the
-cell report that ``make synth`` writes. Area is standard-cell
-area.
+The table gives each unit as synthesized for release 1.2 (register clock
+gates, slow corner, before scan, the clock tree and repair), from the cell
+report that ``make synth`` writes, beside the same RTL without its register
+gates (release 1.1's function, first commit of release 1.2). Area is
+standard-cell area.
 
-==================  ======  ==========  ===========
-Unit                Cells   Flip-flops  Area (um2)
-==================  ======  ==========  ===========
-``u_solver``        43,426  5,659       624,905
-``u_cov``           11,686  1,796       180,735
-``u_gain``          6,509   916         96,795
-``u_combiner``      4,965   351         60,959
-``u_regs``          777     144         12,570
-``u_ingress``       758     204         14,937
-``u_egress``        359     96          6,913
-``u_clkgen``        16      12          700
-``sfs`` (ports)     44      0           386
-Total               68,540  9,178       998,901
-==================  ======  ==========  ===========
+==================  ======  ======  ==========  =======  ===========  ===========
+Unit                Cells   Gates   Flip-flops  Gated    Area (um2)   Ungated
+                                                                      area (um2)
+==================  ======  ======  ==========  =======  ===========  ===========
+``u_solver``        34,610  108     5,659       3,830    554,754      623,899
+``u_cov``           10,494  23      1,803       995      169,727      185,697
+``u_gain``          5,201   22      916         722      85,679       96,761
+``u_combiner``      4,697   2       351         105      58,328       60,275
+``u_regs``          552     6       144         116      10,806       12,541
+``u_ingress``       322     5       205         201      11,162       14,820
+``u_egress``        215     2       96          82       5,761        6,899
+``u_clkgen``        16      3       12          0        700          700
+``sfs`` (ports)     35      0       0           0        330          408
+Total               56,150  171     9,186       6,051    897,247      1,002,000
+==================  ======  ======  ==========  =======  ===========  ===========
+
+Gates counts the clock root's three in ``u_clkgen`` and the 168 register clock
+gates (section Register clock gates). Without them the block synthesizes to
+69,038 cells.
 
 The eight SRAMs add 1,200,819 um2. Placement adds scan, the clock tree, hold
 cells and repair, which bring the block to 78,748 cells in the routed layout.
@@ -272,6 +278,53 @@ balanced leaves of the core tree, not at the root, so they count as core
 registers for skew (section Clock tree). The edges that ``sync_in`` gives the
 divided clocks at the ports are specified in the ports and registers document,
 section Clocks.
+
+
+Register clock gates
+--------------------
+
+Every bank of registers that loads on one condition and holds at least 8 bits
+is clocked through its own ``sfs_clock_gate`` (the kit's latch-based gate
+``sg13g2_slgcp_1``), with the bank's load condition as the enable and
+``scan_en`` as the test enable. The bank then needs no load multiplexer. Banks
+under 8 bits, and registers that load in every cycle, stay as they were. The
+168 gates hold 6,051 of the 9,186 flip-flops (66%), counted in the synthesized
+netlist:
+
+==================  ======  =========================  ======================
+Unit                Gates   Flip-flops behind a gate   Enables
+==================  ======  =========================  ======================
+``u_solver``        108     3,830 of 5,659             slot bits of the
+                                                       interval, one gate per
+                                                       value chain
+``u_cov``           23      995 of 1,803               decodes of the tone
+                                                       step
+``u_gain``          22      722 of 916                 pipeline valid flags
+                                                       and done pulses
+``u_combiner``      2       105 of 351                 decodes of the step
+``u_regs``          6       116 of 144                 write and read accepts
+``u_ingress``       5       201 of 205                 beat accept
+``u_egress``        2       82 of 96                   queue loads
+==================  ======  =========================  ======================
+
+Each unit's section lists its gates, banks and enables. The enables come from
+registers or short decodes, because a gate sits upstream of its bank and its
+clock arrives earlier by the branch below it. A register with an asynchronous
+reset keeps it and resets while its gate is closed. Outside the solver, the
+gate of such a bank also opens while the reset is asserted, because the unit
+testbenches hold the reset from time zero, and simulation, which then sees no
+reset edge, would leave the bank unreset. A bank with a synchronous clear has
+the clear in its enable.
+
+Three banks take their load condition from another functional clock: the
+egress head and tail (launched by the combiner on clk_core, captured on
+clk_qtr) and the gain unit's accumulator (its group restart comes from the
+beat on clk_qtr). These crossings now end at the gates' enable pins as
+clock-gating checks, and the crossing report lists every gate enable as an
+endpoint of its gate's clock. The gating setup and hold checks are timed in
+both modes at both corners with the same uncertainty and derate as the
+registers, and carry no exception. In shift mode ``scan_en`` holds every gate
+open, so ``scan_clk`` reaches every flip-flop.
 
 
 Resets and modes
