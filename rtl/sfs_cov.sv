@@ -846,9 +846,11 @@ module sfs_cov #(
   // sign-extended in the 14-bit fields the solver reads, and neither exponent is
   // passed on.
   logic [13:0] hold_field [8];
+  logic [255:0] hold_r_next;
+  logic [127:0] hold_p_next;
   logic        clk_hold_tag;
-  logic        clk_hold_r;
-  logic        clk_hold_p;
+  logic [3:0]  clk_hold_r;
+  logic [1:0]  clk_hold_p;
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
@@ -866,27 +868,18 @@ module sfs_cov #(
     end
   end
 
-  // The holding register's 398 bits take one gate per register group, so that the
-  // flops of each gate can sit together.
+  // The holding register's 398 bits take one gate per group of at most 64, so that
+  // the flops of each gate sit together and its branch of the clock tree stays as
+  // shallow as the others.
+  assign hold_r_next = {new_b[15:0], new_a[15:0], din[3][31:0], din[2], din[1], din[0]};
+  assign hold_p_next = {sigma[15:8], hold_field[7], hold_field[6], hold_field[5], hold_field[4],
+                        sigma[7:0], hold_field[3], hold_field[2], hold_field[1], hold_field[0]};
+
   sfs_clock_gate u_gate_hold_tag (
     .clk         (clk_core),
     .enable      (step == STEP_LAST_BLEND),
     .test_enable (scan_en),
     .gclk        (clk_hold_tag)
-  );
-
-  sfs_clock_gate u_gate_hold_r (
-    .clk         (clk_core),
-    .enable      (step == STEP_LAST_BLEND),
-    .test_enable (scan_en),
-    .gclk        (clk_hold_r)
-  );
-
-  sfs_clock_gate u_gate_hold_p (
-    .clk         (clk_core),
-    .enable      (step == STEP_LAST_BLEND),
-    .test_enable (scan_en),
-    .gclk        (clk_hold_p)
   );
 
   always_ff @(posedge clk_hold_tag) begin
@@ -895,13 +888,30 @@ module sfs_cov #(
     hold_freeze <= sym_freeze;
   end
 
-  always_ff @(posedge clk_hold_r) begin
-    hold_r <= {new_b[15:0], new_a[15:0], din[3][31:0], din[2], din[1], din[0]};
+  for (genvar part = 0; part < 4; part++) begin : g_hold_r
+    sfs_clock_gate u_gate_hold_r (
+      .clk         (clk_core),
+      .enable      (step == STEP_LAST_BLEND),
+      .test_enable (scan_en),
+      .gclk        (clk_hold_r[part])
+    );
+
+    always_ff @(posedge clk_hold_r[part]) begin
+      hold_r[64*part +: 64] <= hold_r_next[64*part +: 64];
+    end
   end
 
-  always_ff @(posedge clk_hold_p) begin
-    hold_p <= {sigma[15:8], hold_field[7], hold_field[6], hold_field[5], hold_field[4],
-               sigma[7:0], hold_field[3], hold_field[2], hold_field[1], hold_field[0]};
+  for (genvar part = 0; part < 2; part++) begin : g_hold_p
+    sfs_clock_gate u_gate_hold_p (
+      .clk         (clk_core),
+      .enable      (step == STEP_LAST_BLEND),
+      .test_enable (scan_en),
+      .gclk        (clk_hold_p[part])
+    );
+
+    always_ff @(posedge clk_hold_p[part]) begin
+      hold_p[64*part +: 64] <= hold_p_next[64*part +: 64];
+    end
   end
 
   // WRITE DATA

@@ -34,33 +34,43 @@ module sfs_solver_input #(
   logic         valid_q;
   logic         freeze_q;
 
-  logic clk_covariance;
-  logic clk_coupling;
+  logic [3:0] clk_covariance;
+  logic [1:0] clk_coupling;
 
-  sfs_clock_gate u_gate_covariance (
-    .clk         (clk),
-    .enable      (slot[0]),
-    .test_enable (scan_en),
-    .gclk        (clk_covariance)
-  );
+  // One gate per group of at most 64 flops, so that each gate's branch of the clock
+  // tree stays as shallow as the others.
+  for (genvar part = 0; part < 4; part++) begin : g_covariance
+    sfs_clock_gate u_gate_covariance (
+      .clk         (clk),
+      .enable      (slot[0]),
+      .test_enable (scan_en),
+      .gclk        (clk_covariance[part])
+    );
 
-  sfs_clock_gate u_gate_coupling (
-    .clk         (clk),
-    .enable      (slot[0]),
-    .test_enable (scan_en),
-    .gclk        (clk_coupling)
-  );
-
-  always_ff @(posedge clk_covariance) begin
-    r_q <= hold_r;
+    always_ff @(posedge clk_covariance[part]) begin
+      r_q[64*part +: 64] <= hold_r[64*part +: 64];
+    end
   end
 
-  always_ff @(posedge clk_coupling) begin
-    p_q <= {hold_p[119:64], hold_p[55:0]};
+  for (genvar part = 0; part < 2; part++) begin : g_coupling
+    sfs_clock_gate u_gate_coupling (
+      .clk         (clk),
+      .enable      (slot[0]),
+      .test_enable (scan_en),
+      .gclk        (clk_coupling[part])
+    );
+  end
+
+  always_ff @(posedge clk_coupling[0]) begin
+    p_q[55:0] <= hold_p[55:0];
     sigma_ok_q <= {hold_p[127:120], hold_p[63:56]} >= 16'(SIGMA_FLOOR);
     loading_q <= hold_loading;
     tone_q <= hold_tone;
     freeze_q <= freeze_weights;
+  end
+
+  always_ff @(posedge clk_coupling[1]) begin
+    p_q[111:56] <= hold_p[119:64];
   end
 
   // The valid flag alone is reset, so that no write comes from the unknown start state of the datapath.
