@@ -86,3 +86,14 @@ built = "build/sfs/handoff/sfs_*.lib"
 [[rebuilt]]
 committed = "handoff/sfs_*.sdc"
 built = "build/sfs/handoff/sfs_*.sdc"
+
+# Goals of release 1.2, set from the first layout with register clock gates (168 gates, run record
+# Release 1.2): 60.86 mW on the workload at typical and 56,142 synthesized cells, with about 5% room
+# on power and 2% on cells. The same RTL without the gates drew 88.17 mW from 69,030 cells.
+[[goal]]
+figure = "power_mw"
+max = 64.0
+
+[[goal]]
+figure = "synth_cells"
+max = 57300
