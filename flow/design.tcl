@@ -22,15 +22,7 @@ if {[llength $::sdc_unmatched] > 0} {
 }
 
 # WIRES AND CELLS
-# The platform's RC file gives each via 2 ohms, a tenth of the 20 ohms a cut that the technology
-# LEF gives and sign-off extracts with. The clock tree's many stacked vias then made the tree look
-# up to 0.2 ns faster than sign-off reads it, so every cut layer takes the LEF's value.
 source $::env(SET_RC_TCL)
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
-        set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
-    }
-}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # TOOL SETTINGS
