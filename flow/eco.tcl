@@ -51,6 +51,7 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 repair_timing -setup -sequence $::env(ROUTED_SETUP_MOVES)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 keep_port_buffers
+pad_port_hold $::env(PORT_HOLD_PORTS)
 # The delay cells that hold repair puts before the SRAM inputs have slow edges; the SRAM's own slew
 # limit there is 0.6 ns.
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)

@@ -61,3 +61,95 @@ proc keep_port_buffers {} {
         error "ports without a buffer of their own: [lrange $missing 0 7]"
     }
 }
+
+# PORT HOLD
+proc drives_match {inst pattern} {
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Each port that a pattern names gets a delay cell next to its buffer: after an input's buffer, in
+# front of its loads, or before an output's buffer. An input given as PORT=PATTERN pads only the
+# loads whose instance names match the pattern.
+proc pad_port_hold {entries} {
+    set block [ord::get_db_block]
+    set bterms {}
+    foreach entry $entries {
+        lassign [split $entry =] port_pattern pattern
+        set found 0
+        foreach bterm [$block getBTerms] {
+            if {[string match $port_pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend bterms [list $bterm $pattern]
+                incr found
+            }
+        }
+        if {$found == 0} {
+            error "no port matches $port_pattern"
+        }
+    }
+    foreach item $bterms {
+        lassign $item bterm pattern
+        set name [$bterm getName]
+        set buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[regexp {_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            error "port $name has no buffer of its own"
+        }
+        set cell_name [string map {\[ _ \] _} $name]_hold
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set groups [list [list [get_pins [$buffer getName]/A]]]
+        } else {
+            # The loads that match are found through the buffers and inverters of the port's net,
+            # and each net that reaches some gets one cell before them. A gate that drives a match
+            # directly is padded at its input from the port, so that its other inputs keep their
+            # timing.
+            set groups {}
+            set queue [list [[$buffer findITerm X] getNet]]
+            while {[llength $queue] > 0} {
+                set queue [lassign $queue net]
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    if {[regexp {_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend queue [$output getNet]
+                            }
+                        }
+                    } elseif {$pattern eq "" || [string match $pattern [$inst getName]] ||
+                              [drives_match $inst $pattern]} {
+                        lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                    }
+                }
+                if {[llength $loads] > 0} {
+                    lappend groups $loads
+                }
+            }
+            if {[llength $groups] == 0} {
+                error "port $name reaches no loads that match $pattern"
+            }
+        }
+        set count 0
+        foreach loads $groups {
+            insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -load_pins $loads -buffer_name $cell_name \
+                -net_name ${cell_name}_net
+            incr count [llength $loads]
+        }
+        puts "port hold: [llength $groups] delay cells before $count loads of $name"
+    }
+}
