@@ -422,3 +422,62 @@ findings came with that decision.
      - bench case ``sigma_total``, unit testbench of the covariance unit
        (``tests/cases/cov_long``), model test
        test_adder_widths_hold_largest_totals
+
+
+Review of the plan for register clock gating (release 1.2)
+==========================================================
+
+One reviewer read the requirements and the plan's section on register clock
+gates, looking for what breaks when the gates are added. Four faults were
+shown, and the plan was fixed for each before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - Each gated flip-flop drops its 18.1 um2 multiplexer for a share of a
+       30.8 um2 gate, about 14 um2 saved. Between 1,650 and 2,000 gated
+       flip-flops take the same die below 52.5% utilization, out of the
+       floorplan check's 53% +- 0.5%.
+     - serious
+     - The die is sized again from the gated synthesis at 53% and 1.25:1,
+       with the pins on the same edges in the same order and the SRAMs in
+       the same arrangement. Nothing is added to keep the old size.
+     - floorplan check and die-area goal of the release run, integration
+       notes (outline and pin table)
+   * - R17
+     - Skew has 51 ps of room at release 1.1, and the plan budgeted only
+       insertion. A gate takes 0.26 to 0.52 ns at slow, and an SRAM pin moved
+       ahead of a leaf that also feeds a gate lands about 0.75 ns ahead of
+       the registers.
+     - serious
+     - Every gate drives one buffer of the tree's list, and the tree builder
+       balances each gate's clock pin against the ungated registers. The
+       SRAM pins move one level ahead of a leaf that drives only registers
+       and SRAMs. The clock check reports each gated bank's offset at every
+       corner.
+     - project clock check of the release run, at slow, typical and fast
+   * - R18
+     - The crossing report took endpoints from register D pins and outputs
+       only. A gated bank that captures from another clock (the egress
+       tail, 41 bits) then has its crossing at the gate's enable pin, which
+       left the report while it still printed no untimed endpoint.
+     - serious
+     - The report lists every clock-gate enable pin as an endpoint of the
+       gate's output clock, with its launch and capture edges. A case with
+       an untimed gate enable makes it fail.
+     - crossing report of the release run, case
+       ``tests/cases/handoff/false_path_gate_enable.sdc``
+   * - R19
+     - The plan called 2.000 ns the insertion margin (it is the insertion,
+       the room is 0.700 ns) and took the gate's delay at a light load.
+     - minor
+     - Figures from the Liberty at leaf slew and load, and every gate drives
+       a buffer.
+     - as R17

@@ -22,9 +22,9 @@ driving cell, and the insertion limit is judged on them.
 Every port budget counts from the clock's mean arrival at the block's
 registers, taken midway between early and late as the sign-off takes it. The
 hand-off SDC names a reference register for each clock and gives that mean in
-its comments: 1.718 ns after the ``clk_core`` pin edge at the slow corner,
-0.735 ns at the fast corner and 1.093 ns at the typical corner for clk_core,
-and within 40 ps of those for clk_half and clk_qtr. The chip's tree should
+its comments: 2.025 ns after the ``clk_core`` pin edge at the slow corner,
+0.901 ns at the fast corner and 1.314 ns at the typical corner for clk_core,
+and within 65 ps of those for clk_half and clk_qtr. The chip's tree should
 clock the neighbours' port registers at that arrival.
 
 .. include:: clock_figures.rst
@@ -263,12 +263,15 @@ placement, and the hand-off netlist gives their order.
 Outline and pins
 ================
 
-The block's abstract is a LEF macro of class BLOCK, 2,334.24 x 1,867.32 um,
+The block's abstract is a LEF macro of class BLOCK, 2,281.92 x 1,825.74 um,
 with its origin at the lower-left corner of the die. Signal pins are on three
 edges only. The ingress bus is on the west edge and the egress bus on the east
 edge, both on Metal3, and the register port, clock, reset, sync and test pins
 are on the south edge on Metal2. The tables below are generated from the final
-DEF.
+DEF. Release 1.2 is smaller than release 1.1 (2,334.24 x 1,867.32 um), because
+its register clock gates took the load multiplexers out and the die was sized
+again at the same starting utilization and aspect ratio. Every pin stays on
+its edge, on its layer and in its order, and only the positions move.
 
 .. include:: pins.rst
 
