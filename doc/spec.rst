@@ -116,19 +116,19 @@ standard-cell area.
 Unit                Cells   Gates   Flip-flops  Gated    Area (um2)   Ungated
                                                                       area (um2)
 ==================  ======  ======  ==========  =======  ===========  ===========
-``u_solver``        34,610  108     5,659       3,830    554,754      623,899
-``u_cov``           10,494  23      1,803       995      169,727      185,697
-``u_gain``          5,201   22      916         722      85,679       96,761
-``u_combiner``      4,697   2       351         105      58,328       60,275
-``u_regs``          552     6       144         116      10,806       12,541
-``u_ingress``       322     5       205         201      11,162       14,820
-``u_egress``        215     2       96          82       5,761        6,899
+``u_solver``        34,454  112     5,659       3,830    553,471      623,899
+``u_cov``           10,440  27      1,803       995      169,513      185,697
+``u_gain``          5,179   22      916         722      85,604       96,761
+``u_combiner``      4,634   2       351         105      57,671       60,275
+``u_regs``          557     6       144         116      10,833       12,541
+``u_ingress``       325     5       205         201      11,204       14,820
+``u_egress``        216     2       96          82       5,745        6,899
 ``u_clkgen``        16      3       12          0        700          700
-``sfs`` (ports)     35      0       0           0        330          408
-Total               56,150  171     9,186       6,051    897,247      1,002,000
+``sfs`` (ports)     35      0       0           0        327          408
+Total               55,864  179     9,186       6,051    895,068      1,002,000
 ==================  ======  ======  ==========  =======  ===========  ===========
 
-Gates counts the clock root's three in ``u_clkgen`` and the 168 register clock
+Gates counts the clock root's three in ``u_clkgen`` and the 176 register clock
 gates (section Register clock gates). Without them the block synthesizes to
 69,038 cells.
 
@@ -288,16 +288,16 @@ is clocked through its own ``sfs_clock_gate`` (the kit's latch-based gate
 ``sg13g2_slgcp_1``), with the bank's load condition as the enable and
 ``scan_en`` as the test enable. The bank then needs no load multiplexer. Banks
 under 8 bits, and registers that load in every cycle, stay as they were. The
-168 gates hold 6,051 of the 9,186 flip-flops (66%), counted in the synthesized
+176 gates hold 6,051 of the 9,186 flip-flops (66%), counted in the synthesized
 netlist:
 
 ==================  ======  =========================  ======================
 Unit                Gates   Flip-flops behind a gate   Enables
 ==================  ======  =========================  ======================
-``u_solver``        108     3,830 of 5,659             slot bits of the
+``u_solver``        112     3,830 of 5,659             slot bits of the
                                                        interval, one gate per
                                                        value chain
-``u_cov``           23      995 of 1,803               decodes of the tone
+``u_cov``           27      995 of 1,803               decodes of the tone
                                                        step
 ``u_gain``          22      722 of 916                 pipeline valid flags
                                                        and done pulses
@@ -388,27 +388,29 @@ Outline
 
 We size the outline from the synthesized cell area and the eight macros. The
 plan estimated 0.740 mm2 for 33,000 cells. The netlist at SOLVER_MULTS = 7
-(section Size) has a third more cell area, and the outline grows
-with it.
+(section Size) has a fifth more cell area, and the outline grows with it.
+Release 1.2 sized the die again from its gated synthesis, since each gated
+flip-flop gives up a 2:1 multiplexer (18.1 um2) for a share of a gate, and the
+old die would have fallen below the starting utilization.
 
 ========================================  ====================================
 Item                                      Area
 ========================================  ====================================
-Standard cells (68,540 cells, 9,178       0.999 mm2 (synthesis)
+Standard cells (55,864 cells, 9,186       0.895 mm2 (synthesis)
 flops)
 SRAMs, 8 x 784.48 x 191.34 um             8 x 150,102 um2 = 1.201 mm2
-Sum                                       2.200 mm2
-Core at 53% utilization                   2.200 / 0.53 = 4.150 mm2
+Sum                                       2.096 mm2
+Core at 53% utilization                   2.096 / 0.53 = 3.955 mm2
 ========================================  ====================================
 
 Utilization counts cells and macros over the core. The outline ratio is held
 on the die, which is the block's boundary at the top level. With a 25 um ring
-margin on every side, a die of 1.25:1 around a core of 4.150 mm2 is about
-2,334 x 1,867 um, and the core inside it is about 2,284 x 1,817 um (1.257:1).
-The floorplan script snaps both to the site and row grid (0.48 um and 3.78 um),
-giving a die of 2,334.24 x 1,867.32 um (1.2500:1) and a core of
-2,284.32 x 1,814.40 um at 53.1%. The plan's estimate gave a core of
-2,139.4 x 1,712.3 um, and the derivations below use the measured outline.
+margin on every side, a die of 1.25:1 around a core of 3.955 mm2 is about
+2,282 x 1,826 um. The floorplan script snaps both to the site and row grid
+(0.48 um and 3.78 um), giving a die of 2,281.92 x 1,825.74 um (1.2499:1) and a
+core of 2,232.00 x 1,772.82 um at 52.97%. Release 1.1's die, on the ungated
+netlist, was 2,334.24 x 1,867.32 um. The derivations below use the measured
+outline.
 
 
 Macro placement

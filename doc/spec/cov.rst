@@ -403,9 +403,9 @@ Gate                                 Registers                                  
 ``g_off_field[k].u_gate_off_field``  ``off_field[2k:2k+1]``, k = 0 to 5          6x32   step 9 + k or reset
 ``u_gate_hold_tag``                  ``hold_tone``, ``hold_loading``,            14     step 14, a decode
                                      ``hold_freeze``
-``u_gate_hold_r``                    ``hold_r``                                  256    step 14, a decode
-``u_gate_hold_p``                    ``hold_p``                                  128    step 14, a decode
-Total, 23 gates                      flip-flops behind a gate, of the unit's     999
+``g_hold_r[k].u_gate_hold_r``        ``hold_r[64k+63:64k]``, k = 0 to 3          4x64   step 14, a decode
+``g_hold_p[k].u_gate_hold_p``        ``hold_p[64k+63:64k]``, k = 0 to 1          2x64   step 14, a decode
+Total, 27 gates                      flip-flops behind a gate, of the unit's     999
                                      1,808
 ===================================  ==========================================  =====  ==========================================
 

@@ -453,14 +453,19 @@ each chain its own gate ``u_gate_<chain>``, with the value's name as the chain's
 (``a10_i`` for a10.i). The four dv shifts share ``u_gate_dv`` and the exponent
 and mantissa of 1/D_3 share ``u_gate_inv3``, as each of them is under 8 bits.
 The valid chain and the solve count keep their asynchronous reset, which acts
-while the gate is closed.
+while the gate is closed. The input stage's copy of the holding register takes
+one gate per group of at most 64 flip-flops, so that no gated branch of the
+clock tree is deeper than the others.
 
 ==================================  ===========================================  ======  ==========================================
 Gate                                Registers                                    Bits    Enable
 ==================================  ===========================================  ======  ==========================================
-``u_input.u_gate_covariance``       ``r_q``                                      256     ``slot[0]``, a register
-``u_input.u_gate_coupling``         ``p_q``, ``sigma_ok_q``, ``loading_q``,      127     ``slot[0]``, a register
-                                    ``tone_q``, ``freeze_q``
+``u_input.g_covariance[k]``         ``r_q[64k+63:64k]``, k = 0 to 3              4x64    ``slot[0]``, a register
+``.u_gate_covariance``
+``u_input.g_coupling[0]``           ``p_q[55:0]``, ``sigma_ok_q``,               71      ``slot[0]``, a register
+``.u_gate_coupling``                ``loading_q``, ``tone_q``, ``freeze_q``
+``u_input.g_coupling[1]``           ``p_q[111:56]``                              56      ``slot[0]``, a register
+``.u_gate_coupling``
 ``u_input.u_gate_flags``            ``tone``, ``keep``, ``q_bias``               17      ``slot[4]``, a register
 ``u_gate_count``                    ``solve_count``                              32      ``complete``, the output slot bit ANDed
                                                                                          with the tone's copy of the valid flag
