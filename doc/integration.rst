@@ -362,11 +362,11 @@ constraints:
   derate, while their setup and hold arcs do. The chip's derate must be applied
   to the model's arcs as to its own cells.
 - The budgets hold with the chip's port registers clocked within a window
-  around the block's reference registers. In func mode that is up to 0.21 ns
-  earlier or 0.27 ns later at the slow corner, and up to 25 ps earlier or
-  0.08 ns later at the fast corner. Both fast-corner limits come from hold,
-  of ``s_axi_aresetn`` into the block and of ``s_axi_bresp`` into the chip.
-  In shift mode the fast corner allows 0.06 ns earlier and 0.03 ns later,
+  around the block's reference registers. In func mode that is up to 0.28 ns
+  earlier or 0.42 ns later at the slow corner, and up to 16 ps earlier or
+  0.12 ns later at the fast corner. Both fast-corner limits come from hold,
+  of ``s_axi_aresetn`` into the block and of ``out_tone`` into the chip.
+  In shift mode the fast corner allows 0.07 ns earlier and 0.05 ns later,
   set by the same two ports. The window takes the chip's launching register
   as having no clock-to-output, which it adds to the hold margin of every
   input. Outputs are judged at the 20 fF load of the constraints.

@@ -184,30 +184,92 @@ SRAMs included, and its share of the core.
      - 0 (antennas 0)
      - 2.423 mm2, 58 %
      - `take_flag_pairing.rst`, `release_1_0_1.rst`
+   * - release 1.1's RTL on the main sources, no register gate
+     - RTL of b1602cb, 69,038 cells
+     - routed, ECO, GDS
+     - +0.411 ECO
+     - 0
+     - +0.350 / +0.117
+     - route stage 5 edges before its reroute
+     - 0 (antennas 0)
+     - 2.428 mm2, 58 %
+     - `release_1_2.rst` (before)
+   * - 168 register clock gates, tree skew bound 0.3 ns
+     - 56,150 cells
+     - routed, ECO, GDS
+     - +0.157 ECO
+     - 0
+     - +0.314 / +0.085
+     - not read
+     - 0 (antennas 0)
+     - 2.354 mm2, 59 %
+     - `release_1_2.rst`
+   * - banks of at most 64 flops behind a gate (176 gates)
+     - 55,864 cells
+     - routed, ECO, GDS
+     - +0.270 ECO
+     - 0
+     - +0.377 / +0.076
+     - not read
+     - 0 (antennas 0)
+     - not read
+     - `release_1_2.rst`
+   * - tree skew bound 0.2 ns
+     - 55,864 cells
+     - routed, ECO, GDS
+     - +0.095 ECO
+     - 0
+     - +0.384 / +0.098
+     - route stage 58 edges before its reroute
+     - 0 (antennas 0)
+     - 2.362 mm2, 60 %
+     - `release_1_2.rst`
+   * - tree skew bound 0.25 ns
+     - 55,864 cells
+     - routed, ECO, GDS
+     - +0.405 ECO
+     - 0
+     - +0.366 / +0.134
+     - route stage 28 edges before its reroute
+     - 0 (antennas 0)
+     - 2.352 mm2, 59 %
+     - `release_1_2.rst`
+   * - delay cells at the register port's outputs and the reset's clear
+     - 55,864 cells
+     - routed, ECO, GDS
+     - +0.125 ECO
+     - 0
+     - +0.366 / +0.134
+     - route stage 28 edges before its reroute
+     - 0 (antennas 0)
+     - 2.353 mm2, 59 %
+     - `release_1_2.rst`, `crossings.rst`
 
-The last row is the current layout. From the row of the die at 1.25:1 on, routed figures are read
-with the wire capacitance scaled per corner as sign-off reads it. The row before it is the layout of
-release 1.0: sign-off passed slack, electrical and clocks on its DEF (setup +0.426 ns, recovery
-+0.231 ns, hold +0.082 ns at the fast corner in both modes), and a whole sign-off run on it passed all
-29 checks that applied then (`signoff_pass.rst`). The release run of commit c585f9e rebuilt that
-layout byte for byte from a clean checkout (`release_1_0.rst`). The whole sign-off with the kit's
-extra DRC rules inside the run, on that layout, is in `drc_extra_rules.rst`, and the take flag chain
-of the rtl check in `retimed.rst`.
+The last row is the current layout, release 1.2's, with register clock gates on release 1.1's
+function. The six rows from release 1.1's RTL on are the runs of release 1.2: the layout before the
+gates, the first gated layout, the attempts on the clock tree's skew, whose sign-off readings
+`release_1_2.rst` gives, and the delay cells that the hand-off models asked for.
 
-The last row comes from the same flow and settings. Only the RTL's form of the take flag chain
-changed, and synthesis mapped the block anew from it (`take_flag_pairing.rst`). The release run of
-release 1.0.1 built it from a clean checkout and signed it off (`release_1_0_1.rst`). The grt stage
-passes its channel check, with the tightest gcells still at the west pair's mouth
-(`die_outline.rst`).
+The rows before them are the layouts of releases 1.0 and 1.0.1. From the row of the die at 1.25:1
+on, routed figures are read with the wire capacitance scaled per corner as sign-off reads it. The row
+before the take flag copies is the layout of release 1.0: sign-off passed slack, electrical and
+clocks on its DEF (setup +0.426 ns, recovery +0.231 ns, hold +0.082 ns at the fast corner in both
+modes), and a whole sign-off run on it passed all 29 checks that applied then (`signoff_pass.rst`).
+The release run of commit c585f9e rebuilt that layout byte for byte from a clean checkout
+(`release_1_0.rst`). The whole sign-off with the kit's extra DRC rules inside the run, on that
+layout, is in `drc_extra_rules.rst`, and the take flag chain of the rtl check in `retimed.rst`. The
+row of the take flag copies comes from the same flow and settings, with only the RTL's form of the
+take flag chain changed (`take_flag_pairing.rst`); the release run of release 1.0.1 built it from a
+clean checkout and signed it off (`release_1_0_1.rst`).
 
 The picture `sfs_layout.png` shows the last routed design: the west column of three pairs with the
 ingress corridor between the west and south-west pairs, the weight pair in the north-east corner, the
 TopMetal1 straps, and the signal wires, of which Metal5 crosses the SRAMs.
 
-Release 1.1 changes the last row's layout by a functional ECO and does not route it anew: the
-table's rows stay those of the full flow. `release_1_1.rst` gives the ECO's figures (cells added,
-removed and moved, nets routed again, slack by class before and after, clock figures) and
-`sfs_eco_layout.png` the routed die with the ECO's cells marked.
+Release 1.1 changed release 1.0.1's layout by a functional ECO and did not route it anew.
+`release_1_1.rst` gives the ECO's figures (cells added, removed and moved, nets routed again, slack
+by class before and after, clock figures) and `sfs_eco_layout.png` the routed die with the ECO's
+cells marked.
 
 Records of model runs that decided a change stand beside the layout records. The loop gain in the
 repeater's own loop over long service is in `own_loop_long_service.rst`: it first decided against a

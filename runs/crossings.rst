@@ -1,15 +1,21 @@
 Clock crossings
 ===============
 
-Every path between clk_core, clk_half and clk_qtr in func mode, on the layout of the release
-run of commit 7607259 (run record Release 1.0.1), as ``make crossing-report`` gives it after the
-whole sign-off run, at the slow and the fast corner with the sign-off's parasitics. The
-intended edge gap is one period of the faster clock for setup and zero for hold. Slack and
-edge times are in ns, for the worst path of each ordered pair. The tables are the summary that
-``make crossing-report`` writes (scripts/crossings.py); the paragraphs around them are ours.
+Every path between clk_core, clk_half and clk_qtr in func mode, on the layout of release 1.2
+(commit 348a64e, run record Release 1.2), as ``make crossing-report`` gives it after the whole
+sign-off run, at the slow and the fast corner with the sign-off's parasitics. The intended edge
+gap is one period of the faster clock for setup and zero for hold. Slack and edge times are in
+ns, for the worst path of each ordered pair. The tables are the summary that ``make
+crossing-report`` writes (scripts/crossings.py); the paragraphs around them are not generated.
+
+The endpoints include the enable pins of the clock gates, each taken as an endpoint of the clock
+at its gate's clock pin. Three register gates take their enable from another functional clock:
+the egress head and tail gates (clk_core to clk_qtr) and the gain unit's accumulator gate (clk_qtr
+to clk_core). The case ``tests/cases/handoff/false_path_gate_enable.sdc`` cuts the egress tail
+gate's enable without a reason, and the report fails on it.
 
 Every crossing is timed at its intended edge pair at both corners, and no crossing is left
-untimed. Two of the 17 endpoints from clk_half to clk_core are timed by exceptions instead of
+untimed. Two of the 12 endpoints from clk_half to clk_core are timed by exceptions instead of
 an edge pair. They are the two stages of the phase counter's reset synchronizer, which
 ``s_axi_aresetn`` clears. The constraints bound that clear at 12 ns and cut its hold check,
 because the synchronizer takes up the release. The report lists each exception with its
@@ -37,6 +43,7 @@ Slow corner, sign-off extraction, build/signoff/sfs/parasitics/slow_1p08V_125C.s
    * - Launch
      - Capture
      - Endpoints
+     - Gate enables
      - Setup slack
      - Setup edges
      - Hold slack
@@ -44,50 +51,56 @@ Slow corner, sign-off extraction, build/signoff/sfs/parasitics/slow_1p08V_125C.s
      - Untimed
    * - clk_core
      - clk_half
-     - 50
-     - 2.506
+     - 43
+     - 0
+     - 2.459
      - 8.333 -> 16.666
-     - 0.577
+     - 0.615
      - 0.000 -> 0.000
      - 0
    * - clk_core
      - clk_qtr
-     - 144
-     - 5.403
+     - 160
+     - 2
+     - 5.389
      - 24.999 -> 33.332
-     - 0.536
+     - 0.563
      - 0.000 -> 0.000
      - 0
    * - clk_half
      - clk_core
-     - 17
-     - 2.877
+     - 12
+     - 0
+     - 1.872
      - 0.000 -> 8.333
-     - 0.637
+     - 0.713
      - 0.000 -> 0.000
      - 0
    * - clk_half
      - clk_qtr
-     - 65
-     - 13.022
+     - 63
+     - 0
+     - 13.745
      - 16.666 -> 33.332
-     - 0.493
+     - 0.556
      - 0.000 -> 0.000
      - 0
    * - clk_qtr
      - clk_core
-     - 622
-     - 1.273
+     - 610
+     - 1
+     - 0.936
      - 0.000 -> 8.333
-     - 0.682
+     - 0.620
      - 0.000 -> 0.000
      - 0
    * - clk_qtr
      - clk_half
-     - 4
-     - 14.845
+     - 3
+     - 0
+     - 15.019
      - 0.000 -> 16.666
-     - 0.462
+     - 0.598
      - 0.000 -> 0.000
      - 0
 
@@ -101,6 +114,7 @@ Fast corner, sign-off extraction, build/signoff/sfs/parasitics/fast_1p32V_m40C.s
    * - Launch
      - Capture
      - Endpoints
+     - Gate enables
      - Setup slack
      - Setup edges
      - Hold slack
@@ -108,50 +122,56 @@ Fast corner, sign-off extraction, build/signoff/sfs/parasitics/fast_1p32V_m40C.s
      - Untimed
    * - clk_core
      - clk_half
-     - 50
-     - 3.279
+     - 43
+     - 0
+     - 3.233
      - 8.333 -> 16.666
-     - 0.223
+     - 0.279
      - 0.000 -> 0.000
      - 0
    * - clk_core
      - clk_qtr
-     - 144
-     - 6.547
+     - 160
+     - 2
+     - 6.509
      - 24.999 -> 33.332
-     - 0.160
+     - 0.245
      - 0.000 -> 0.000
      - 0
    * - clk_half
      - clk_core
-     - 17
-     - 3.628
+     - 12
+     - 0
+     - 3.242
      - 0.000 -> 8.333
-     - 0.207
+     - 0.190
      - 0.000 -> 0.000
      - 0
    * - clk_half
      - clk_qtr
-     - 65
-     - 14.708
+     - 63
+     - 0
+     - 14.915
      - 16.666 -> 33.332
-     - 0.125
+     - 0.182
      - 0.000 -> 0.000
      - 0
    * - clk_qtr
      - clk_core
-     - 622
-     - 5.346
+     - 610
+     - 1
+     - 5.245
      - 0.000 -> 8.333
-     - 0.225
+     - 0.156
      - 0.000 -> 0.000
      - 0
    * - clk_qtr
      - clk_half
-     - 4
-     - 15.649
+     - 3
+     - 0
+     - 15.691
      - 0.000 -> 16.666
-     - 0.196
+     - 0.211
      - 0.000 -> 0.000
      - 0
 

@@ -10,33 +10,34 @@ this repository.
 
 ## Targets and results
 
-Figures come from the release run of release 1.1: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-3cabb85 with an empty build folder, which rebuilt release 1.0.1's layout and the ECO's and signed off both, recorded in
-[release_1_1.rst](runs/release_1_1.rst). They are the ECO's layout (`sfs_eco`) unless the last column names another run;
-the figures of release 1.0.1 are in [release_1_0_1.rst](runs/release_1_0_1.rst).
+Figures come from the sign-off of release 1.2: `make signoff SIGNOFF_FLAGS=--record` on commit 348a64e, recorded in
+[release_1_2.rst](runs/release_1_2.rst), which also gives the figures before the register clock gates. The figures of releases 1.1 and 1.0.1 are in [release_1_1.rst](runs/release_1_1.rst)
+and [release_1_0_1.rst](runs/release_1_0_1.rst).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Setup, clk_core 120 MHz | met at slow (1.08 V, 125 C), 3% uncertainty, 5% derate | +0.546 ns (the new blend logic of the covariance unit, `u_cov.old_b[0]` to `u_cov.off_field[9][12]`), +0.602 ns recovery into the phase synchronizer, 42 of 42 slack items | sign-off |
+| Setup, clk_core 120 MHz | met at slow (1.08 V, 125 C), 3% uncertainty, 5% derate | +0.164 ns (recovery of the reset's clear into the phase synchronizer, bounded at 12 ns), +0.752 ns on setup paths, 42 of 42 slack items | sign-off |
 | Divided and test clocks | clk_half 60 MHz, clk_qtr 30 MHz, scan_clk 25 MHz | timed in func and shift, 16 of 16 clock items | sign-off |
-| Hold | met at slow and fast, 50 ps uncertainty | +0.093 ns (fast, shift mode, removal of `s_axi_aresetn` at the phase synchronizer), +0.120 ns in func mode at fast, +0.384 ns at slow | sign-off |
-| Port budgets | 15 ns in and 14 ns out on clk_qtr, 9 ns in and 8 ns out on clk_half | met, the constraints checked against the limits (21 of 21 items); the hand-off timing models meet every budget at both corners | sign-off, hand-off model check |
-| Clock insertion, every sink | 2.7 ns at most, dividers included | 2.000 ns (clk_core, slow) | project clock check |
-| Clock skew, every sink | 0.6 ns within and between functional clocks | 0.549 ns (slow, SRAM pins 0.29 ns ahead by design), 0.278 ns over registers | project clock check |
-| Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges at slow and fast, none untimed, except the clear of the phase synchronizer from `s_axi_aresetn`, which is bounded at 12 ns | [crossings.rst](runs/crossings.rst) |
-| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, release 1.1 with G held after learning: **300 tones at AVG_COUP 13 met** (worst -22.8 dB in five minutes of service, hourly fit -21.5 dB at worst over three seeds; at 12 also met, -20.2 and -18.2 dB), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); not during learning, after a change of the coupling or of G (see Open). Against the bit-exact block model at 13 the fast model's rms was 0.17 dB lower and its worst the same (48 tones, four average lengths). Release 1.0.1 (AVG_COUP up to 8) misses it in service by 6 to 8 dB | fast model, five-minute runs (run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); model test test_slow_longest_coupling_average_holds_48_tones_below_15_db_for_one_length |
+| Hold | met at slow and fast, 50 ps uncertainty | +0.094 ns (fast, func and shift, a scan input of `u_solver.u_input.r_q`), +0.381 ns at slow | sign-off |
+| Clock gating checks | timed in both modes at both corners, no exception | setup +2.867 ns (slow), hold +0.272 ns (fast), at the register gates' enables | sign-off, slack by class |
+| Port budgets | 15 ns in and 14 ns out on clk_qtr, 9 ns in and 8 ns out on clk_half | met, the constraints checked against the limits (19 of 19 items); the hand-off timing models meet every budget at both corners | sign-off, hand-off model check |
+| Clock insertion, every sink | 2.7 ns at most, dividers included | 2.328 ns (clk_core, slow) | project clock check |
+| Clock skew, every sink | 0.6 ns within and between functional clocks | 0.567 ns (slow, SRAM pins 0.30 ns ahead by design), 0.316 ns over registers; each gated bank's offset per corner in the check's report | project clock check |
+| Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges at slow and fast, gate enables among the endpoints (three gates), none untimed, except the clear of the phase synchronizer from `s_axi_aresetn`, which is bounded at 12 ns | [crossings.rst](runs/crossings.rst) |
+| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, with G held after learning: **300 tones at AVG_COUP 13 met** (worst -22.8 dB in five minutes of service, hourly fit -21.5 dB at worst over three seeds; at 12 also met, -20.2 and -18.2 dB), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); not during learning, after a change of the coupling or of G (see Open). Against the bit-exact block model at 13 the fast model's rms was 0.17 dB lower and its worst the same (48 tones, four average lengths). Release 1.0.1 (AVG_COUP up to 8) misses it in service by 6 to 8 dB | fast model, five-minute runs (run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); model test test_slow_longest_coupling_average_holds_48_tones_below_15_db_for_one_length |
 | Latency (latency_cycles) | 16 core cycles at most | 16 | bench run `workload` |
 | Throughput (solve_cycles) | one tone per 16 core cycles | 16.000 | bench run `workload` |
-| Utilization | 53% at the start | 53.1% at the floorplan, 58.8% after the ECO | [die_outline.rst](runs/die_outline.rst), sign-off |
-| Outline | 1.25:1, wider than tall; die area goal 4,360,000 um2 | die 2,334.24 x 1,867.32 um, 1.2500:1, 4,358,773 um2 | sign-off goal, floorplan check |
-| Static IR drop | 3% per rail at most | 0.09% (1.1 mV) on VDD, 0.08% (1.0 mV) on VSS, with ideal supplies at the TopMetal1 pins | sign-off |
+| Utilization | 53% at the start | 52.97% at the floorplan, 59.5% routed | floorplan check, sign-off |
+| Outline | 1.25:1, wider than tall; die area goal 4,360,000 um2 | die 2,281.92 x 1,825.74 um, 1.2499:1, 4,166,216 um2 (release 1.1: 2,334.24 x 1,867.32 um) | sign-off goal, floorplan check |
+| Static IR drop | 3% per rail at most | 0.11% (1.3 mV) on VDD, 0.05% (0.7 mV) on VSS, with ideal supplies at the TopMetal1 pins | sign-off |
 | DRC and LVS | no violation | 0 markers on the kit's main and extra rules (862 rules), LVS 10 of 10 (density rules not run, SRAMs as black boxes) | sign-off |
-| Final netlist against the RTL | equal | against the patched RTL: rtl check 7 of 7 items, 29,125 of 29,927 points proved, the other 802 (488 multiplier product bits, 314 registers and SRAM data inputs of the covariance unit and solver operands) with no difference in 64 random runs of 20,000 cycles; the equivalence checker proves the hand-off netlist equal | sign-off, project equivalence proof |
-| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | on the patched sources: 100% lines, 99.3% branches, 30 of 30 and 20 of 20 mutants | sign-off |
-| Power | (recorded only) | 89.7 mW on the workload, typical corner, glitches not counted | sign-off |
-| Cells | about 33,000 estimated by the requirements; the plan corrects it to about 68,000 from the solver's in-flight state (specification, section Size); the locked limits plan 66,000 | 69,030 after synthesis of the patched RTL (68,540 at release 1.0.1), 79,870 placed after the ECO (78,748) | cell report, sign-off |
+| Final netlist against the RTL | equal | rtl check 7 of 7 items, 29,263 of 29,927 points proved, the other 664 (multiplier product bits and solver operands) with no difference in 64 random runs of 20,000 cycles; the equivalence checker proves the hand-off netlist equal | sign-off, project equivalence proof |
+| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 98.9% branches, 30 of 30 and 20 of 20 mutants | sign-off |
+| Power | (recorded only); project goal 64.0 mW | 60.46 mW on the workload, typical corner, glitches not counted: clock 10.15, sequential 28.47, combinational 19.95, macro 1.89 mW (88.17 mW without the register gates, 89.7 mW at release 1.1) | sign-off |
+| Register clock gates | one per bank of 8 bits or more with one load condition | 176 gates, 6,051 of 9,186 flip-flops behind them | specification, Register clock gates |
+| Cells | about 33,000 estimated by the requirements; the plan corrects it to about 68,000 from the solver's in-flight state (specification, section Size); the locked limits plan 66,000; project goal 57,300 synthesized | 55,864 after synthesis (69,038 without the register gates), 69,349 placed (79,449 without) | cell report, sign-off |
 | SRAMs | eight 512x64 | eight | sign-off |
-| Hold delay cells | about 550 planned | 237, three of them added by the ECO | final DEF |
+| Hold delay cells | about 550 planned | 1,043, 42 of them on the register port's outputs and the reset's clear for the hand-off models (263 without the register gates) | final DEF |
 
 The cell count of the requirements was a planning estimate of about 33,000 cells that counted two or three of the
 solver's tones in flight. The solver's latency of 123 cycles keeps eight or nine in flight, and the plan was corrected to
@@ -44,23 +45,20 @@ the synthesized size. The sign-off's size check passes against the locked limits
 
 ## Status
 
-Main is on its way to release 1.2, register clock gating on a new layout of release 1.1's function. Release 1.1's
-patch (`eco/release_1_1.patch`) is applied to the sources, so the RTL, testbench, vectors, model and `design.json` are
-release 1.1's and the ID register reads 0x53465302. `make signoff` now builds and signs off one layout, `sfs`, from
-these sources; the functional ECO's scripts stay in `flow/func_eco.mk` for a next ECO and run only with `ECO_PATCH`
-set. The figures below are still those of release 1.1 until the release 1.2 run replaces them.
+Release 1.2 is commit 348a64e: register clock gates on release 1.1's function, on a new layout. Its sign-off in the
+working build gave **SIGNOFF PASS** for `sfs` (30 checks passed; frozen, levels and faults do not apply, and `--record`
+wrote the figures), and every project check passed in the same run: clock insertion and skew over every sink at three
+corners with each gated bank's offset, the scan shift through all eight chains with the gates held open by `scan_en`,
+the floorplan and outline check, the four-state check, the hand-off views read back, the hand-off netlist proved equal
+to the RTL by the equivalence checker, the hand-off SDC timed alone against the sign-off's slacks, the crossing report
+with the gate enables as endpoints, and the integration tables. The release run on a clean clone and the release bars
+(`signoff run signoff/sfs.toml --release`) had not ended when this was written.
 
-Release 1.1 is commit 3cabb85: the functional ECO that widens AVG_COUP to 1 to 13 on the routed database of release
-1.0.1. Its release run on a clean clone gave **SIGNOFF PASS** for both designs: `sfs`, release 1.0.1's layout rebuilt
-(29 checks passed; frozen, rebuilt, levels and faults do not apply, and `--record` wrote the figures), and `sfs_eco`,
-the ECO's layout (31 passed; levels and faults do not apply, and `--record` wrote the figures). The project's checks
-passed on both layouts in the same run: clock insertion and skew over every sink at three corners, the scan shift
-through all eight chains, the four-state check, the floorplan and outline check on `sfs`, and on `sfs_eco` the hand-off
-views read back, the hand-off netlist proved equal to the patched RTL by the equivalence checker, the hand-off SDC
-timed alone against the sign-off's slacks, the crossing report and the integration tables. The release bars
-(`signoff run signoff/sfs_eco.toml --release`) on the same build gave SIGNOFF PASS for `sfs_eco` as well (32 passed,
-the figures within the record); they leave the kit's extra DRC rules out at this size. Release 1.0.1 (commit 7607259)
-stays rebuildable as it was (section Release 1.0.1).
+Main carries release 1.1's function on its own sources: release 1.1's patch (`eco/release_1_1.patch`) is applied, so the
+RTL, testbench, vectors, model and `design.json` are release 1.1's and the ID register reads 0x53465302. `make signoff`
+builds and signs off the one layout `sfs`; the functional ECO's scripts stay in `flow/func_eco.mk` for a next ECO and
+run only with `ECO_PATCH` set. Releases 1.1 (commit 3cabb85) and 1.0.1 (commit 7607259) stay rebuildable (sections
+Release 1.1 and Release 1.0.1).
 
 The sign-off's rtl check had failed at release 1.0 on the solver's take flag chain. Its RTL reader numbers a one-bit
 unpacked array from the last element, so the names of the copies met the netlist's on the wrong registers. The schedule
@@ -95,12 +93,42 @@ Open:
 - The timing models carry no derate on their clock-to-output and clock-tree arcs, and they can't express the divided
   clocks' edges; the integration notes give the multicycles and the derate that the chip's constraints must add.
 - The port budgets leave the chip a narrow window at the fast corner in func mode: its register that drives
-  `s_axi_aresetn` may be clocked at most 25 ps earlier than the block's reference register, before its own
-  clock-to-output (integration notes, Views and constraints). At release 1.0 that margin was 0.10 ns.
-- The rtl check's proof leaves 802 compare points of the ECO's netlist to random runs (430 of release 1.0.1's in its
-  release run, 587 in the release run of release 1.1); the equivalence checker proves the hand-off netlist equal to the
-  patched RTL in full.
+  `s_axi_aresetn` may be clocked at most 16 ps earlier than the block's reference register, before its own
+  clock-to-output (integration notes, Views and constraints). It was 25 ps at release 1.1 and 0.10 ns at release 1.0;
+  the deeper gated clock tree took the rest.
+- The clock skew over every sink meets its 0.6 ns limit with 33 ps to spare at slow. The tree builder's estimate
+  leaves out the vias' resistance, which spreads the gated tree's arrivals in sign-off's extraction, so the tree's
+  bound was chosen from three runs (run record Release 1.2) and a change of the netlist can move the skew either way.
+- The rtl check's proof leaves 664 compare points of the netlist to random runs (802 at release 1.1, 430 at release
+  1.0.1); the equivalence checker proves the hand-off netlist equal to the RTL in full.
 - The mouth of the west pair's channel is the tightest spot of global routing. Detailed routing is clean.
+
+## Release 1.2
+
+Release 1.2 is commit 348a64e. It keeps release 1.1's function and registers and adds register clock gates: every bank
+of at least 8 bits that loads on one condition is clocked through an `sfs_clock_gate` with `scan_en` as its test
+enable, 176 gates holding 6,051 of the 9,186 flip-flops (specification, Register clock gates). The bank loses its load
+multiplexer, so synthesis gives 55,864 cells instead of 69,038, and power on the workload falls from 88.17 to
+60.46 mW (-31%), most of it in the clock and sequential groups. The die was sized again from the gated synthesis at
+53% and 1.25:1, 2,281.92 x 1,825.74 um, with the pins on the same edges in the same order and the SRAMs in the same
+arrangement; the integration notes give the new pin places. Every gate drives one buffer, the tree builder balances the
+gate's clock pin against the ungated registers, and the SRAM pins move ahead of register leaves only. The crossing
+report lists every gate enable as an endpoint of its gate's clock, and `make slack-classes` gives the gating checks as
+classes of their own. The project's goals on power (64.0 mW) and synthesized cells (57,300) were set from the first
+gated layout with about 5% and 2% room.
+
+Its sign-off is recorded in [release_1_2.rst](runs/release_1_2.rst), with the before and after figures, the three
+attempts on the clock tree's skew and the delay cells that the hand-off models asked for: `make signoff
+SIGNOFF_FLAGS=--record` on 348a64e in the working build took 74 minutes and gave SIGNOFF PASS (30 passed) with every
+project check passing. The release run on a clean clone of 348a64e had not ended when this was written. The hand-off views (`handoff/`, and the GDS, netlist and
+parasitics in `build/sfs/handoff/`) and the integration notes' tables come from its layout. To rebuild the release from
+a clean checkout, with `build/` empty or a link to an empty folder:
+
+    git checkout 348a64e
+    make signoff SIGNOFF_FLAGS=--record
+
+`--record` is needed at that commit because its `runs/signoff.csv` still holds release 1.1's figures; the later
+commits carry the record that the release run wrote, so on them a plain `make signoff` compares its figures with it.
 
 ## Release 1.1
 
@@ -189,7 +217,9 @@ flag chain, which stands in its `signoff/pending` with the equivalence checker's
 | `make signoff` | `make final` and `make handoff`, then the sign-off command and the project's checks (see Status) |
 | `make handoff` | the hand-off views in `build/sfs/handoff/`, each read back by its check |
 | `make handoff-commit` | copies the views that are kept under `handoff/` from the last `make handoff` |
-| `make crossing-report` | every path between the functional clocks with its launch and capture edges |
+| `make crossing-report` | every path between the functional clocks with its launch and capture edges, clock-gate enables included |
+| `make clock-check`, `make scan-check` | clock insertion and skew over every sink with each gated bank's offset; the scan shift through every chain |
+| `make slack-classes` | the sign-off's slack items by class, with clock-gating setup and hold as classes of their own |
 | `make pin-table`, `make metal-density`, `make clock-figures` | the generated tables of the integration notes |
 | `python3 -m model.loop_gain_table` | the loop gain table of the repeater's own loop (specification, Gain unit, Own loop), about 17 minutes on four cores |
 
