@@ -535,8 +535,14 @@ With 5% derate                             2.42 ns     0.28 ns below the cap
 =========================================  ==========  =======================
 
 The clk_half and clk_qtr trees are small, so they are delayed to match the core
-tree. On the signed-off layout the block's clock check reads an insertion of
-1.948 ns at the slow corner, on the parasitics of the whole sign-off run.
+tree. A register gate sits upstream of its bank and drives one buffer, which
+drives the bank's branch. The tree builder counts the gate and its branch as
+the delay of the gate's clock pin and balances that pin against the ungated
+registers, so a gated branch adds no insertion of its own, only levels above
+the gate. The gate takes 0.35 to 0.52 ns at slow at a leaf's slew and load. On
+the release 1.2 layout the block's clock check reads an insertion of 2.328 ns
+at the slow corner (1.977 ns without the register gates), on the parasitics of
+the whole sign-off run.
 
 
 Skew
@@ -546,9 +552,14 @@ Skew is held to 0.6 ns within each functional clock and between sinks of any
 two of them, and it counts every sink, SRAM clock pins included. The SRAM clock
 pins are taken about 0.3 ns early on purpose (section SRAM timing), which uses
 half of it. The register leaves must therefore stay within 0.3 ns of each other,
-and the SRAM pins within 0.3 ns of their own target. In the whole sign-off run
-the clock check reads 0.268 ns over the registers at the slow corner and
-0.496 ns over every sink, with the SRAM pins 0.25 ns ahead.
+and the SRAM pins within 0.3 ns of their own target. In the whole sign-off run of
+release 1.2 the clock check reads 0.316 ns over the registers at the slow
+corner and 0.567 ns over every sink, with the SRAM pins 0.30 ns ahead. The
+register gates widened the registers' spread from 0.207 ns, because
+sign-off's extraction gives the gated tree's longer branches more via
+resistance than the tree builder estimates. The clock check reports each gated
+bank's offset from the ungated registers at every corner; at slow the banks'
+means lie within -0.09 and +0.12 ns of the ungated mean.
 
 The phase counter and ``sync_q`` sit on balanced core leaves rather than at the
 root, so they count as ordinary registers for skew. The gate enables then run
