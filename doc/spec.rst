@@ -133,7 +133,8 @@ gates (section Register clock gates). Without them the block synthesizes to
 69,038 cells.
 
 The eight SRAMs add 1,200,819 um2. Placement adds scan, the clock tree, hold
-cells and repair, which bring the block to 78,748 cells in the routed layout.
+cells and repair, which bring the block to 69,349 cells in the routed layout of
+release 1.2 (79,449 without the register gates).
 
 In-flight state of the solver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
