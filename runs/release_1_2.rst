@@ -88,6 +88,59 @@ clock buffers from the tree builder and the 176 behind the gates, against 1,416 
 of clock wire against 185,000 um), because every gate drives a
 branch of its own.
 
+Slack by class
+--------------
+
+From ``make slack-classes`` with the before run's report beside the after run's, worst item per class
+in ns (func mode unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, corner
+     - Before
+     - After
+     - Endpoint after
+   * - setup, slow
+     - +0.699
+     - +0.752
+     - ``u_cov.off_field[11][12]``
+   * - recovery, slow
+     - +0.463
+     - +0.164
+     - ``u_clkgen.u_sync_phase.stage1`` (the reset's clear, with its delay cell)
+   * - hold, fast
+     - +0.101
+     - +0.094
+     - a scan input of ``u_solver.u_input.r_q[73]`` (func and shift)
+   * - removal, fast
+     - +0.224
+     - +0.248
+     - ``u_clkgen.sync_q``
+   * - gating setup, slow
+     - +6.005
+     - +2.867
+     - ``u_solver.u_gate_count``
+   * - gating hold, fast
+     - +0.518
+     - +0.272
+     - ``u_regs.u_gate_read_data``
+   * - gating setup, shift, slow
+     - +36.722
+     - +13.905
+     - ``u_gain.u_gate_previous``
+   * - removal, shift, fast
+     - +0.142
+     - +0.107
+     - ``u_clkgen.u_sync_phase.stage2``
+
+Before the register gates only the clock root's three gates had gating checks. The sign-off's own
+report counts the register gates' checks among setup and hold; the table takes them from its timing
+facts. The bad inputs of the project's checks still fail: the crossing report on an untimed gate
+enable (``false_path_gate_enable.sdc``), the clock check on a gate moved to the die's far corner, the
+scan check on a gate whose test enable is tied low and on a gate model without its latch, and the
+slack table on a run with a gate and no gating check.
+
 Clock tree
 ----------
 
@@ -152,6 +205,127 @@ the gain unit, the register port, the ingress and the egress within 0.04 ns. The
 layout takes the bound of 0.25 ns, which keeps the SRAM lead of the specification and meets the limit
 with 33 ps to spare at slow; the bound of 0.2 ns had cut the SRAM lead to 0.115 ns. The flow is
 deterministic, so the release run rebuilt this tree exactly.
+
+Insertion and skew per clock and corner, in ns, over every sink (SRAM clock pins included), from
+the project's clock check on each run's sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or pair
+     - Corner
+     - Insertion before
+     - Insertion after
+     - Skew before
+     - Skew after
+   * - clk_core
+     - slow
+     - 1.977
+     - 2.328
+     - 0.464
+     - 0.567
+   * - clk_half
+     - slow
+     - 1.829
+     - 2.169
+     - 0.049
+     - 0.065
+   * - clk_qtr
+     - slow
+     - 1.847
+     - 2.178
+     - 0.098
+     - 0.099
+   * - clk_core-clk_half
+     - slow
+     - -
+     - -
+     - 0.464
+     - 0.567
+   * - clk_core-clk_qtr
+     - slow
+     - -
+     - -
+     - 0.464
+     - 0.567
+   * - clk_half-clk_qtr
+     - slow
+     - -
+     - -
+     - 0.098
+     - 0.099
+   * - clk_core
+     - typical
+     - 1.261
+     - 1.537
+     - 0.282
+     - 0.373
+   * - clk_half
+     - typical
+     - 1.140
+     - 1.371
+     - 0.031
+     - 0.048
+   * - clk_qtr
+     - typical
+     - 1.185
+     - 1.379
+     - 0.087
+     - 0.068
+   * - clk_core-clk_half
+     - typical
+     - -
+     - -
+     - 0.282
+     - 0.373
+   * - clk_core-clk_qtr
+     - typical
+     - -
+     - -
+     - 0.282
+     - 0.373
+   * - clk_half-clk_qtr
+     - typical
+     - -
+     - -
+     - 0.087
+     - 0.068
+   * - clk_core
+     - fast
+     - 0.875
+     - 1.085
+     - 0.198
+     - 0.282
+   * - clk_half
+     - fast
+     - 0.760
+     - 0.914
+     - 0.020
+     - 0.042
+   * - clk_qtr
+     - fast
+     - 0.816
+     - 0.922
+     - 0.080
+     - 0.054
+   * - clk_core-clk_half
+     - fast
+     - -
+     - -
+     - 0.198
+     - 0.282
+   * - clk_core-clk_qtr
+     - fast
+     - -
+     - -
+     - 0.198
+     - 0.282
+   * - clk_half-clk_qtr
+     - fast
+     - -
+     - -
+     - 0.080
+     - 0.054
 
 The clock check gives each gate's bank against the ungated registers of its clock. At slow the banks'
 means lie between -0.087 and +0.119 ns of the ungated mean and their latest between -0.249 and +0.049
