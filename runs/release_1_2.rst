@@ -346,20 +346,29 @@ synchronizer, bounded at 12 ns, keeps +0.164 ns of setup at slow.
 Release run
 -----------
 
-The figures above come from ``make signoff SIGNOFF_FLAGS=--record`` on commit 348a64e in the working
-build (74 minutes, exit status 0), whose layout, hand-off views and record are those committed. Its
-sign-off, in part::
+Release 1.2 is commit 348a64e. A clean clone of it, with ``build`` linked to an empty folder and the
+locked files beside it, as CI has them, ran::
 
-    PASS  lock         3 of 3 items passed, 3 s
-    PASS  rebuilt      7 of 7 items passed, 3 s
-    PASS  slack        42 of 42 items passed, 213 s
-    PASS  clocks       16 of 16 items passed, 439 s
-    PASS  power        4 of 4 items passed, 639 s
-    PASS  ir           2 of 2 items passed, 804 s
-    PASS  rtl          7 of 7 items passed, 1101 s
+    make signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/sfs.toml --release --out build/signoff/sfs_release
+
+``make signoff`` rebuilt synthesis and the layout from the committed files, wrote the hand-off views,
+signed off ``sfs`` and ran the project's checks. It took 91 minutes on 15 cores that it shared with a
+CI run and the end of the working build's sign-off, most of it in the drc check with the kit's
+extra rules (4,727 s), and ended with exit status 0. The final DEF is byte for byte the working
+build's, and the ``runs/signoff.csv`` that ``--record`` renewed is byte for byte the committed one,
+so the figures above are the release run's. Its sign-off, in part::
+
+    PASS  rebuilt      7 of 7 items passed, 4 s
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  slack        42 of 42 items passed, 249 s
+    PASS  clocks       16 of 16 items passed, 594 s
+    PASS  power        4 of 4 items passed, 862 s
+    PASS  ir           2 of 2 items passed, 1075 s
+    PASS  rtl          7 of 7 items passed, 1424 s
             note: not a full proof: 664 of 29927 compare points rest on 20000 random cycles
-    PASS  lvs          10 of 10 items passed, 1160 s
-    PASS  drc          3 of 3 items passed, 3866 s
+    PASS  lvs          10 of 10 items passed, 1561 s
+    PASS  drc          3 of 3 items passed, 4727 s
             note: density was not checked
     PASS  goals        5 of 5 items passed, 0 s
     N/A   record       15 figures were written to runs/signoff.csv, not compared
@@ -378,8 +387,18 @@ The project's checks in the same run::
     crossing report: PASS
     doc/clock_figures.rst matches the layout
 
-The release run on a clean clone of 348a64e was still running when this record was written; its
-result is not given here.
+The release bars ran afterwards on the same build with an output folder of their own (29 minutes)
+and compared the figures with the renewed record::
+
+    PASS  drc          3 of 3 items passed, 1724 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sfs: 31 passed; not applicable: frozen, levels, faults
+
+The same commit passed CI (``.ci/run`` on a clean clone with an empty HOME and the lock beside it)
+in 37 minutes. The working build's ``make signoff SIGNOFF_FLAGS=--record`` on the same commit had
+given the same figures in 74 minutes.
 
 Not done or not checked
 -----------------------

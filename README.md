@@ -10,8 +10,9 @@ this repository.
 
 ## Targets and results
 
-Figures come from the sign-off of release 1.2: `make signoff SIGNOFF_FLAGS=--record` on commit 348a64e, recorded in
-[release_1_2.rst](runs/release_1_2.rst), which also gives the figures before the register clock gates. The figures of releases 1.1 and 1.0.1 are in [release_1_1.rst](runs/release_1_1.rst)
+Figures come from the release run of release 1.2: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+348a64e with an empty build folder, recorded in [release_1_2.rst](runs/release_1_2.rst), which also gives the figures
+before the register clock gates. The figures of releases 1.1 and 1.0.1 are in [release_1_1.rst](runs/release_1_1.rst)
 and [release_1_0_1.rst](runs/release_1_0_1.rst).
 
 | Target | Specification | Measured | From |
@@ -45,14 +46,15 @@ the synthesized size. The sign-off's size check passes against the locked limits
 
 ## Status
 
-Release 1.2 is commit 348a64e: register clock gates on release 1.1's function, on a new layout. Its sign-off in the
-working build gave **SIGNOFF PASS** for `sfs` (30 checks passed; frozen, levels and faults do not apply, and `--record`
+Release 1.2 is commit 348a64e: register clock gates on release 1.1's function, on a new layout. Its release run on a
+clean clone gave **SIGNOFF PASS** for `sfs` (30 checks passed; frozen, levels and faults do not apply, and `--record`
 wrote the figures), and every project check passed in the same run: clock insertion and skew over every sink at three
 corners with each gated bank's offset, the scan shift through all eight chains with the gates held open by `scan_en`,
 the floorplan and outline check, the four-state check, the hand-off views read back, the hand-off netlist proved equal
 to the RTL by the equivalence checker, the hand-off SDC timed alone against the sign-off's slacks, the crossing report
-with the gate enables as endpoints, and the integration tables. The release run on a clean clone and the release bars
-(`signoff run signoff/sfs.toml --release`) had not ended when this was written.
+with the gate enables as endpoints, and the integration tables. The release bars (`signoff run signoff/sfs.toml
+--release`) on the same build gave SIGNOFF PASS as well (31 passed, the figures within the record); they leave the kit's extra DRC
+rules out at this size, which the release run's drc check ran.
 
 Main carries release 1.1's function on its own sources: release 1.1's patch (`eco/release_1_1.patch`) is applied, so the
 RTL, testbench, vectors, model and `design.json` are release 1.1's and the ID register reads 0x53465302. `make signoff`
@@ -117,10 +119,11 @@ report lists every gate enable as an endpoint of its gate's clock, and `make sla
 classes of their own. The project's goals on power (64.0 mW) and synthesized cells (57,300) were set from the first
 gated layout with about 5% and 2% room.
 
-Its sign-off is recorded in [release_1_2.rst](runs/release_1_2.rst), with the before and after figures, the three
+Its release run is recorded in [release_1_2.rst](runs/release_1_2.rst), with the before and after figures, the three
 attempts on the clock tree's skew and the delay cells that the hand-off models asked for: `make signoff
-SIGNOFF_FLAGS=--record` on 348a64e in the working build took 74 minutes and gave SIGNOFF PASS (30 passed) with every
-project check passing. The release run on a clean clone of 348a64e had not ended when this was written. The hand-off views (`handoff/`, and the GDS, netlist and
+SIGNOFF_FLAGS=--record` on a clean clone of 348a64e took 91 minutes and gave SIGNOFF PASS (30 passed) with every
+project check passing, its final DEF and record byte for byte those of the working build. The release bars on the same build, with an output folder of their own,
+gave SIGNOFF PASS (31 passed, record 17 of 17). The hand-off views (`handoff/`, and the GDS, netlist and
 parasitics in `build/sfs/handoff/`) and the integration notes' tables come from its layout. To rebuild the release from
 a clean checkout, with `build/` empty or a link to an empty folder:
 
