@@ -132,7 +132,8 @@ a clean checkout, with `build/` empty or a link to an empty folder:
 
 `--record` is needed at that commit because its `runs/signoff.csv` still holds release 1.1's figures; the later
 commits carry the record that the release run wrote, so on them a plain `make signoff` compares its figures with it.
-The commits after 348a64e change the README, run records, the specification's text and the tools' notes only.
+The commits after 348a64e change documents only: the README, run records, the specification, the integration notes
+and the tools' notes.
 
 ## Release 1.1
 
