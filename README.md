@@ -67,9 +67,11 @@ unpacked array from the last element, so the names of the copies met the netlist
 generator now writes the copies as a packed vector, which is the same logic, and the check passes
 ([take_flag_pairing.rst](runs/take_flag_pairing.rst)).
 
-The RTL was frozen at commit a9b9d0f. It has changed once since, at commit 3d09a8e, for the failing rtl check of the
-release 1.0 run: the take flag chain's declaration, with the logic proved unchanged. A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit a9b9d0f. It has changed three times since: at commit 3d09a8e for the failing rtl check of
+the release 1.0 run (the take flag chain's declaration, with the logic proved unchanged), at commit b1602cb for release
+1.1's coupling average (its patch applied to the sources), and for release 1.2's register clock gates, with the
+function kept and the locked testbench passing. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 Open:
 
