@@ -43,12 +43,12 @@ include tools/tools.mk
 
 # LAYOUT (flow/flow.mk sets LAYOUT_NETLIST and LAYOUT_DEF)
 -include flow/flow.mk
-# A functional ECO on the routed layout (flow/func_eco.mk) runs only with a patch named on the command
-# line: make eco-final ECO_PATCH=FILE. Release 1.1's patch (eco/release_1_1.patch) is applied to these
-# sources, so it is kept as a record and no longer given.
-ifneq ($(ECO_PATCH),)
-include flow/func_eco.mk
-endif
+# RELEASE 1.3.1
+# A metal-only ECO on release 1.3's routed database (flow/metal_eco.mk), whose RTL, bench, model and
+# unit tests are a patch applied to a copy of these sources. A functional ECO with new cells, as for
+# release 1.1, is flow/func_eco.mk.
+ECO_PATCH ?= eco/release_1_3_1.patch
+include flow/metal_eco.mk
 
 # PROJECT CHECKS (clock tree, scan chains, outline)
 include scripts/checks.mk
@@ -133,19 +133,26 @@ test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 
 # SIGN-OFF
-# Rebuilds the layout to GDS, writes the hand-off views from it, which the sign-off compares with the
-# committed ones, and runs the sign-off command and the project's own checks on it: clock insertion and
-# skew with the extracted parasitics, the scan shift through the final netlist, the outline, the
-# four-state check after reset, the hand-off SDC timed alone against the sign-off's slacks, the crossing
-# report, and the integration notes' tables against the layout. The hand-off writes the final netlist
-# and proves it equal to the RTL. Every step runs; the target fails if any of them failed.
+# Rebuilds release 1.3's layout to GDS and release 1.3.1's ECO on it, writes the hand-off views of each,
+# which the sign-off compares with the committed ones, and runs the sign-off command and the project's own
+# checks on both: clock insertion and skew with the extracted parasitics, the scan shift through the final
+# netlist, the outline, the four-state check after reset, the hand-off SDC timed alone against the
+# sign-off's slacks, the crossing report, and the integration notes' tables against the layout. The
+# hand-off writes the final netlist and proves it equal to the RTL. The two levels run side by side, each
+# into its own log; every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/sfs
 # --record renews runs/signoff.csv, which is then committed.
 FINAL_NETLIST ?= $(RESULTS_DIR)/7_eco.v
 
 .PHONY: signoff signoff-checks
-signoff: final
-	@$(MAKE) --no-print-directory signoff-checks
+signoff: final eco-final
+	@mkdir -p $(BUILD_DIR)/signoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks > $(BUILD_DIR)/signoff/sfs.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > $(BUILD_DIR)/signoff/sfs_eco.log 2>&1 & change=$$!; \
+	wait $$base || status=1; wait $$change || status=1; \
+	for level in sfs sfs_eco; do echo "== $$level"; cat $(BUILD_DIR)/signoff/$$level.log; done; \
+	exit $$status
 
 signoff-checks:
 	@status=0; \

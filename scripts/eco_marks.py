@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Marks for the cells that the ECO added, on a picture of the whole die, as ImageMagick draw commands."""
+"""Marks for the cells that the ECO added or used, on a picture of the whole die, as ImageMagick draw commands."""
 
 import argparse
 import re
@@ -8,7 +8,7 @@ import re
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("cells", help="8_func_eco_cells.txt")
+    parser.add_argument("cells", help="cell report of the ECO's layout stage")
     parser.add_argument("--width", type=int, required=True, help="width of the picture in pixels")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -17,7 +17,7 @@ def main():
     with open(args.cells) as stream:
         for line in stream:
             words = line.split()
-            if words[0] == "added":
+            if words[0] in ("added", "used"):
                 added.add(words[1])
     places = {}
     die = None
@@ -27,13 +27,13 @@ def main():
             if found:
                 die = [int(value) for value in found.groups()]
             found = re.match(r"\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
-            if found and found.group(1) in added:
-                places[found.group(1)] = (int(found.group(2)), int(found.group(3)))
+            if found and found.group(1).replace("\\", "") in added:
+                places[found.group(1).replace("\\", "")] = (int(found.group(2)), int(found.group(3)))
     if die is None:
         raise SystemExit("eco_marks.py: no DIEAREA in the DEF")
     missing = added - set(places)
     if missing:
-        raise SystemExit(f"eco_marks.py: {len(missing)} added cells are not placed in the DEF, such as {sorted(missing)[0]}")
+        raise SystemExit(f"eco_marks.py: {len(missing)} marked cells are not placed in the DEF, such as {sorted(missing)[0]}")
     scale = args.width / (die[2] - die[0])
     height = round((die[3] - die[1]) * scale)
     with open(args.output, "w") as stream:
@@ -42,7 +42,7 @@ def main():
             column = (x - die[0]) * scale
             row = height - (y - die[1]) * scale
             stream.write(f"circle {column:.1f},{row:.1f} {column + 1.5:.1f},{row:.1f}\n")
-    print(f"{len(places)} added cells marked")
+    print(f"{len(places)} cells marked")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-include = ["signoff/sfs_eco.limits.toml", "signoff/sfs_eco_frozen.toml"]
+include = "signoff/sfs_eco.limits.toml"
 design = "build/eco/design.json"
 # Over 1 mm2 each KLayout deck job may run 180 minutes times patience. The longest, the extra
 # rules on one core, took 39 minutes in the release 1.0 run and would take about 65 on a machine
@@ -10,24 +10,21 @@ synth = "build/eco/synth/sfs_synth.v"
 def = "build/sfs_eco/final/sfs_final.def"
 gds = "build/sfs_eco/final/sfs_final.gds"
 
-# The ECO starts from the release's routed layout, whose ports, pins, outline, clock tree and placement
-# it keeps. The registers that it adds are new sinks of the tree, and the gates that fed the changed
-# registers are removed with the logic that replaced them; signoff/sfs_eco_frozen.toml names both.
+# Release 1.3.1 changes release 1.3's routed layout in metal alone: spare and revision cells are wired in
+# where they stand, and only the changed nets are routed again, below Metal5.
 [frozen]
 start = "build/sfs/final/sfs_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 changes the coupling average in place on the signed-off layout of release 1.0.1"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3.1 resets AVG_COUP to 13 by a metal-only change of release 1.3's signed-off layout"
 
-# Size of the ECO, from its first run on the release's layout with 10% room (run record Release 1.1):
-# the copied cones and the added registers with their repair buffers, the gates swept behind them, and
-# the nets with new pins. No cell of the release moves or changes size.
 [[goal]]
 figure = "cells_added"
-max = 3450
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 2460
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -36,10 +33,6 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 7600
 
 [[mode]]
 name = "func"
