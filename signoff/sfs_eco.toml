@@ -11,11 +11,12 @@ def = "build/sfs_eco/final/sfs_final.def"
 gds = "build/sfs_eco/final/sfs_final.gds"
 
 # Release 1.3.1 changes release 1.3's routed layout in metal alone: spare and revision cells are wired in
-# where they stand, and only the changed nets are routed again, below Metal5.
+# where they stand, and only the changed nets are routed again, on Metal1 to Metal4. Their old wires may
+# have used Metal5, so the layers kept whole are those of the supply above it.
 [frozen]
 start = "build/sfs/final/sfs_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3.1 resets AVG_COUP to 13 by a metal-only change of release 1.3's signed-off layout"
 
 [[goal]]
