@@ -67,6 +67,29 @@ export SCAN_SYNC_PATTERN = u_clkgen.u_sync_*
 export TIE_REACH = 20
 export TIE_FANOUT = 8
 
+# SPARE CELLS
+# Groups for metal-only changes, derived in the specification (Spare cells). Each holds the cells
+# below, as master:count, and its own tie-high and tie-low. The delay cell is not the hold cells'
+# master, so that they are counted apart.
+export SPARE_MIX = sg13g2_inv_2:4 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 \
+                   sg13g2_mux2_1:1 sg13g2_xor2_1:1 sg13g2_buf_2:1 sg13g2_dlygate4sd2_1:1 sg13g2_dfrbpq_1:1
+# Grid pitches in microns: the base grid, and the finer one over the middle of each busy unit's cells
+# (register port, gain unit, clock and reset logic, ingress control).
+export SPARE_PITCH = 200
+export SPARE_DENSE_PITCH = 100
+export SPARE_DENSE_UNITS = u_regs.* u_gain.* u_clkgen.* u_ingress.sym_* u_ingress.slot_* u_ingress.symbol_*
+# Distance kept from the SRAM halos, the channels and the core's edge, and the half width of the
+# square kept free at clk_core for the clock root.
+export SPARE_CLEARANCE = 10
+export SPARE_ROOT_KEEP_OUT = 40
+# The grid above gives this many groups; the layout fails on any other count.
+export SPARE_GROUPS = 80
+
+# REVISION CELLS
+# Tie-high and tie-low pairs of the ID register's revision field, one pair a bit.
+export REVISION_CELLS = u_regs.u_revision.*
+export REVISION_BITS = 8
+
 # PLACE
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

@@ -6,6 +6,7 @@ source flow/design.tcl
 source flow/ties.tcl
 source flow/ports.tcl
 set block [ord::get_db_block]
+keep_tie_nets
 source flow/clock_report.tcl
 source flow/reports.tcl
 

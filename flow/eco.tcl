@@ -10,6 +10,7 @@ source flow/ties.tcl
 source flow/ports.tcl
 source flow/parasitics.tcl
 set block [ord::get_db_block]
+keep_tie_nets
 set reports $::env(REPORTS_DIR)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 foreach adjustment $::env(ROUTING_LAYER_ADJUSTMENTS) {

@@ -9,6 +9,7 @@ source flow/reports.tcl
 source flow/ties.tcl
 source flow/ports.tcl
 set block [ord::get_db_block]
+keep_tie_nets
 
 # HOLD REPAIR
 # Both corners are loaded, so every end is repaired to the margin at the slow and the fast corner.

@@ -100,6 +100,11 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placement_options -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS AND REVISION CELLS
+source flow/spares.tcl
+source flow/revision.tcl
+keep_tie_nets
+
 # CHANNEL BLOCKAGES
 # The density caps in the SRAM channels and their mouths steer the global placement only. The
 # legalizer takes them as full blockages, so cells that later repairs added beside the SRAM pins were
@@ -135,6 +140,16 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# The spare groups and the revision cells keep the sites of this first legalization.
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[kept_cell $inst]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "spare and revision cells fixed: $fixed"
 
 # Setup is repaired only after a first legalization. That legalization moves the few cells that the
 # design repair left over a macro or in a blockage by up to 280 um, which undid up to 3 ns of setup

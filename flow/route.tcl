@@ -10,6 +10,7 @@ source flow/ties.tcl
 source flow/ports.tcl
 source flow/parasitics.tcl
 set block [ord::get_db_block]
+keep_tie_nets
 set reports $::env(REPORTS_DIR)
 
 # ROUTING LAYERS

@@ -3,6 +3,31 @@
 # that run hundreds of microns to the reset pins of the flops without a reset. The timer takes these
 # nets as constant and checks no slew on them, while sign-off does (4.6 ns against 2.5 ns). Every load
 # behind such a chain is put back on a tie cell of its own level, beside it, and the chain goes.
+# The spare groups' ties and the revision cells are left out, as drivers and as loads: a later
+# metal-only change needs them where they are, and no new tie cell can be added then.
+proc kept_cell {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    expr {[string match spare_* $name] || [string match $::env(REVISION_CELLS) $name]}
+}
+
+# Their nets are marked, so that no repair buffers them.
+proc keep_tie_nets {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![kept_cell $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                incr count
+            }
+        }
+    }
+    puts "kept tie nets: $count marked"
+}
+
 proc tie_constant_loads {} {
     set block [ord::get_db_block]
     set tie_pins {sg13g2_tiehi L_HI 1 sg13g2_tielo L_LO 0}
@@ -10,6 +35,9 @@ proc tie_constant_loads {} {
     set values [dict create]
     set queue {}
     foreach inst [$block getInsts] {
+        if {[kept_cell $inst]} {
+            continue
+        }
         foreach {master pin value} $tie_pins {
             if {[[$inst getMaster] getName] eq $master} {
                 set net [[$inst findITerm $pin] getNet]
@@ -33,6 +61,9 @@ proc tie_constant_loads {} {
                 continue
             }
             set inst [$iterm getInst]
+            if {[kept_cell $inst]} {
+                continue
+            }
             set master [[$inst getMaster] getName]
             set output NULL
             if {[string match sg13g2_buf_* $master]} {
@@ -95,7 +126,7 @@ proc tie_constant_loads {} {
     set old_ties {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} &&
-            ![string match tie_constant_* [$inst getName]]} {
+            ![string match tie_constant_* [$inst getName]] && ![kept_cell $inst]} {
             lappend old_ties $inst
         }
     }
