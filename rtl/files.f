@@ -3,6 +3,7 @@ rtl/sfs_clock_gate.sv
 rtl/sfs_reset_sync.sv
 rtl/sfs_clkgen.sv
 rtl/sfs_sram_512x64.sv
+rtl/sfs_revision.sv
 rtl/sfs_regs.sv
 rtl/sfs_ingress.sv
 rtl/sfs_egress.sv

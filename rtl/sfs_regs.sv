@@ -60,7 +60,8 @@ module sfs_regs #(
   localparam logic [5:0] IDX_SOLVE_COUNT  = 6'h0B;
   localparam logic [5:0] IDX_SYMBOL_COUNT = 6'h0C;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5346_5302;
+  localparam logic [23:0] ID_UPPER = 24'h53_4653;
+  localparam logic [7:0]  REVISION = 8'h02;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -94,6 +95,7 @@ module sfs_regs #(
   logic [31:0] write_merged;
   logic        merged_high12;
 
+  logic [7:0]  revision;
   logic [31:0] read_value;
   logic        read_legal;
   logic [5:0]  read_index;
@@ -337,6 +339,15 @@ module sfs_regs #(
     end
   end
 
+  // REVISION
+  // The ID register's low byte comes from tie cells beside the read mux and
+  // not from a constant, so that it can be changed in metal alone.
+  sfs_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // READ
   // The read mux samples at the accepting edge, so a write carried out at the
   // same edge is not yet visible.
@@ -346,7 +357,7 @@ module sfs_regs #(
     read_legal = 1'b1;
     read_value = 32'd0;
     case (read_index)
-      IDX_ID:           read_value = BLOCK_ID;
+      IDX_ID:           read_value = {ID_UPPER, revision};
       IDX_CTRL:         read_value[1:0] = cfg_ctrl;
       IDX_TONE_COUNT:   read_value[9:0] = cfg_tone_count;
       IDX_AVG_COV:      read_value[3:0] = cfg_avg_cov;

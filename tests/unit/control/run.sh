@@ -20,7 +20,7 @@ printf '`verilator_config\nlint_off -file "%s/*"\n' "$kit" > "$out/kit.vlt"
 for bench in $benches; do
   case $bench in
     clkgen)  rtl="sfs_clock_mux sfs_clock_gate sfs_reset_sync sfs_clkgen" ; cells=1 ;;
-    regs)    rtl="sfs_clock_gate sfs_regs" ; cells=3 ;;
+    regs)    rtl="sfs_clock_gate sfs_revision sfs_regs" ; cells=3 ;;
     ingress) rtl="sfs_clock_gate sfs_ingress sfs_egress" ; cells=3 ;;
     egress)  rtl="sfs_clock_gate sfs_egress" ; cells=3 ;;
     freeze)  rtl=$(sed -n 's|^rtl/\(.*\)\.sv$|\1|p' "$root/rtl/files.f") ; cells=2 ;;
