@@ -33,7 +33,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/sfs_synth.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_CELL_REPORT := $(SYNTH_DIR)/sfs_synth_cells.txt
 SYNTH_UNITS := sfs_regs sfs_ingress sfs_cov sfs_solver sfs_combiner sfs_gain sfs_egress
-SYNTH_KEEP_CELLS := u_clkgen.u_gate_core.u_cell
+# Kept by name: the always-enabled core clock gate, and the revision tie cells, whose nets a metal-only
+# change moves. Inside a unit that keeps its hierarchy the instance path continues after a '/'.
+SYNTH_KEEP_CELLS := u_clkgen.u_gate_core.u_cell u_regs/u_revision.*
 # Clock gates, delay cells, latches, keepers, three-state drivers and scan flops stay out of the logic.
 # Delay cells are left to hold repair and scan flops to the scan stage.
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate4sd* sg13g2_dlh* sg13g2_dll* sg13g2_sighold \
