@@ -30,7 +30,8 @@ if {$::env(SYNTH_UNITS) ne ""} {
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
-# The core clock gate is always enabled, and synthesis removes such a gate unless it is kept by name.
+# The core clock gate is always enabled and half of the revision tie cells drive nothing, and synthesis
+# removes such cells unless they are kept by name.
 set_dont_touch [get_cells $::env(SYNTH_KEEP_CELLS)]
 
 # SYNTHESIS
