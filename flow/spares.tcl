@@ -162,13 +162,16 @@ foreach place [lsort -index 1 -integer [lsort -index 0 -integer $group_places]] 
     set prefix spare_$index
     set one [odb::dbNet_create $block ${prefix}_one]
     set zero [odb::dbNet_create $block ${prefix}_zero]
-    set cells [list [list $tie_high tiehi] [list $tie_low tielo]]
+    set cells {}
     foreach {master count} $spare_masters {
         set kind_name [string map {sg13g2_ {}} [$master getName]]
         for {set k 0} {$k < $count} {incr k} {
             lappend cells [list $master ${kind_name}_$k]
         }
     }
+    # The ties stand in the middle, where the legalization keeps them among their loads.
+    set middle [expr {[llength $cells] / 2}]
+    set cells [linsert $cells $middle [list $tie_high tiehi] [list $tie_low tielo]]
     foreach cell $cells {
         lassign $cell master suffix
         set inst [odb::dbInst_create $block $master ${prefix}_$suffix]

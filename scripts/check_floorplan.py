@@ -40,6 +40,12 @@ PIN_SIDES = [
     ("rst_n", "south"),
     ("sync_in", "south"),
 ]
+REVISION_CELLS = "u_regs.u_revision.*"
+REVISION_BITS = 8
+REVISION_REACH_UM = 20.0          # from a bit's cell in use to the read multiplexer cell that it drives
+SPARE_PREFIX = "spare_"
+SPARE_SHARE_PCT = (1.0, 2.0)      # of the placed standard-cell area
+TIE_PINS = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 # Cells that repair puts on a net, with their input and output: buffers, delay cells and inverters.
 REPEATERS = [(re.compile(r"_(buf|dlygate)"), "A", "X", False), (re.compile(r"_inv_"), "A", "Y", True)]
 EPSILON = 0.01
@@ -450,7 +456,7 @@ def first_stages(layout, masters, design, pattern):
 def check_scan(report, layout, masters, settings):
     design = Design(layout, masters)
     scan_flops = {n for n, c in layout.components.items()
-                  if "SCD" in masters.get(c["master"], {"pins": {}})["pins"]}
+                  if "SCD" in masters.get(c["master"], {"pins": {}})["pins"] and not n.startswith(SPARE_PREFIX)}
     chains, problems = [], []
     in_chain = {}
     for index in range(SCAN_CHAINS):
@@ -504,6 +510,112 @@ def check_scan(report, layout, masters, settings):
                  f"pairs of inverters")
 
 
+# SPARE AND REVISION CELLS
+def plain(name):
+    return name.replace("\\", "")
+
+
+def cell_box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def check_revision(report, layout, masters):
+    design = Design(layout, masters)
+    cells = {n: c for n, c in layout.components.items() if fnmatch.fnmatchcase(plain(n), REVISION_CELLS)}
+    pairs = {}
+    for name in cells:
+        pairs.setdefault(plain(name).rsplit(".", 1)[0], []).append(name)
+    problems = []
+    if len(cells) != 2 * REVISION_BITS or len(pairs) != REVISION_BITS:
+        problems.append(f"{len(cells)} cells in {len(pairs)} pairs")
+    for key, names in sorted(pairs.items()):
+        if len(names) != 2:
+            problems.append(f"{key} has {len(names)} cells")
+            continue
+        if any(cells[n]["master"] not in TIE_PINS or cells[n]["status"] not in ("FIXED", "FIRM") for n in names):
+            problems.append(f"{key} is not a fixed tie-high and tie-low")
+            continue
+        left, right = sorted(names, key=lambda n: cells[n]["x"])
+        if (abs(cells[left]["y"] - cells[right]["y"]) > EPSILON or
+                abs(cell_box(cells[left], masters)[2] - cells[right]["x"]) > EPSILON):
+            problems.append(f"{key} cells not side by side")
+            continue
+        loads = {}
+        for name in names:
+            net = design.net_of.get((name, TIE_PINS[cells[name]["master"]]))
+            found = [c for c, p in layout.nets.get(net, []) if c != name and c != "PIN"]
+            if found:
+                loads[name] = found
+        if len(loads) != 1 or len(next(iter(loads.values()))) != 1:
+            problems.append(f"{key} drives {sum(len(v) for v in loads.values())} loads from {len(loads)} cells")
+            continue
+        used, (load,) = next(iter(loads.items()))
+        distance = (abs(layout.components[load]["x"] - cells[used]["x"]) +
+                    abs(layout.components[load]["y"] - cells[used]["y"]))
+        if distance > REVISION_REACH_UM:
+            problems.append(f"{key} {distance:.1f} um from {plain(load)}")
+    report.check("revision_cells", not problems, "; ".join(problems[:3]) or
+                 f"{len(cells)} cells, {len(pairs)} fixed pairs side by side, each within "
+                 f"{REVISION_REACH_UM:.0f} um of the read multiplexer cell that it drives")
+
+
+def check_spares(report, layout, masters, settings):
+    design = Design(layout, masters)
+    groups = {}
+    for name, component in layout.components.items():
+        match = re.match(rf"{SPARE_PREFIX}(\d+)_", plain(name))
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(name)
+    problems = []
+    try:
+        wanted = int(settings["SPARE_GROUPS"])
+    except (KeyError, ValueError):
+        wanted = None
+        problems.append("SPARE_GROUPS unset or unreadable")
+    if wanted is not None and len(groups) != wanted:
+        problems.append(f"{len(groups)} groups, SPARE_GROUPS is {wanted}")
+    unfixed = [n for names in groups.values() for n in names
+               if layout.components[n]["status"] not in ("FIXED", "FIRM")]
+    if unfixed:
+        problems.append(f"{len(unfixed)} spare cells not fixed, such as {plain(unfixed[0])}")
+    for index, names in sorted(groups.items()):
+        ties = [n for n in names if layout.components[n]["master"] in TIE_PINS]
+        if sorted(layout.components[n]["master"] for n in ties) != sorted(TIE_PINS):
+            problems.append(f"group {index} has ties {sorted(layout.components[n]['master'] for n in ties)}")
+            continue
+        # The legalization may put a tie one row above or below the rest of its group.
+        others = [cell_box(layout.components[n], masters) for n in names if n not in ties]
+        row = masters[layout.components[ties[0]]["master"]]["size"][1]
+        box = (min(b[0] for b in others), min(b[1] for b in others) - row, max(b[2] for b in others),
+               max(b[3] for b in others) + row)
+        for tie in ties:
+            x1, y1, x2, y2 = cell_box(layout.components[tie], masters)
+            if x1 < box[0] - EPSILON or x2 > box[2] + EPSILON or y1 < box[1] - EPSILON or y2 > box[3] + EPSILON:
+                problems.append(f"{plain(tie)} outside its group")
+            net = design.net_of.get((tie, TIE_PINS[layout.components[tie]["master"]]))
+            strangers = [c for c, p in layout.nets.get(net, []) if c not in names]
+            if not net or strangers:
+                problems.append(f"{plain(tie)} drives {len(strangers)} cells of no group of its own")
+    report.check("spare_groups", not problems, "; ".join(problems[:3]) or
+                 f"{len(groups)} groups, every spare cell fixed, each group's tie-high and tie-low inside it and "
+                 f"driving only its own cells")
+
+    cell_area = spare_area = 0.0
+    for name, component in layout.components.items():
+        master = masters.get(component["master"])
+        if master is None or master["block"]:
+            continue
+        area = master["size"][0] * master["size"][1]
+        cell_area += area
+        if plain(name).startswith(SPARE_PREFIX):
+            spare_area += area
+    share = 100 * spare_area / cell_area if cell_area else 0.0
+    report.check("spare_share", SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
+                 f"spare cells {spare_area:.0f} um2, {share:.2f} % of the placed standard-cell area "
+                 f"{cell_area:.0f} um2 (target {SPARE_SHARE_PCT[0]:.0f} to {SPARE_SHARE_PCT[1]:.0f} %)")
+
+
 def run_checks(args, settings, floorplan, placed, masters, sites, quiet=False):
     report = Report(quiet)
     check_settings(report, settings)
@@ -516,6 +628,8 @@ def run_checks(args, settings, floorplan, placed, masters, sites, quiet=False):
         core = check_outline(report, floorplan, sites, cell_area, macro_area)
     else:
         core = floorplan.core(sites)
+    check_spares(report, placed, masters, settings)
+    check_revision(report, placed, masters)
     boxes = check_srams(report, placed, masters, sites, core)
     check_pins(report, placed, boxes)
     check_layers(report, placed)
@@ -543,6 +657,15 @@ def apply_edit(words, settings, floorplan, placed, masters):
                     not masters[c["master"]]["block"] and c["x"] is not None)
         placed.components[cell]["x"] = macro["x"] + float(words[2])
         placed.components[cell]["y"] = macro["y"] + float(words[3])
+    elif words[0] == "remove_cell":
+        name = next(n for n in placed.components if plain(n) == words[1])
+        del placed.components[name]
+        for net, connections in placed.nets.items():
+            placed.nets[net] = [(c, p) for c, p in connections if c != name]
+    elif words[0] == "move_cell":
+        name = next(n for n in placed.components if plain(n) == words[1])
+        placed.components[name]["x"] += float(words[2])
+        placed.components[name]["y"] += float(words[3])
     elif words[0] == "end_chain_on_synchronizer":
         # The first stage of a synchronizer leaves its place in a chain, whose next flop takes the stage's
         # scan input instead, and moves to the end of the chain.
