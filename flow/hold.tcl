@@ -31,7 +31,7 @@ set reports $::env(REPORTS_DIR)
 report_clock_sinks $reports/5_hold_clock.rpt
 set hold_cells 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(HOLD_CELL)} {
+    if {[[$inst getMaster] getName] eq $::env(HOLD_CELL) && ![string match spare_* [$inst getName]]} {
         incr hold_cells
     }
 }

@@ -12,20 +12,20 @@ proc kept_cell {inst} {
 
 # Their nets are marked, so that no repair buffers them.
 proc keep_tie_nets {} {
-    set count 0
+    set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![kept_cell $inst]} {
             continue
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
                 $net setDoNotTouch 1
-                incr count
+                dict set nets [$net getName] 1
             }
         }
     }
-    puts "kept tie nets: $count marked"
+    puts "kept tie nets: [dict size $nets]"
 }
 
 proc tie_constant_loads {} {

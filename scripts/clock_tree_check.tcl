@@ -258,8 +258,11 @@ proc passes_clock {inst} {
 
 # Macro clock pins may also be among the registers' clock pins, so each pin is taken once, by name.
 set candidates [dict create]
+# Spare flops have their clock pins tied and are no sinks.
 foreach pin [all_registers -clock_pins] {
-    dict set candidates [get_full_name $pin] [list $pin register]
+    if {![string match spare_* [get_full_name $pin]]} {
+        dict set candidates [get_full_name $pin] [list $pin register]
+    }
 }
 set srams_found 0
 foreach inst [$block getInsts] {

@@ -12,6 +12,8 @@ SCAN_ENABLE_PIN = "SCE"
 REPEATERS = [(re.compile(r"_(buf|dlygate|dlyb)"), "A", "X", False), (re.compile(r"_inv_"), "A", "Y", True)]
 FLOP_OUTPUTS = [("Q", False), ("Q_N", True)]
 FLOP_CLOCK_PIN = "CLK"
+# Spare cells are in no chain and behind no gate: their inputs are tied until a metal-only change.
+SPARE_PREFIX = "spare_"
 SCAN_ENABLE_PORT = "scan_en"
 
 
@@ -187,7 +189,7 @@ def gate_report(netlist, tracer, gate_cells, chained):
             register_gates[name] = roles
     behind = {name: [] for name in register_gates}
     for name, (cell, pins) in netlist.instances.items():
-        if cell in gate_cells or FLOP_CLOCK_PIN not in pins:
+        if cell in gate_cells or FLOP_CLOCK_PIN not in pins or name.startswith(SPARE_PREFIX):
             continue
         gate = gate_above(pins[FLOP_CLOCK_PIN])
         if gate in behind:
@@ -259,7 +261,8 @@ def main():
         print(f"chain {index}: {len(members)} flops{', inverted' if inverted else ''}, "
               f"{members[0] if members else '-'} to {members[-1] if members else '-'}")
 
-    scan_flops = {n for n, (cell, pins) in netlist.instances.items() if SCAN_DATA_PIN in pins}
+    scan_flops = {n for n, (cell, pins) in netlist.instances.items()
+                  if SCAN_DATA_PIN in pins and not n.startswith(SPARE_PREFIX)}
     chained = {f for members, _ in chains.values() for f in members}
     left_out = sorted(scan_flops - chained)
     if left_out and not problems:
