@@ -83,7 +83,7 @@ export SPARE_DENSE_UNITS = u_regs.* u_gain.* u_clkgen.* u_ingress.sym_* u_ingres
 export SPARE_CLEARANCE = 10
 export SPARE_ROOT_KEEP_OUT = 40
 # The grid above gives this many groups; the layout fails on any other count.
-export SPARE_GROUPS = 74
+export SPARE_GROUPS = 75
 
 # REVISION CELLS
 # Tie-high and tie-low pairs of the ID register's revision field, one pair a bit.

@@ -131,19 +131,25 @@ proc row_at {rows x y width} {
     }
     return $best
 }
+# A point of the finer grid that falls in a keep-out, such as the clock and reset logic's at the clock
+# root, takes the nearest free place up to two group widths west or east.
 set row_height [[[lindex $rows 0] getSite] getHeight]
 set group_places {}
 foreach point $points {
     lassign $point x y kind
-    set x [expr {$x - $group_width / 2}]
-    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-    set row [row_at $rows $x $y $group_width]
-    if {$row eq ""} {
-        continue
-    }
-    set y [[$row getBBox] yMin]
-    if {[spare_fits $x $y $group_width $row_height $keep_outs $clearance $core]} {
-        lappend group_places [list $x $y [$row getOrient] $kind]
+    set shifts [expr {$kind eq "dense" ? {0 -1 1 -2 2} : {0}}]
+    foreach shift $shifts {
+        set group_x [expr {$x - $group_width / 2 + $shift * $group_width}]
+        set group_x [expr {[$core xMin] + ($group_x - [$core xMin]) / $site_width * $site_width}]
+        set row [row_at $rows $group_x $y $group_width]
+        if {$row eq ""} {
+            continue
+        }
+        set group_y [[$row getBBox] yMin]
+        if {[spare_fits $group_x $group_y $group_width $row_height $keep_outs $clearance $core]} {
+            lappend group_places [list $group_x $group_y [$row getOrient] $kind]
+            break
+        }
     }
 }
 set dense_count [llength [lsearch -all -index 3 $group_places dense]]
