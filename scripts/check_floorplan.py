@@ -46,6 +46,7 @@ REVISION_REACH_UM = 20.0          # from a bit's cell in use to the read multipl
 SPARE_PREFIX = "spare_"
 SPARE_SHARE_PCT = (1.0, 2.0)      # of the placed standard-cell area
 TIE_PINS = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
+FILLER = re.compile(r"_(fill|decap)_")
 # Cells that repair puts on a net, with their input and output: buffers, delay cells and inverters.
 REPEATERS = [(re.compile(r"_(buf|dlygate)"), "A", "X", False), (re.compile(r"_inv_"), "A", "Y", True)]
 EPSILON = 0.01
@@ -604,7 +605,7 @@ def check_spares(report, layout, masters, settings):
     cell_area = spare_area = 0.0
     for name, component in layout.components.items():
         master = masters.get(component["master"])
-        if master is None or master["block"]:
+        if master is None or master["block"] or FILLER.search(component["master"]):
             continue
         area = master["size"][0] * master["size"][1]
         cell_area += area
@@ -612,7 +613,7 @@ def check_spares(report, layout, masters, settings):
             spare_area += area
     share = 100 * spare_area / cell_area if cell_area else 0.0
     report.check("spare_share", SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
-                 f"spare cells {spare_area:.0f} um2, {share:.2f} % of the placed standard-cell area "
+                 f"spare cells {spare_area:.0f} um2, {share:.2f} % of the placed standard-cell area, fill aside, "
                  f"{cell_area:.0f} um2 (target {SPARE_SHARE_PCT[0]:.0f} to {SPARE_SHARE_PCT[1]:.0f} %)")
 
 
