@@ -1,7 +1,7 @@
 # SPARE CELLS
 # Groups of unused cells for later metal-only changes, on a grid over the standard-cell area and on a
-# second, offset grid within the busiest units. They come after the scan chains, so that no spare flop
-# joins one, and before the first legalization, which gives them their sites.
+# finer grid over the busiest units. They come after the scan chains, so that no spare flop joins one,
+# and before the first legalization, which gives them their sites.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
