@@ -9,6 +9,7 @@ source flow/reports.tcl
 source flow/ties.tcl
 source flow/ports.tcl
 set block [ord::get_db_block]
+keep_tie_nets
 
 # HOLD REPAIR
 # Both corners are loaded, so every end is repaired to the margin at the slow and the fast corner.
@@ -30,7 +31,7 @@ set reports $::env(REPORTS_DIR)
 report_clock_sinks $reports/5_hold_clock.rpt
 set hold_cells 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(HOLD_CELL)} {
+    if {[[$inst getMaster] getName] eq $::env(HOLD_CELL) && ![string match spare_* [$inst getName]]} {
         incr hold_cells
     }
 }
