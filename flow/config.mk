@@ -86,6 +86,13 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2:0.3 Metal3:0.1 Metal4:0.15 Metal5:0.0
 # The root cells stand this many rows above the core's south edge, beside the clk_core pin.
 export CTS_ROOT_ROW = 2
 export CTS_TRUNK_LAYERS = Metal4-Metal5
+# The tree builder's wire model, fitted by scripts/clock_wire_fit.py to sign-off's typical extraction of
+# the release 1.2 clock nets: ohm/um on vertical and horizontal wire, then fF/um on vertical and horizontal
+# wire. The resistance holds the via stack at each driver (102 ohms on the trunk, 59 on the leaves) spread
+# over the nets' length-weighted length (run record Clock wire model). Each corner scales the capacitance
+# by RCX_CAP_SCALES.
+export CTS_TRUNK_RC = 0.744 0.744 0.1083 0.1204
+export CTS_LEAF_RC = 1.042 1.042 0.1344 0.1211
 # Liberty's fanout limit of 8 binds the clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

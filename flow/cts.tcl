@@ -63,9 +63,36 @@ detailed_placement
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 set trunk_layers [string map {- :} $::env(CTS_TRUNK_LAYERS)]
 create_ndr -name CLOCK_TRUNK -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
+
+# CLOCK WIRE MODEL
+# The tree builder prices the trunks by the values of their routing layers and the leaves by those of
+# signal wires, and reads no via resistance. Both take the fit to sign-off's extraction of the routed
+# clock nets, with each corner's capacitance. The platform's values come back after the tree.
+lassign $::env(CTS_TRUNK_RC) trunk_r_v trunk_r_h trunk_c_v trunk_c_h
+lassign $::env(CTS_LEAF_RC) leaf_r_v leaf_r_h leaf_c_v leaf_c_h
+lassign [lmap name [split $::env(CTS_TRUNK_LAYERS) -] {[[ord::get_db_tech] findLayer $name] getRoutingLevel}] low_level high_level
+foreach {corner cap_scale} $::env(RCX_CAP_SCALES) {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < $low_level || $level > $high_level} {
+            continue
+        }
+        if {[$layer getDirection] eq "VERTICAL"} {
+            set_layer_rc -layer [$layer getName] -corner $corner -resistance [expr {$trunk_r_v / 1000.0}] \
+                -capacitance [expr {$trunk_c_v * $cap_scale / 1000.0}]
+        } else {
+            set_layer_rc -layer [$layer getName] -corner $corner -resistance [expr {$trunk_r_h / 1000.0}] \
+                -capacitance [expr {$trunk_c_h * $cap_scale / 1000.0}]
+        }
+    }
+    set_wire_rc -signal -corner $corner -v_resistance [expr {$leaf_r_v / 1000.0}] \
+        -h_resistance [expr {$leaf_r_h / 1000.0}] -v_capacitance [expr {$leaf_c_v * $cap_scale / 1000.0}] \
+        -h_capacitance [expr {$leaf_c_h * $cap_scale / 1000.0}]
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none -buf_list $::env(CTS_BUF_LIST) \
     {*}$::env(PNR_CTS_ARGS)
+source $::env(SET_RC_TCL)
 
 # Walks the clock network from the clk_core pin through the tree cells, the mux and the gates. A net
 # that reaches a register or an SRAM is a leaf; the others form the trunk.
