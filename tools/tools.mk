@@ -8,13 +8,15 @@ EQ_TOOL := eqcheck
 PNR_FLAGS := -no_init -no_splash -exit
 PNR = $(PNR_TOOL) $(PNR_FLAGS)
 # Settings of the place-and-route tool's own, sourced by every layout stage, and the tree
-# builder's skew bound: without it the tree spent 0.64 ns of skew on timing. With the register
-# clock gates, sign-off reads the tree's register spread 0.3 ns wider than the bound; bounds of
-# 0.3, 0.25 and 0.2 ns gave 0.620, 0.566 and 0.605 ns over every sink at slow, so it is 0.25
-# (run record Release 1.2). The tree builder copied the buffer behind a register clock gate
-# (CTS-0908), so that the gate drove two; it makes no copies with -no_gate_clones.
+# builder's skew bound: without it the tree spent 0.64 ns of skew on timing. The skew over every
+# sink may reach 0.54 ns at slow (a tenth under the specification's 0.6), and the SRAM clock pins
+# lead the registers by 0.30 ns on purpose, so the registers get 0.24 ns. The bound holds the
+# registers to that only because the tree builder's wire model is fitted to sign-off's extraction
+# (run record Clock wire model); on the platform's model the registers spread 0.07 ns beyond it.
+# The tree builder copied the buffer behind a register clock gate (CTS-0908), so that the gate
+# drove two; it makes no copies with -no_gate_clones.
 export PNR_SETTINGS := tools/pnr_settings.tcl
-export PNR_CTS_ARGS := -max_skew 0.25 -no_gate_clones
+export PNR_CTS_ARGS := -max_skew 0.24 -no_gate_clones
 # Settings of its own for the repairs of the functional ECO's new logic.
 export PNR_ECO_SETTINGS := tools/pnr_eco_settings.tcl
 
