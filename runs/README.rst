@@ -244,8 +244,40 @@ SRAMs included, and its share of the core.
      - 0 (antennas 0)
      - 2.353 mm2, 59 %
      - `release_1_2.rst`, `crossings.rst`
+   * - tree's wire model fitted to sign-off's extraction, vias folded by the routed nets' delay, bound 0.24 ns
+     - 55,864 cells
+     - routed, ECO stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (antennas 0)
+     - 2.350 mm2, 59 %
+     - `clock_wire_model.rst`
+   * - the same, vias as a stack at each driver
+     - 55,864 cells
+     - routed, ECO, GDS
+     - +0.376 routed, +0.100 ECO
+     - 0 / 0
+     - +0.359 / +0.121
+     - not read
+     - 0 (antennas 0)
+     - 2.355 mm2, 60 %
+     - `clock_wire_model.rst`
+   * - the same, trunks also on TopMetal1
+     - 55,864 cells
+     - routed, ECO, GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (antennas 0)
+     - not read
+     - `clock_wire_model.rst`
 
-The last row is the current layout, release 1.2's, with register clock gates on release 1.1's
+The last three rows calibrate the tree builder's wire model against sign-off's extraction of the
+clock nets on release 1.2's placement (`clock_wire_model.rst`); the middle one of them is the current
+layout. The row before them is release 1.2's layout, with register clock gates on release 1.1's
 function. The six rows from release 1.1's RTL on are the runs of release 1.2: the layout before the
 gates, the first gated layout, the attempts on the clock tree's skew, whose sign-off readings
 `release_1_2.rst` gives, and the delay cells that the hand-off models asked for.

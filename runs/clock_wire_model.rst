@@ -1,0 +1,343 @@
+Clock wire model
+================
+
+The tree builder balances the clock tree on its own estimate of the wires. In the cts stage it prices
+the trunks, the nets that reach no register or SRAM clock pin, by the values of the layers they will
+be routed on (Metal4 upright, Metal5 across), and the leaves by the signal wire values. It reads
+neither ``set_wire_rc -clock`` nor any via resistance. We checked this on the release 1.2 placement,
+with the tree builder's own latency report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change before the tree
+     - Latency (ns)
+     - Skew (ps)
+   * - none
+     - 1.828 to 2.069
+     - 240.5
+   * - ``set_wire_rc -clock`` resistance times 4
+     - 1.828 to 2.069
+     - 240.5
+   * - Metal4 and Metal5 resistance times 4
+     - 2.517 to 2.718
+     - 200.4
+   * - signal wire resistance times 4
+     - 1.887 to 2.133
+     - 246.1
+
+Before this change those values were the platform's: 0.631 and 0.684 ohm/um with 0.166 and 0.086 fF/um
+on Metal4 and Metal5, and 2.073 ohm/um with 0.173 fF/um for the leaves.
+
+Fit to the extraction
+---------------------
+
+``scripts/clock_wire_fit.py`` reads the routed DEF and one of sign-off's SPEF files. It walks the
+clock network from ``clk_core``, sorts the nets into trunk (above the register gates), gate branches
+(below a register gate, reaching no sink) and leaves, and takes each net's wire length per layer and
+width and its via cuts from the DEF, and its resistors and capacitors from the SPEF. Run on release
+1.2 with the typical extraction::
+
+    python3 scripts/clock_wire_fit.py --def build/sfs/final/sfs_final.def \
+        --spef build/signoff/sfs/parasitics/typ_1p20V_25C.spef \
+        --liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+        --lef $PLATFORM_DIR/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+        --trunk-rc 0.631 0.684 0.1665 0.0857 --leaf-rc 2.073 2.073 0.1731 0.1731
+
+A least-squares fit of each net's total resistance on its lengths and cuts gives the same wire
+resistance on every layer, double width included, and exactly the LEF's via:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Trunk rule, length (um)
+     - ohm/um
+     - fF/um
+     - Leaves, length (um)
+     - ohm/um
+     - fF/um
+   * - Metal2
+     - 1,762
+     - 0.42 to 0.60
+     - -
+     - 35,222
+     - 0.436
+     - 0.107
+   * - Metal3
+     - 3,129
+     - 0.45 to 0.54
+     - -
+     - 40,406
+     - 0.440
+     - 0.147
+   * - Metal4
+     - 64,321
+     - 0.434
+     - 0.107
+     - 48,371
+     - 0.439
+     - 0.136
+   * - Metal5
+     - 108,931
+     - 0.441
+     - 0.120
+     - 50,952
+     - 0.442
+     - 0.120
+   * - Via1 to Via4, ohm a cut
+     - 12,098 cuts
+     - 19.95 to 20.22
+     -
+     - 29,506 cuts
+     - 19.98 to 20.12
+     -
+
+So the double width of the trunk rule buys no resistance in sign-off's reading, and the vias hold
+most of it: 12,098 cuts at 20 ohms against 78,000 ohms of wire under the trunk rule. Summed, the
+extraction has 2.7 times the trunk resistance of the platform's estimate.
+
+Capacitance is per unit length and is fitted as it is. Resistance needs a choice, since the model can
+only spread it over the length. A via stack of R ohms at a net's driver adds R times the net's
+capacitance to every load's delay, while a wire of r ohm/um more adds r times the capacitance times
+half the length. The two agree at r = 2R/L. With the stack's effective resistance taken from the
+Elmore delays of the extracted networks (each merged resistor split into its whole 20-ohm cuts, up to
+the net's own cut count in the DEF) and L the nets' length-weighted length, the fitted values are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Wire (ohm/um)
+     - Via stack (ohm)
+     - Length (um)
+     - Model (ohm/um)
+     - Upright, across (fF/um)
+     - Platform before
+   * - trunk and gate branches
+     - 0.439
+     - 102
+     - 670
+     - 0.744
+     - 0.108, 0.120
+     - 0.631 and 0.684 ohm/um, 0.166 and 0.086 fF/um
+   * - leaves
+     - 0.440
+     - 59
+     - 195
+     - 1.042
+     - 0.134, 0.121
+     - 2.073 ohm/um, 0.173 fF/um
+
+These are ``CTS_TRUNK_RC`` and ``CTS_LEAF_RC``. The cts stage sets them for the tree alone, at each
+corner with the capacitance scaled by ``RCX_CAP_SCALES``, and then reads the platform's values
+again. The tree's skew bound (``-max_skew``) follows from the specification's numbers: 0.54 ns over
+every sink, less the SRAM pins' lead of 0.30 ns, leaves 0.24 ns for the registers. This holds
+only on a model that reads the wires as sign-off does.
+
+Estimate against extraction
+---------------------------
+
+Per net class, before on release 1.2 with the platform's model and after on the new layout with the
+fitted one, from the script on each layout's typical extraction (extracted over estimated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets before, after
+     - Resistance, sum
+     - Capacitance, sum
+     - Elmore delay to the loads
+   * - trunk
+     - 206, 223
+     - 2.69, 2.46
+     - 0.90, 0.96
+     - 2.27, 2.29
+   * - gate branches
+     - 439, 453
+     - 2.73, 2.48
+     - 1.07, 1.03
+     - 2.71, 2.29
+   * - leaves
+     - 1,355, 1,311
+     - 1.82, 3.58
+     - 0.73, 0.99
+     - 1.58, 3.88
+
+The capacitance now agrees within 4% in every class, where the platform's read the leaves 37% high,
+Metal4 54% high and Metal5 29% low. The resistance cannot agree both in sum and in delay: most of it
+sits in the stacks at the loads, which only see a pin. The wire delays are small next to the cells'
+in any case. Per load, the extracted Elmore delay averages 9.7 ps on a trunk net (7.3 ps of it in
+the vias), 9.7 ps on a gate branch and 2.5 ps on a leaf, against 120 to 280 ps for the cell that
+drives it at slow.
+
+At the sinks the project's clock check, run once on each layout's sign-off parasitics and once on
+its own estimate with the model in question, gives the extracted arrival less the estimated one at
+slow, over 8,745 clk_core sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout and model
+     - Mean (ns)
+     - 1% to 99% (ns)
+     - Largest (ns)
+   * - release 1.2, platform
+     - +0.038
+     - -0.060 to +0.124
+     - +0.180
+   * - release 1.2, fitted
+     - +0.050
+     - -0.045 to +0.118
+     - +0.153
+   * - new layout, fitted
+     - +0.067
+     - -0.001 to +0.140
+     - +0.268
+
+Runs
+----
+
+Three layouts were made from the release 1.2 placement, each through ``make final``, an extraction by
+``signoff run signoff/sfs.toml --only parasitics`` with an output folder of its own, and ``make
+clock-check`` on those parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Skew, every sink, slow (ns)
+     - Registers (ns)
+     - SRAM lead (ns)
+     - Insertion (ns)
+   * - release 1.2 (platform model, bound 0.25 ns)
+     - 1,651 buffers, 13 levels
+     - 0.567
+     - 0.316
+     - 0.296
+     - 2.328
+   * - vias folded by the delay of the routed nets (1.690 and 3.910 ohm/um), bound 0.24 ns
+     - 1,999 buffers, 16 levels
+     - not extracted
+     - -
+     - -
+     - 2.738 in the eco stage's own check, over 2.7
+   * - vias as a stack at the driver (0.744 and 1.042 ohm/um), bound 0.24 ns
+     - 1,744 buffers, 14 levels
+     - 0.568
+     - 0.334
+     - 0.319
+     - 2.429
+   * - the same with the trunks allowed onto TopMetal1
+     - 1,545 buffers, 13 levels
+     - 0.977 (fail)
+     - 0.873
+     - 0.301
+     - 2.864 (fail)
+
+The first fold matched the delays of the nets that were routed, most of them short, but it priced a
+long trunk wire at four times its resistance, so the tree builder cut every long wire with buffers
+and the tree grew three levels deeper. The third run was meant to let trunks cross the SRAMs, whose
+obstructions cover Metal1 to Metal4, on the one upright layer above them; it used TopMetal1 on 26
+segments, and the gated branches of the covariance unit took longer detours than before (29 clock
+nets over 500 um longer than their pins' box, against 11). The second run is kept.
+
+What remains
+------------
+
+The skew over every sink is 0.568 ns at slow, 28 ps over the goal of 0.54 and within the
+specification's 0.6. One bank sets it. The covariance unit's register gate ``u_cov.g_hold_r[2]``
+reaches its 64 registers 0.191 ns after the ungated mean, and its latest 0.097 ns after the latest
+ungated register. Without that bank the skew would be 0.471 ns. Its clock path at slow, sign-off's
+parasitics against the fitted model's estimate::
+
+    stage                                  extracted cell, wire (ns)   estimated cell, wire (ns)
+    clkbuf_0_u_cov__00043_ (buf_16, fo 4)  0.119, 0.165                0.138, 0.032
+    clkbuf_2_2__f_u_cov__00043_ (buf_8)    0.276, 0.011                0.186, 0.006
+    arrival at u_cov.hold_r[173]           2.429                       2.161
+
+Up to that net the path agrees within 0.05 ns. The net ``clknet_0_u_cov__00043_`` joins a driver in the
+west SRAM pair's channel to loads south of ``u_cov_mem3``, east of the pair and in the channel. Its
+pins span 878 um, and it was routed 2,080 um long: west along the channel, down the die's margin
+past the SRAM, and back east above the SRAM on Metal5 to the load beside the channel's mouth. No
+model per unit length foresees such a detour.
+
+Before and after
+----------------
+
+Figures from the project's clock check on sign-off's parasitics (after: the layout of commit
+3beea46, the second run above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - After
+   * - Skew over every sink, slow, typical, fast (ns)
+     - 0.567, 0.373, 0.282
+     - 0.568, 0.395, 0.295
+   * - Insertion, slow, typical, fast (ns)
+     - 2.328, 1.537, 1.085
+     - 2.429, 1.617, 1.138
+   * - Registers' spread at slow (ns)
+     - 0.316
+     - 0.334
+   * - SRAM lead, slow, typical, fast (ns)
+     - 0.296 at slow
+     - 0.319, 0.183, 0.112
+   * - Banks' mean offset at slow (ns)
+     - -0.087 to +0.119
+     - -0.087 to +0.191
+   * - Banks' latest offset at slow (ns)
+     - -0.249 to +0.049
+     - -0.224 to +0.101
+   * - Banks' mean and latest offset at fast (ns)
+     - -0.039 to +0.055, -0.159 to +0.036
+     - -0.048 to +0.143, -0.133 to +0.081
+   * - Clock buffers from the tree builder
+     - 1,651
+     - 1,744
+   * - Hold delay cells in the final DEF
+     - 1,043
+     - 874
+
+Sign-off on the kept layout (``signoff run signoff/sfs.toml --only parasitics,slack,clocks`` with an
+output folder of its own) passed all three checks::
+
+    PASS  parasitics   3 of 3 items passed, 219 s
+    PASS  slack        42 of 42 items passed, 220 s
+    PASS  clocks       16 of 16 items passed, 480 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack, worst item (ns)
+     - Release 1.2
+     - After
+   * - recovery, slow (``u_clkgen.u_sync_phase.stage1``)
+     - +0.164
+     - +0.158
+   * - setup, slow
+     - +0.752
+     - +0.783
+   * - hold, fast
+     - +0.094
+     - +0.051, ``u_cov.off_field[7][6]`` to ``u_cov.hold_r[150]``
+   * - removal, fast
+     - +0.248
+     - +0.223
+
+The worst hold end now lies in the late bank, whose capture clock arrives late, and it has 43 ps
+less than before with 169 fewer delay cells.
+
+Not done or not checked
+-----------------------
+
+- The goal of 0.54 ns at slow is missed by 28 ps, for the routed detour above.
+- The fit was made on release 1.2's layout and checked again on the new one, where it gives 0.726
+  and 1.039 ohm/um and capacitance within 5%.
+- The fit script is a measurement, not a check, and has no bad-input case.
+- Only the parasitics, slack and clocks checks of sign-off were run on the new layout.
