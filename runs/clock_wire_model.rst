@@ -35,8 +35,9 @@ Fit to the extraction
 ``scripts/clock_wire_fit.py`` reads the routed DEF and one of sign-off's SPEF files. It walks the
 clock network from ``clk_core``, sorts the nets into trunk (above the register gates), gate branches
 (below a register gate, reaching no sink) and leaves, and takes each net's wire length per layer and
-width and its via cuts from the DEF, and its resistors and capacitors from the SPEF. Run on release
-1.2 with the typical extraction::
+width and its via cuts from the DEF, and its resistors and capacitors from the SPEF. ``make
+clock-wire-fit`` runs it on the final DEF and a SPEF that ``CLOCK_WIRE_SPEF`` names, against the model
+in force. On release 1.2 with the typical extraction it was run against the platform's values::
 
     python3 scripts/clock_wire_fit.py --def build/sfs/final/sfs_final.def \
         --spef build/signoff/sfs/parasitics/typ_1p20V_25C.spef \
@@ -339,5 +340,6 @@ Not done or not checked
 - The goal of 0.54 ns at slow is missed by 28 ps, for the routed detour above.
 - The fit was made on release 1.2's layout and checked again on the new one, where it gives 0.726
   and 1.039 ohm/um and capacitance within 5%.
-- The fit script is a measurement, not a check, and has no bad-input case.
+- The fit is a measurement and passes no judgement. ``make clock-wire-fit-cases`` shows it stop on an
+  extraction that lacks a clock net of the DEF.
 - Only the parasitics, slack and clocks checks of sign-off were run on the new layout.

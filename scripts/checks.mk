@@ -52,6 +52,31 @@ clock-check-cases:
 	    { $(call clock_check_run,slow,$$case,$(CLOCK_CHECK_DIR)/$$name.log); } || failures=$$((failures + 1)); \
 	done; test $$failures -eq 0
 
+# CLOCK WIRE MODEL
+# Fits the tree builder's wire model to sign-off's extraction of the routed clock nets and sets it
+# against the model in force (run record Clock wire model):
+#   make clock-wire-fit CLOCK_WIRE_SPEF=build/signoff/sfs/parasitics/typ_1p20V_25C.spef
+CLOCK_WIRE_DEF ?= $(FINAL_DIR)/sfs_final.def
+CLOCK_WIRE_SPEF ?= $(BUILD_DIR)/signoff/sfs/parasitics/typ_1p20V_25C.spef
+CLOCK_WIRE_CASES := tests/cases/clock_wire
+CLOCK_WIRE_FIT = $(PYTHON) scripts/clock_wire_fit.py --lef $(SC_LEF) $(ADDITIONAL_LEFS) --liberty $(KIT_CELL_LIB_TYP) \
+                 --trunk-rc $(CTS_TRUNK_RC) --leaf-rc $(CTS_LEAF_RC)
+
+.PHONY: clock-wire-fit clock-wire-fit-cases
+clock-wire-fit:
+	$(CLOCK_WIRE_FIT) --def $(CLOCK_WIRE_DEF) --spef $(CLOCK_WIRE_SPEF)
+
+# A clock net that the extraction lacks must stop the fit.
+clock-wire-fit-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(CLOCK_WIRE_FIT) --def $(CLOCK_WIRE_CASES)/missing_net.def --spef $(CLOCK_WIRE_CASES)/missing_net.spef \
+	        > $(CHECKS_DIR)/clock_wire_missing_net.log 2>&1; then \
+	    echo "FAIL case missing_net: the fit passed"; exit 1; \
+	fi; \
+	grep -q "clock nets are not in" $(CHECKS_DIR)/clock_wire_missing_net.log \
+	    && echo "PASS case missing_net: $$(tail -1 $(CHECKS_DIR)/clock_wire_missing_net.log)" \
+	    || { echo "FAIL case missing_net: $$(tail -1 $(CHECKS_DIR)/clock_wire_missing_net.log)"; exit 1; }
+
 # SCAN
 # Shifts a pattern through every chain of the netlist in shift mode.
 SCAN_NETLIST ?= $(LAYOUT_NETLIST)

@@ -12,7 +12,7 @@ SRAM_CLOCK_PIN = "A_CLK"
 REGISTER_CLOCK_PIN = "CLK"
 GATE_CLOCK_OUTPUT = "GCLK"
 TREE_CELL = re.compile(r"sg13g2_(buf|inv|mux2|dlygate)")
-CUT_LAYER = re.compile(r"^(Via\d|TopVia\d)", re.IGNORECASE)
+CUT_LAYER = re.compile(r"^(Top)?[Vv]ia(\d)")
 
 
 def fail(message):
@@ -127,15 +127,16 @@ def parse_routing(net, units, vias):
             direction = "V" if x0 == x1 else "H"
             lengths[(layer, wide_rule and not taper, direction)] += length
         tail = words[-1]
-        if not tail.endswith(")") and tail not in ("TAPER",):
-            if tail in vias:
-                cut, count = vias[tail]
-            else:
-                found = CUT_LAYER.match(tail)
-                if not found:
-                    continue
-                cut, count = found.group(1).capitalize() if found.group(1).lower().startswith("via") else found.group(1), 1
-            cuts[cut] += 1.0 / count
+        if tail.endswith(")") or tail == "TAPER":
+            continue
+        if tail in vias:
+            cut, count = vias[tail]
+        else:
+            found = CUT_LAYER.match(tail)
+            if not found:
+                continue
+            cut, count = ("TopVia" if found.group(1) else "Via") + found.group(2), 1
+        cuts[cut] += 1.0 / count
     return lengths, cuts
 
 
@@ -255,7 +256,7 @@ def read_spef(path, wanted):
                 current["edges"].append((words[1], words[2], value))
     if c_unit is None or r_unit is None:
         fail(f"{path} has no *C_UNIT or *R_UNIT")
-    return networks, names
+    return networks
 
 
 def via_parts(edges, cut_ohms, via_ohms):
@@ -283,8 +284,7 @@ def elmore(network, pin_caps, vias):
         neighbours[second].append((first, resistance, via))
     caps = collections.Counter(network["node_caps"])
     for node, cell in network["loads"]:
-        instance, _, pin = node.rpartition(":")
-        caps[node] += pin_caps.get((cell, pin), 0.0)
+        caps[node] += pin_caps.get((cell, node.rpartition(":")[2]), 0.0)
     root = network["driver"]
     if root is None or root not in neighbours:
         return []
@@ -416,7 +416,7 @@ def main():
     directions, blocks = read_pin_directions(args.lef)
     units, components, vias, nets = read_def(args.def_file)
     classes = classify_clock_nets(nets, components, directions, blocks, args.root)
-    networks, names = read_spef(args.spef, set(classes))
+    networks = read_spef(args.spef, set(classes))
     missing = [name for name in classes if name not in networks]
     if missing:
         fail(f"{len(missing)} clock nets are not in {args.spef}, such as {missing[0]}")
@@ -429,12 +429,11 @@ def main():
         if not lengths:
             continue
         network = networks[name]
+        via_ohms = args.cut_ohms * sum(cuts.values())
         pin_c = sum(pin_caps.get((cell, node.rpartition(":")[2]), 0.0) for node, cell in network["loads"])
+        delays = elmore(network, pin_caps, via_parts(network["edges"], args.cut_ohms, via_ohms))
         records[kind].append({"name": name, "lengths": lengths, "cuts": cuts, "r": network["r"], "c": network["c"],
-                              "pin_c": pin_c, "delays": elmore(network, pin_caps, via_parts(
-                                  network["edges"], args.cut_ohms,
-                                  args.cut_ohms * sum(cuts.values()))),
-                              "via_r": args.cut_ohms * sum(cuts.values())})
+                              "pin_c": pin_c, "delays": delays})
     for kind in CLASSES:
         if not records[kind]:
             fail(f"no routed {kind} net")
