@@ -115,7 +115,7 @@ UNIT_BENCHES := control cov combiner solver gain
 CI_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/ci
 
 .PHONY: test test-model test-units test-bench test-xcheck test-signoff
-test: test-model test-units test-bench test-xcheck test-signoff check-floorplan check-floorplan-cases \
+test: test-model test-units test-bench test-xcheck test-signoff check-floorplan check-floorplan-cases metal-eco-cases \
     equiv early
 
 test-model:

@@ -80,3 +80,24 @@ eco-image: $(ECO_FINAL_DIR)/sfs_final.gds
 	python3 scripts/eco_marks.py $(ECO_FINAL_DIR)/sfs_final.def $(ECO_REPORTS)/8_metal_eco_cells.txt \
 	    --width $(ECO_IMAGE_WIDTH) -o $(ECO_RESULTS)/eco_marks.mvg
 	$(IMAGE_CONVERT) $(ECO_RESULTS)/eco.png -colors 32 -draw "$$(cat $(ECO_RESULTS)/eco_marks.mvg)" PNG8:$(ECO_IMAGE)
+
+# CASES OF THE EDITS
+# On a small routed netlist, the change must give exactly its expected edits, and every bad netlist of the
+# changed RTL must stop the ECO.
+ECO_CASES := tests/cases/metal_eco
+.PHONY: metal-eco-cases
+metal-eco-cases:
+	@mkdir -p $(ECO_DIR)
+	@status=0; \
+	python3 scripts/metal_eco_edits.py --routed $(ECO_CASES)/routed.v --new $(ECO_CASES)/change.v --revision-bits 1 \
+	    -o $(ECO_DIR)/case_change.edits > /dev/null && cmp -s $(ECO_DIR)/case_change.edits $(ECO_CASES)/change.edits \
+	    && echo "PASS case change: the expected edits" || { echo "FAIL case change"; status=1; }; \
+	for case in routed register_gone revision_both revision_cell_gone; do \
+	    if python3 scripts/metal_eco_edits.py --routed $(ECO_CASES)/routed.v --new $(ECO_CASES)/$$case.v --revision-bits 1 \
+	        -o $(ECO_DIR)/case.edits > $(ECO_DIR)/case.log 2>&1; then \
+	        echo "FAIL case $$case: no error"; status=1; \
+	    else \
+	        echo "PASS case $$case: $$(tail -1 $(ECO_DIR)/case.log)"; \
+	    fi; \
+	done; \
+	exit $$status

@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--routed", required=True, help="netlist of the routed layout")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--revision", default="u_regs.u_revision", help="instance of the revision cells")
+    parser.add_argument("--revision-bits", type=int, default=8)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -92,7 +93,7 @@ def main():
     # REVISION CELLS
     before = revision_bits(routed, routed_loads, args.revision)
     after = revision_bits(new, new_loads, args.revision)
-    if sorted(before) != sorted(after) or len(before) != 8:
+    if sorted(before) != sorted(after) or len(before) != args.revision_bits:
         sys.exit(f"revision bits differ in number: {len(before)} routed, {len(after)} new")
     for bit in sorted(before):
         side, pair = before[bit]
