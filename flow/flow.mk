@@ -26,7 +26,7 @@ endif
 LAYOUT_NETLIST = $(RESULTS_DIR)/2_place.v
 LAYOUT_DEF = $(RESULTS_DIR)/2_place.def
 
-.PHONY: floorplan place grt cts hold route eco final layout-image check-floorplan check-floorplan-cases
+.PHONY: floorplan place grt cts hold clock-routes route eco final layout-image check-floorplan check-floorplan-cases
 .PHONY: FORCE
 FORCE:
 
@@ -57,7 +57,9 @@ cts_SETTINGS = $(SETTINGS_COMMON) DONT_BUFFER_PORTS PORT_BUFFER_CELL SRAM_MASTER
 hold_FILES = $(FLOW_COMMON) $(RESULTS_DIR)/4_cts.def flow/hold.tcl flow/clock_report.tcl flow/reports.tcl flow/ties.tcl \
              flow/ports.tcl
 hold_SETTINGS = $(SETTINGS_COMMON) DONT_BUFFER_PORTS PORT_BUFFER_CELL SRAM_MASTER HOLD_SLACK_MARGIN HOLD_CELL REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
-route_FILES = $(FLOW_COMMON) $(RESULTS_DIR)/5_hold.def flow/route.tcl flow/clock_report.tcl flow/reports.tcl flow/ties.tcl \
+clock_routes_FILES = $(FLOW_COMMON) $(RESULTS_DIR)/5_hold.def flow/clock_routes.tcl
+clock_routes_SETTINGS = $(SETTINGS_COMMON) CTS_TRUNK_LAYERS ROUTING_LAYER_ADJUSTMENTS
+route_FILES = $(FLOW_COMMON) $(RESULTS_DIR)/5_hold.def $(RESULTS_DIR)/5_clock_routes.segs flow/route.tcl flow/clock_report.tcl flow/reports.tcl flow/ties.tcl \
               flow/ports.tcl flow/parasitics.tcl $(RCX_RULES)
 route_SETTINGS = $(SETTINGS_COMMON) DONT_BUFFER_PORTS PORT_BUFFER_CELL RCX_CAP_SCALES ROUTED_SETUP_MOVES SRAM_MASTER CTS_TRUNK_LAYERS ROUTING_LAYER_ADJUSTMENTS HOLD_SLACK_MARGIN \
                  ANTENNA_CELL FILL_CELLS DETAILED_ROUTE_ARGS RCX_RULES REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
@@ -108,7 +110,12 @@ $(RESULTS_DIR)/hold.inputs: $(RESULTS_DIR)/4_cts.odb
 $(RESULTS_DIR)/5_hold.odb: $(RESULTS_DIR)/hold.inputs
 	$(call run_stage,hold,5_hold)
 
-$(RESULTS_DIR)/route.inputs: $(RESULTS_DIR)/5_hold.odb
+# The clock trunks are first routed alone, for the route stage to fall back on.
+$(RESULTS_DIR)/clock_routes.inputs: $(RESULTS_DIR)/5_hold.odb
+$(RESULTS_DIR)/5_clock_routes.segs: $(RESULTS_DIR)/clock_routes.inputs
+	$(call run_stage,clock_routes,5_clock_routes)
+
+$(RESULTS_DIR)/route.inputs: $(RESULTS_DIR)/5_hold.odb $(RESULTS_DIR)/5_clock_routes.segs
 $(RESULTS_DIR)/6_route.odb: $(RESULTS_DIR)/route.inputs
 	$(call run_stage,route,6_route)
 
@@ -135,6 +142,7 @@ place: $(RESULTS_DIR)/2_place.odb
 grt: $(RESULTS_DIR)/3_grt.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 hold: $(RESULTS_DIR)/5_hold.odb
+clock-routes: $(RESULTS_DIR)/5_clock_routes.segs
 route: $(RESULTS_DIR)/6_route.odb
 eco: $(RESULTS_DIR)/7_eco.odb
 final: $(FINAL_DIR)/sfs_final.gds

@@ -28,6 +28,63 @@ set congestion_file $reports/6_route_congestion.rpt
 file delete -force $congestion_file
 global_route -congestion_report_file $congestion_file -allow_congestion
 
+# CLOCK TRUNKS
+# Where the signals fill the upright tracks beside an SRAM, the negotiation moves a trunk wire of
+# double width and spacing out of the way, as far as round the die's margin. A trunk net whose route
+# is more than a quarter and 100 um longer than its route on a die without signals takes that route
+# back, and the nets around it give way.
+proc read_routes {file {names {}}} {
+    set routes [dict create]
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[llength $line] == 6} {
+            if {$keep} {
+                dict lappend routes $name $line
+            }
+        } elseif {$line ni {( )}} {
+            set name $line
+            set keep [expr {[llength $names] == 0 || [dict exists $names $name]}]
+        }
+    }
+    close $stream
+    return $routes
+}
+proc route_length {segments} {
+    set length 0
+    foreach segment $segments {
+        lassign $segment x1 y1 layer1 x2 y2 layer2
+        set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+    return [ord::dbu_to_microns $length]
+}
+set alone_routes [read_routes $::env(RESULTS_DIR)/5_clock_routes.segs]
+set routed_file $::env(RESULTS_DIR)/6_route_first.segs
+write_global_route_segments $routed_file
+set routed_routes [read_routes $routed_file $alone_routes]
+file delete $routed_file
+set taken_file $::env(RESULTS_DIR)/6_route_clock_taken.segs
+set stream [open $taken_file w]
+set taken 0
+dict for {name segments} $alone_routes {
+    if {![dict exists $routed_routes $name]} {
+        continue
+    }
+    set alone [route_length $segments]
+    set routed [route_length [dict get $routed_routes $name]]
+    if {$routed > 1.25 * $alone + 100} {
+        puts [format "clock trunk %s: %.0f um routed, %.0f um alone" $name $routed $alone]
+        puts $stream "$name\n(\n[join $segments \n]\n)"
+        incr taken
+    }
+}
+close $stream
+if {$taken > 0} {
+    read_global_route_segments $taken_file
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion
+}
+puts "clock trunk nets given their own routes back: $taken"
+
 # REPAIR ON GLOBAL ROUTES
 # Routed wires go round the macros, which the placement's estimates only guess at. Setup and the
 # limits are repaired on the global routes, hold after them, and the touched nets are routed again.
