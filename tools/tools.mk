@@ -11,8 +11,8 @@ PNR = $(PNR_TOOL) $(PNR_FLAGS)
 # builder's skew bound: without it the tree spent 0.64 ns of skew on timing. The skew over every
 # sink may reach 0.54 ns at slow (a tenth under the specification's 0.6), and the SRAM clock pins
 # lead the registers by 0.30 ns on purpose, so the registers get 0.24 ns, on a wire model fitted
-# to sign-off's extraction. Sign-off read them 0.334 ns apart at slow, for one gated branch that
-# the router took on a detour (run record Clock wire model).
+# to sign-off's extraction. Sign-off read them 0.221 ns apart at slow once the clock trunks were
+# first routed alone (run record Clock wire model).
 # The tree builder copied the buffer behind a register clock gate (CTS-0908), so that the gate
 # drove two; it makes no copies with -no_gate_clones.
 export PNR_SETTINGS := tools/pnr_settings.tcl
