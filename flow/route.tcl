@@ -32,7 +32,8 @@ global_route -congestion_report_file $congestion_file -allow_congestion
 # Where the signals fill the upright tracks beside an SRAM, the negotiation moves a trunk wire of
 # double width and spacing out of the way, as far as round the die's margin. A trunk net whose route
 # is more than a quarter and 100 um longer than its route on a die without signals takes that route
-# back, and the nets around it give way.
+# back, and the nets around it give way. Beside u_cov_mem3 they go round by the die's margin, where
+# some 60 gcell edges then end over the adjusted capacity, all with free tracks.
 proc read_routes {file {names {}}} {
     set routes [dict create]
     set stream [open $file]
