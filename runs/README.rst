@@ -274,10 +274,20 @@ SRAMs included, and its share of the core.
      - 0 (antennas 0)
      - not read
      - `clock_wire_model.rst`
+   * - vias as a stack, clock trunks first routed alone
+     - 55,864 cells
+     - routed, ECO, GDS
+     - +0.376 routed, +0.099 ECO
+     - 0 / 0
+     - +0.368 / +0.121
+     - route stage 65 edges after its repairs, all with free tracks
+     - 0 (antennas 0)
+     - 2.356 mm2, 60 %
+     - `clock_wire_model.rst`
 
-The last three rows calibrate the tree builder's wire model against sign-off's extraction of the
-clock nets on release 1.2's placement (`clock_wire_model.rst`); the middle one of them is the current
-layout. The row before them is release 1.2's layout, with register clock gates on release 1.1's
+The last four rows calibrate the tree builder's wire model against sign-off's extraction of the
+clock nets on release 1.2's placement and route the clock trunks first (`clock_wire_model.rst`); the
+last one is the current layout. The row before them is release 1.2's layout, with register clock gates on release 1.1's
 function. The six rows from release 1.1's RTL on are the runs of release 1.2: the layout before the
 gates, the first gated layout, the attempts on the clock tree's skew, whose sign-off readings
 `release_1_2.rst` gives, and the delay cells that the hand-off models asked for.

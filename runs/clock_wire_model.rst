@@ -200,7 +200,7 @@ slow, over 8,745 clk_core sinks:
 Runs
 ----
 
-Three layouts were made from the release 1.2 placement, each through ``make final``, an extraction by
+Four layouts were made from the release 1.2 placement, each through ``make final``, an extraction by
 ``signoff run signoff/sfs.toml --only parasitics`` with an output folder of its own, and ``make
 clock-check`` on those parasitics:
 
@@ -237,109 +237,255 @@ clock-check`` on those parasitics:
      - 0.873
      - 0.301
      - 2.864 (fail)
+   * - the stack fold, with the clock trunks first routed alone
+     - 1,744 buffers, 14 levels
+     - 0.468
+     - 0.221
+     - 0.320
+     - 2.327
 
 The first fold matched the delays of the nets that were routed, most of them short, but it priced a
 long trunk wire at four times its resistance, so the tree builder cut every long wire with buffers
 and the tree grew three levels deeper. The third run was meant to let trunks cross the SRAMs, whose
 obstructions cover Metal1 to Metal4, on the one upright layer above them; it used TopMetal1 on 26
 segments, and the gated branches of the covariance unit took longer detours than before (29 clock
-nets over 500 um longer than their pins' box, against 11). The second run is kept.
+nets over 500 um longer than their pins' box, against 11). The second run missed the goal for one
+routed detour, described below. The fourth keeps its tree and routes the clock trunks first; it is
+the current layout.
 
-What remains
-------------
+The detour
+----------
 
-The skew over every sink is 0.568 ns at slow, 28 ps over the goal of 0.54 and within the
-specification's 0.6. One bank sets it. The covariance unit's register gate ``u_cov.g_hold_r[2]``
-reaches its 64 registers 0.191 ns after the ungated mean, and its latest 0.097 ns after the latest
-ungated register. Without that bank the skew would be 0.471 ns. Its clock path at slow, sign-off's
-parasitics against the fitted model's estimate::
+On the second run the skew over every sink was 0.568 ns at slow, 28 ps over the goal of 0.54. One
+bank set it. The covariance unit's register gate ``u_cov.g_hold_r[2]`` reached its 64 registers
+0.191 ns after the ungated mean, and its latest 0.097 ns after the latest ungated register. Without
+that bank the skew would have been 0.471 ns. Its clock path at slow, sign-off's parasitics against
+the fitted model's estimate::
 
     stage                                  extracted cell, wire (ns)   estimated cell, wire (ns)
     clkbuf_0_u_cov__00043_ (buf_16, fo 4)  0.119, 0.165                0.138, 0.032
     clkbuf_2_2__f_u_cov__00043_ (buf_8)    0.276, 0.011                0.186, 0.006
     arrival at u_cov.hold_r[173]           2.429                       2.161
 
-Up to that net the path agrees within 0.05 ns. The net ``clknet_0_u_cov__00043_`` joins a driver in the
-west SRAM pair's channel to loads south of ``u_cov_mem3``, east of the pair and in the channel. Its
-pins span 878 um, and it was routed 2,080 um long: west along the channel, down the die's margin
-past the SRAM, and back east above the SRAM on Metal5 to the load beside the channel's mouth. No
-model per unit length foresees such a detour.
+Up to that net the path agrees within 0.05 ns. The tree builder placed the branch's first buffer
+beside the gate in the west pair's channel, at (568.8, 1009.3) um, and its four loads on three sides
+of ``u_cov_mem3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load of ``clknet_0_u_cov__00043_``
+     - Place (um)
+     - Where
+   * - ``clkbuf_2_0__f_u_cov__00043_`` (buf_16)
+     - 407.5, 748.4
+     - south of ``u_cov_mem3``
+   * - ``clkbuf_2_1__f_u_cov__00043_`` (buf_4)
+     - 461.3, 1016.8
+     - in the channel
+   * - ``clkbuf_2_2__f_u_cov__00043_`` (buf_8)
+     - 829.4, 937.4
+     - at the east edge of ``u_cov_mem3``'s halo
+   * - ``clkbuf_2_3__f_u_cov__00043_`` (buf_2)
+     - 220.3, 1016.8
+     - in the channel
+
+The pins span 878 um, and the net was routed 2,080 um long: west along the channel, down the die's
+margin past the SRAM on Metal4, and back east across the SRAM on Metal5 to the load at its east
+edge. The detailed router kept to the global route's guides, so the detour was the global route's.
+
+The SRAM's obstructions cover Metal1 to Metal4 and leave Metal5 free, so a wire that crosses the
+pair from the channel to the south side needs an upright track round one of the SRAM's ends: the
+die's margin in the west, or the lane along the SRAM's east edge. The channel's mouth is open, and
+so is Metal5 above the SRAM. The lane is what is full. The route stage's first global route, read
+from its routing grid in 7.2 um gcells::
+
+    area (um)                               layer    capacity  usage, median  gcells with 2 tracks free or fewer
+    lane, x 806 to 936, y 784 to 980        Metal4   15        14             434 of 504
+                                            Metal2   15        14             419 of 504
+                                            Metal5   17 to 18  3              1 of 504
+    mouth, x 806 to 936, y 980 to 1082      Metal4   15        11             64 of 252
+                                            Metal5   17 to 18  7              4 of 252
+    above u_cov_mem3, x 24 to 806           Metal5   17 to 18  3              2 of 378
+
+A trunk wire of the double width and spacing rule needs more than the one or two tracks left. The
+flow routes every net in one global route, and the clock nets get no precedence there: the router
+weighs nets in congestion by their slack, not by their kind, and a length bound on the trunk nets
+left the global route the same to the byte. Routed alone on the same placement, without the signals, the
+net reached its east load through the lane, 1,584 um long against 2,124 um in the full global route.
+It was the one trunk net of 680 whose full route was more than a quarter and 100 um longer than
+its route alone.
+
+Clock trunks routed first
+-------------------------
+
+A stage of its own (``flow/clock_routes.tcl``) routes the 680 nets of the trunk rule alone on the
+hold stage's database and writes their global routes. The route stage routes all nets as before,
+and then gives its route alone back to every trunk net whose route is more than a quarter and 100 um
+longer, and routes again the nets around it in an incremental global route. The signals that give
+way go round ``u_cov_mem3`` by the die's margin. The route stage's log::
+
+    clock trunk clknet_0_u_cov__00043_: 2124 um routed, 1584 um alone
+    [WARNING GRT-9014] 5 gcell edges have more wires than free tracks. Detailed routing has to find their way.
+    clock trunk nets given their own routes back: 1
+    [INFO GRT-9010] 65 gcell edges exceed the adjusted capacity by 68 tracks; all have free tracks.
+    router violations: 0, antenna violations: 0
+
+The 65 edges lie along the die's west margin (56) and in the lane (9), against 6 before; the
+detailed router left no violation. The net is now routed 1,580 um, and the late bank's path at slow::
+
+    stage                                  before, incr (ns)   after, incr (ns)
+    clkbuf_0_u_cov__00043_ (net 0.261 / 0.230 pF)  0.121          0.137
+    clkbuf_2_2__f_u_cov__00043_            0.440               0.210
+    arrival at u_cov.hold_r[173]           2.429               2.216
+
+The tree, the placement and every setting of the earlier stages are unchanged. The route stage run
+again from its inputs gives the same final DEF byte for byte.
+
+Every trunk net is now routed within 95 um of its route alone. Eleven clock nets are still routed
+more than 500 um longer than their pins' box, as before, and all eleven take the same way when
+routed alone, so these are the SRAMs' own detours and not the signals'. Each joins pins on two sides
+of an SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Fanout
+     - Pins' box (um)
+     - Routed (um)
+     - Pins on both sides of
+   * - ``clknet_5_11__f__1786_``, ``clknet_9_48__f__1786_``, ``clknet_9_49__f__1786_``,
+       ``clknet_leaf_31__1786_``
+     - 4, 6, 7, 3
+     - 630, 559, 702, 290
+     - 1,392, 1,299, 1,360, 854
+     - ``u_wt_mem1``, below it and in the north-east channel
+   * - ``clknet_0_u_solver__00108_``, ``clknet_0_u_solver__00106_``
+     - 3, 3
+     - 397, 366
+     - 998, 955
+     - ``u_wt_mem1``, below it and in the north-east channel
+   * - ``clknet_0_u_cov__00043_``, ``clknet_leaf_16__1786_``, ``clknet_4_0__f__1786_``,
+       ``clknet_1_0__f_u_solver__00007_``
+     - 4, 2, 3, 3
+     - 878, 497, 489, 337
+     - 1,580, 1,247, 1,078, 921
+     - ``u_cov_mem3``, south of it and in the west channel
+   * - ``clknet_leaf_15__1786_``
+     - 4
+     - 610
+     - 1,146
+     - ``u_coup_mem0``, north of it and in the south-west channel
+
+None of them now makes a bank late: the banks' mean offsets at slow lie within -0.083 and +0.100 ns.
 
 Before and after
 ----------------
 
-Figures from the project's clock check on sign-off's parasitics (after: the layout of commit
-3beea46, the second run above):
+Figures from the project's clock check on sign-off's parasitics (stack fold: the layout of commit
+3beea46, the second run above; trunks first: the layout of commit e91b11e):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - After
+     - Stack fold
+     - Trunks first
    * - Skew over every sink, slow, typical, fast (ns)
      - 0.567, 0.373, 0.282
      - 0.568, 0.395, 0.295
+     - 0.468, 0.300, 0.220
    * - Insertion, slow, typical, fast (ns)
      - 2.328, 1.537, 1.085
      - 2.429, 1.617, 1.138
+     - 2.327, 1.523, 1.068
    * - Registers' spread at slow (ns)
      - 0.316
      - 0.334
+     - 0.221
    * - SRAM lead, slow, typical, fast (ns)
      - 0.296 at slow
      - 0.319, 0.183, 0.112
+     - 0.320, 0.185, 0.114
    * - Banks' mean offset at slow (ns)
      - -0.087 to +0.119
      - -0.087 to +0.191
+     - -0.083 to +0.100
    * - Banks' latest offset at slow (ns)
      - -0.249 to +0.049
      - -0.224 to +0.101
+     - -0.207 to +0.101
+   * - Banks' mean and latest offset at typical (ns)
+     - not read
+     - -0.059 to +0.170, -0.170 to +0.089
+     - -0.051 to +0.068, -0.154 to +0.070
    * - Banks' mean and latest offset at fast (ns)
      - -0.039 to +0.055, -0.159 to +0.036
      - -0.048 to +0.143, -0.133 to +0.081
+     - -0.052 to +0.057, -0.128 to +0.049
+   * - ``u_cov.g_hold_r[2]`` mean and latest offset at slow (ns)
+     - not read
+     - +0.191, +0.097
+     - +0.055, -0.028
    * - Clock buffers from the tree builder
      - 1,651
+     - 1,744
      - 1,744
    * - Hold delay cells in the final DEF
      - 1,043
      - 874
+     - 882
 
-Sign-off on the kept layout (``signoff run signoff/sfs.toml --only parasitics,slack,clocks`` with an
-output folder of its own) passed all three checks::
+The latest register at slow is now an ungated one (``u_cov.dout[2][57]``), and the largest bank
+offsets belong to the register port's gates on clk_half (+0.100 ns), as on release 1.2.
 
-    PASS  parasitics   3 of 3 items passed, 219 s
-    PASS  slack        42 of 42 items passed, 220 s
-    PASS  clocks       16 of 16 items passed, 480 s
+Sign-off on each layout (``signoff run signoff/sfs.toml --only parasitics,slack,clocks`` with an
+output folder of its own) passed all three checks; on the current one::
+
+    PASS  parasitics   3 of 3 items passed, 172 s
+    PASS  slack        42 of 42 items passed, 172 s
+    PASS  clocks       16 of 16 items passed, 381 s
 
 .. list-table::
    :header-rows: 1
 
    * - Slack, worst item (ns)
      - Release 1.2
-     - After
+     - Stack fold
+     - Trunks first
    * - recovery, slow (``u_clkgen.u_sync_phase.stage1``)
      - +0.164
      - +0.158
+     - +0.156
    * - setup, slow
      - +0.752
      - +0.783
+     - +0.892
    * - hold, fast
      - +0.094
      - +0.051, ``u_cov.off_field[7][6]`` to ``u_cov.hold_r[150]``
+     - +0.099, ``u_solver.u_input.r_q[150]`` to ``u_cov.hold_r[152]`` (scan data)
    * - removal, fast
      - +0.248
      - +0.223
+     - +0.223
 
-The worst hold end now lies in the late bank, whose capture clock arrives late, and it has 43 ps
-less than before with 169 fewer delay cells.
+On the stack fold the worst hold end lay in the late bank, whose capture clock arrived late. With
+the bank back in line it has 48 ps more, and the hold delay cells number 882 against 1,043 on
+release 1.2.
 
 Not done or not checked
 -----------------------
 
-- The goal of 0.54 ns at slow is missed by 28 ps, for the routed detour above.
-- The fit was made on release 1.2's layout and checked again on the new one, where it gives 0.726
-  and 1.039 ohm/um and capacitance within 5%.
+- Only the parasitics, slack and clocks checks of sign-off were run on the current layout.
+- The trunk nets that the route stage gives their own routes back are found by length alone. A
+  trunk that the signals push less than a quarter and 100 um beyond its own route keeps the detour.
+- The eleven clock nets above still detour round the SRAMs, as the tree builder places their pins on
+  both sides of one. No model per unit length foresees that; it costs no skew on this layout.
+- The fit was made on release 1.2's layout and checked again on the layout of the second run, where
+  it gives 0.726 and 1.039 ohm/um and capacitance within 5%. It was not run again on the current
+  layout, nor the comparison of extracted with estimated arrivals.
 - The fit is a measurement and passes no judgement. ``make clock-wire-fit-cases`` shows it stop on an
   extraction that lacks a clock net of the DEF.
-- Only the parasitics, slack and clocks checks of sign-off were run on the new layout.
