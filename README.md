@@ -220,7 +220,7 @@ flag chain, which stands in its `signoff/pending` with the equivalence checker's
 |---|---|
 | `make test` | what CI runs: model tests, unit testbenches, the block testbench in both simulators, the four-state check, the sign-off's function checks, placement with its floorplan checks, equivalence and early sign-off |
 | `make synth` | synthesis of `sfs` and the cell report |
-| `make final` | synthesis to GDS, stage by stage (floorplan, place, cts, hold, route, eco, final) |
+| `make final` | synthesis to GDS, stage by stage (floorplan, place, cts, hold, clock routes, route, eco, final) |
 | `make signoff` | `make final` and `make handoff`, then the sign-off command and the project's checks (see Status) |
 | `make handoff` | the hand-off views in `build/sfs/handoff/`, each read back by its check |
 | `make handoff-commit` | copies the views that are kept under `handoff/` from the last `make handoff` |
