@@ -484,8 +484,9 @@ Not done or not checked
   trunk that the signals push less than a quarter and 100 um beyond its own route keeps the detour.
 - The eleven clock nets above still detour round the SRAMs, as the tree builder places their pins on
   both sides of one. No model per unit length foresees that; it costs no skew on this layout.
-- The fit was made on release 1.2's layout and checked again on the layout of the second run, where
-  it gives 0.726 and 1.039 ohm/um and capacitance within 5%. It was not run again on the current
-  layout, nor the comparison of extracted with estimated arrivals.
+- The fit was made on release 1.2's layout and checked again on the layouts of the second and the
+  current run, where it gives 0.726 and 0.732 ohm/um on the trunks, 1.039 and 1.037 on the leaves,
+  and capacitance within 5%. The comparison of extracted with estimated arrivals was not run again
+  on the current layout.
 - The fit is a measurement and passes no judgement. ``make clock-wire-fit-cases`` shows it stop on an
   extraction that lacks a clock net of the DEF.
