@@ -343,7 +343,7 @@ The tree, the placement and every setting of the earlier stages are unchanged. T
 again from its inputs gives the same final DEF byte for byte.
 
 We also tried the layout tool's own re-balance of a routed tree on the second run's database. Its
-extraction read the registers 0.180 ns apart at slow where sign-off read 0.334, and it undid its one
+extraction read the registers 0.184 ns apart at slow where sign-off read 0.334, and it undid its one
 round, which cost hold slack, so it left the tree as it was.
 
 Every trunk net is now routed within 95 um of its route alone. Eleven clock nets are still routed
