@@ -115,8 +115,8 @@ UNIT_BENCHES := control cov combiner solver gain
 CI_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/ci
 
 .PHONY: test test-model test-units test-bench test-xcheck test-signoff
-test: test-model test-units test-bench test-xcheck test-signoff check-floorplan check-floorplan-cases metal-eco-cases \
-    equiv early
+test: test-model test-units test-bench test-xcheck test-signoff test-signoff-eco check-floorplan check-floorplan-cases \
+    metal-eco-cases equiv early
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
