@@ -481,3 +481,82 @@ shown, and the plan was fixed for each before the RTL changed.
      - Figures from the Liberty at leaf slew and load, and every gate drives
        a buffer.
      - as R17
+
+
+Review of the plan for spare cells, the revision field and the metal-only ECO (releases 1.3 and 1.3.1)
+======================================================================================================
+
+One reviewer read the requirements and the plan for releases 1.3 and 1.3.1,
+with the design as it stood, looking for faults in the spare cells, the
+revision field, the clock tree and the metal-only ECO. Five faults were shown,
+and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The constant-net pass runs after the repairs of every stage, which
+       buffer tie nets. It moves every tie load onto shared new ties and
+       removes each tie left with one pin, so both cells of every revision
+       pair and each spare group's ties would go. Release 1.3 would still read
+       0x53465302 and pass equivalence, while release 1.3.1 would find bit 0's
+       tie-high gone and no way to add one in metal.
+     - serious
+     - The pass leaves spare and revision cells alone as drivers and as
+       loads, their nets are held against the repairs, and the cells are
+       fixed. The floorplan check confirms that all 16 revision cells stand
+       in pairs beside their read multiplexer cells and that every group's
+       ties are present among its cells.
+     - floorplan check on the placed and the final layout, cases
+       ``tests/cases/floorplan/revision_cell_removed.txt`` and
+       ``spare_tie_moved.txt``
+   * - R21
+     - The plan put the interface and integration notes inside the ECO's
+       patch, which is applied to a copy. The checkout's documents would then
+       give ID 0x53465302 and an AVG_COUP reset of 4, while the hand-off
+       views come from the ECO's layout.
+     - moderate
+     - Only RTL, testbench, vectors, model and unit tests go in the patch.
+       The checkout's documents describe release 1.3.1 and say how release
+       1.3 differs.
+     - the hand-off views' comparison and the integration tables check on the
+       ECO's layout
+   * - R22
+     - The reason claimed that the new reset value makes the block safe
+       from reset. A held G from reset peaks at -2 to -4 dB at 0x100 at every
+       AVG_COUP, and learning at 13 takes longer than at 8.
+     - moderate
+     - The reason is the service bound with the stepped bring-up from 0x040,
+       which keeps every tone at or below -15 dB after learning, up to 0x100,
+       only at a long average. The stepped bring-up stays required.
+     - model run of the bring-up from the new reset values (300 and 512
+       tones, three seeds), model test
+       ``test_stepped_bring_up_at_long_coupling_average_stays_below_15_db``,
+       the bench's read of the new reset value
+   * - R23
+     - A spare scan flop outside the chains fails the floorplan check's chain
+       items, and one present at stitching is stitched with its clock tied,
+       so its chain stops shifting. A spare delay cell of the hold repair's
+       master skews the hold-cell count. An ECO that clocks a spare flop adds
+       a sink, which the frozen clock tree forbids.
+     - moderate
+     - The spare flop is a plain sg13g2_dfrbpq_1 inserted after stitching,
+       the spare delay cell is sg13g2_dlygate4sd2_1, and the project's scan,
+       clock and hold counts leave out cells named ``spare_``. An ECO that
+       clocks a spare flop names the sink in the frozen table's exceptions
+       with its reason and must pass the clock check.
+     - scan check and floorplan check on release 1.3 (9,186 scan flops in 8
+       chains with 75 spare flops present)
+   * - R24
+     - The bench and the four-state check compile a cell model file with only
+       the clock gate and a multiplexer, so the revision wrapper would not
+       elaborate.
+     - minor
+     - The model file gains the tie-high and tie-low cells.
+     - ``make test`` (bench in both simulators, four-state check)

@@ -35,6 +35,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Release 1.2's goals hold for the changed layout too.
+[[goal]]
+figure = "power_mw"
+max = 64.0
+
+[[goal]]
+figure = "synth_cells"
+max = 57300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfs_func.sdc"]
