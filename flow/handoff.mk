@@ -3,7 +3,7 @@
 # leaves. Neither is rebuilt here: run 'make final' first. The LEF, the timing models and the SDCs are
 # also committed under handoff/, and the sign-off proves them equal to the ones built here.
 HANDOFF_DIR = $(RESULTS_DIR)/handoff
-HANDOFF_WORK = $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(RESULTS_DIR)/handoff_work
 HANDOFF_COMMITTED = handoff
 # The routed database and its DEF; the ECO's level names its own.
 ROUTED_STEM ?= $(RESULTS_DIR)/7_eco

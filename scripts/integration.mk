@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 THREADS ?= 4
 SRAM_MACRO ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 
-INTEGRATION_DIR ?= $(BUILD_DIR)/integration
+INTEGRATION_DIR ?= $(CHECKS_DIR)/integration
 INTEGRATION_DEF ?= $(BUILD_DIR)/sfs/final/sfs_final.def
 INTEGRATION_LEF ?= $(BUILD_DIR)/sfs/handoff/sfs.lef
 INTEGRATION_GDS ?= $(BUILD_DIR)/sfs/handoff/sfs.gds
