@@ -66,11 +66,11 @@ eco-handoff-commit: eco-final
 	@$(MAKE) --no-print-directory handoff $(ECO_LEVEL)
 	@$(MAKE) --no-print-directory handoff-commit $(ECO_LEVEL)
 
-# The integration notes' density and clock tables come from the ECO's layout as well; the ECO's level of the
+# The integration notes' density, clock and spare tables come from the ECO's layout as well; the ECO's level of the
 # sign-off compares them (integration-check).
 .PHONY: eco-integration-tables
 eco-integration-tables:
-	@$(MAKE) --no-print-directory metal-density clock-figures $(ECO_LEVEL)
+	@$(MAKE) --no-print-directory metal-density clock-figures spare-table $(ECO_LEVEL)
 
 signoff-eco-checks:
 	@status=0; \

@@ -16,10 +16,12 @@ INTEGRATION_CASES := tests/cases/integration
 PIN_TABLE := doc/pins.rst
 DENSITY_TABLE := doc/density.rst
 CLOCK_TABLE := doc/clock_figures.rst
+SPARE_TABLE := doc/spares.rst
 
-.PHONY: pin-table pin-table-check pin-table-cases metal-density clock-figures integration-figures integration-check
+.PHONY: pin-table pin-table-check pin-table-cases metal-density clock-figures spare-table integration-figures \
+    integration-check
 
-integration-figures: pin-table-check pin-table-cases metal-density clock-figures
+integration-figures: pin-table-check pin-table-cases metal-density clock-figures spare-table
 
 # PIN TABLE
 # The hand-off LEF must carry the same pins as the DEF.
@@ -66,14 +68,20 @@ clock-figures:
 	    CLOCK_CHECK_SPEF_DIR=$(INTEGRATION_SPEF_DIR) CHECKS_DIR=$(INTEGRATION_DIR)/checks
 	$(PYTHON) scripts/clock_figures.py --checks $(INTEGRATION_DIR)/checks/clock -o $(CLOCK_TABLE)
 
+# SPARE CELLS
+spare-table:
+	@mkdir -p $(INTEGRATION_DIR)
+	$(PYTHON) scripts/spare_table.py --def $(INTEGRATION_DEF) -o $(SPARE_TABLE)
+
 # The committed tables must be what the layout gives now: each is written again into the build folder
 # and compared.
 integration-check: pin-table-check
-	@$(MAKE) --no-print-directory -f Makefile metal-density clock-figures \
-	    DENSITY_TABLE=$(INTEGRATION_DIR)/density.rst CLOCK_TABLE=$(INTEGRATION_DIR)/clock_figures.rst
+	@$(MAKE) --no-print-directory -f Makefile metal-density clock-figures spare-table \
+	    DENSITY_TABLE=$(INTEGRATION_DIR)/density.rst CLOCK_TABLE=$(INTEGRATION_DIR)/clock_figures.rst \
+	    SPARE_TABLE=$(INTEGRATION_DIR)/spares.rst
 	@status=0; \
-	for table in density clock_figures; do \
+	for table in density clock_figures spares; do \
 	    diff -u doc/$$table.rst $(INTEGRATION_DIR)/$$table.rst \
 	        && echo "doc/$$table.rst matches the layout" \
-	        || { echo "doc/$$table.rst differs from the layout: run make metal-density clock-figures"; status=1; }; \
+	        || { echo "doc/$$table.rst differs from the layout: run make metal-density clock-figures spare-table"; status=1; }; \
 	done; exit $$status
