@@ -82,11 +82,19 @@ model.own_loop_tail`` (floating-point model, seeds 401 to 403) for long
 service, start-up and changes, in the model's channel with its 16-QAM donor
 at -14 dBFS per antenna. Every figure is a model figure.
 
-Release 1.1 takes AVG_COUP 1 to 13. A write of 14 or 15 stores 13, a write of
-0 stores 1, and the ID register reads 0x53465302. At 1 to 8 the block is
-bit-exact with release 1.0.1, which reads ID 0x53465301 and stores 8 for
-writes of 9 to 15: software that writes 0xF to AVG_COUP gets 13 on release 1.1
-and 8 on release 1.0.1.
+The block takes AVG_COUP 1 to 13. A write of 14 or 15 stores 13 and a write of
+0 stores 1. Release 1.3.1 resets AVG_COUP to 13 and reads ID 0x53465303.
+Releases 1.1 to 1.3 reset it to 4 and read ID 0x53465302, and release 1.0.1
+reads ID 0x53465301 and stores 8 for writes of 9 to 15, so software that
+writes 0xF to AVG_COUP gets 13 from release 1.1 on and 8 on release 1.0.1. At
+1 to 8 the block is bit-exact with release 1.0.1.
+
+At the old reset value 4 every usable G misses the bound once the weights have
+learned (worst tone -13.6 dB at 0x040 and -6.2 dB at 0x100), so a host had to
+write AVG_COUP before raising G. At 13 a host that follows the stepped
+bring-up below and writes only G meets the bound up to 0x100. The reset value
+does not make a held G from reset safe, and the stepped bring-up stays
+required.
 
 =========================  ==================  =====================================
 Register                   Value               Reason
@@ -197,10 +205,13 @@ So the bound holds only once the weights have learned and while the coupling
 and G stay put. The chip must allow for the following:
 
 - While the weights learn after a reset, the worst tone rises to -4 dB at
-  0x100 and above unity at 0x400, at every AVG_COUP. Stepping G up from
-  0x040 in 3 dB steps keeps every tone at or below -15 dB from symbol 183 on
-  at the latest, up to 0x100, but the steps towards 0x400 raised a tone to
-  -4.6 to -8.7 dB again in five of six runs at 13.
+  0x100 and above unity at 0x400, at every AVG_COUP. The bring-up must
+  therefore hold G at 0x040 and raise it in 3 dB steps of 2^13 symbols. From
+  the reset values of release 1.3.1, writing only G, every tone stays at or
+  below -15 dB from symbol 71 to 307 on (5 to 22 ms, by seed and tone count),
+  up to 0x100, after a learning peak of -12.1 to -14.6 dB at 0x040 (table
+  below). The steps towards 0x400 raised a tone to -4.6 to -8.7 dB again in
+  five of six runs at 13.
 - After a change of the coupling the weights learn again, at half the rate
   for each step of AVG_COUP. At 13 one seed kept a tone above -15 dB for more
   than 3.5 s.
@@ -212,6 +223,28 @@ and G stay put. The chip must allow for the following:
   has fallen below the solver's floor, 4.8 s at 13.
 - The figures are the fast model's, for one channel statistic, one donor
   level, LOADING 6 and three seeds, carried from five minutes to an hour.
+
+Stepped bring-up from the reset values of release 1.3.1 (AVG_COUP 13, AVG_COV
+4, LOADING 6), G from 0x040 up in 3 dB steps of 8,192 symbols to 0x100 and
+held there for 8,192 symbols, worst tone over each step in dB, from ``python3
+-m model.bring_up --avg-coup 13`` (fast model):
+
+=====  ====  ======  ======  ======  ======  ======  ===============  =============
+Tones  Seed  0x040   0x05a   0x080   0x0b4   0x100   Every tone at    Learning peak
+                                                     -15 dB or below  (symbol)
+                                                     from symbol
+=====  ====  ======  ======  ======  ======  ======  ===============  =============
+300    401   -14.6   -27.4   -22.8   -27.8   -20.4   207              -14.6 (180)
+300    402   -12.6   -23.1   -29.0   -28.9   -26.4   223              -12.6 (65)
+300    403   -13.0   -26.5   -23.5   -20.5   -17.4   307              -13.0 (16)
+512    401   -14.0   -25.9   -22.9   -19.0   -16.8   71               -14.0 (41)
+512    402   -14.1   -24.5   -26.9   -26.6   -21.5   174              -14.1 (27)
+512    403   -12.1   -26.6   -23.6   -20.7   -17.6   181              -12.1 (30)
+=====  ====  ======  ======  ======  ======  ======  ===============  =============
+
+At AVG_COUP 4 the same sequence never holds the bound, and the worst tone
+reaches -0.7 to -2.7 dB at 0x100. The margin at 0x100 is small (-16.8 dB for
+512 tones of seed 401), and only one dwell of 8,192 symbols was run there.
 
 
 Resets

@@ -217,7 +217,8 @@ rest.
 =======  ================  ======  ============  ==============================
 Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  ==============================
-0x00     ID                RO      0x53465302    [31:0] block identifier
+0x00     ID                RO      0x53465303    [31:0] block identifier,
+                                                 [7:0] the revision
 0x04     CTRL              RW      0             [0] FREEZE_WEIGHTS: solves
                                                  complete and are counted, but
                                                  no weights are written.
@@ -227,7 +228,7 @@ Address  Name              Access  Reset         Fields
                                                  stores 512.
 0x0C     AVG_COV           RW      4             [3:0] averaging shift for R,
                                                  1 to 8
-0x10     AVG_COUP          RW      4             [3:0] averaging shift for p
+0x10     AVG_COUP          RW      13            [3:0] averaging shift for p
                                                  and sigma_t^2, 1 to 13. 0
                                                  stores 1, above 13 stores
                                                  13.
@@ -259,9 +260,11 @@ A value above 0xFFF written to GAIN_MIN, GAIN_MAX or GAIN_STEP stores 0xFFF.
 Status (GAIN, RESIDUAL, SOLVE_COUNT, SYMBOL_COUNT) is read live from the core,
 and GAIN reaches ``out_gain`` at the next clk_qtr edge.
 
-Release 1.0.1 reads ID 0x53465301 and limits AVG_COUP to 8, so a write of 9 to
-15 stores 8 there. With AVG_COUP at 1 to 8 the block's outputs are bit-exact
-with release 1.0.1.
+This is release 1.3.1. Release 1.3 reads ID 0x53465302 and resets AVG_COUP to
+4, and is otherwise the same. Releases 1.1 and 1.2 read ID 0x53465302 as well
+and reset AVG_COUP to 4. Release 1.0.1 reads ID 0x53465301 and limits AVG_COUP
+to 8, so a write of 9 to 15 stores 8 there. With AVG_COUP at 1 to 8 the block's
+outputs are bit-exact with release 1.0.1.
 
 
 Handshakes

@@ -512,6 +512,109 @@ estimate was about 0.1% per rail. The whole sign-off run measured 0.109%
 (1.31 mV) on VDD and 0.099% on VSS, static and with ideal supplies at the pins.
 
 
+Spare cells and revision field
+==============================
+
+Release 1.3 is the first layout that can take a fix in metal alone. It carries
+groups of spare cells, fixed on a grid over the standard-cell area, and the ID
+register's low byte comes from pairs of tie cells whose nets a metal change can
+move. Release 1.3.1 is the first such fix (section Release 1.3.1).
+
+Spare groups
+------------
+
+Each group holds the cells that a small fix most often needs, with its own
+tie-high and tie-low cell:
+
+==========================  =====  ==========================================
+Cell                        Count  Use in a fix
+==========================  =====  ==========================================
+sg13g2_inv_2                4      a register's reset value from 0 to 1 (one
+                                   inverter ahead of D, one behind Q), or a
+                                   polarity
+sg13g2_nand2_1              2      a decode or enable term
+sg13g2_nor2_1               2      a decode or enable term
+sg13g2_a21oi_1              1      a term with a priority input
+sg13g2_o21ai_1              1      a term with a priority input
+sg13g2_mux2_1               1      a new select, or a register that holds
+sg13g2_xor2_1               1      a compare or a conditional inversion
+sg13g2_buf_2                1      a long reconnection
+sg13g2_dlygate4sd2_1        1      a hold miss that the fix creates
+sg13g2_dfrbpq_1             1      a register stage
+sg13g2_tiehi, sg13g2_tielo  1, 1   the group's constants
+==========================  =====  ==========================================
+
+A group is 17 cells in 51.84 um of row, 195.96 um2. Every flip-flop of the kit
+resets to 0, so a bit that must reset to 1 is stored inverted, and four
+inverters let one group serve two such bits. The delay cell is not a master of
+the hold repair or of the port hold cells, so the hold-cell counts stay exact.
+The flip-flop is a plain sg13g2_dfrbpq_1 added after the chains are stitched,
+so it is in no chain. Its clock, data and reset pins are tied low, so it is
+held in reset, loads no clock net and times no path. A fix that clocks it adds
+a sink to the tree, which the ECO's frozen table must name among its
+exceptions with the reason, and the clock check must then pass with it.
+
+Every input is tied to the group's own tie cells and every output is open. A
+fix moves an input from its tie to a net, and an input that must stay constant
+keeps its tie, because no tie cell can be added in metal. Every spare instance
+and net name begins with ``spare_N_``, N being the group's index, and the
+project's scan, clock and hold counts leave these cells out.
+
+Count, pitch and area
+---------------------
+
+We give spares 1 to 2% of the standard-cell area. A base grid of 200 um covers
+the core, so that a cell away from the SRAMs is within about 200 um of a group
+along the wires. A finer grid of 100 um lies over the middle four fifths of
+the cells of the units where a fix is most likely, namely the register port,
+the gain unit, the clock and reset logic and the ingress control (``u_regs``,
+``u_gain``, ``u_clkgen``, and the ``sym_``, ``slot_`` and ``symbol_`` registers
+of ``u_ingress``). A base point within 75 um of a fine point is dropped. No group
+stands within 10 um of an SRAM halo, channel or mouth, or of the core's edge,
+nor within 40 um of ``clk_core`` in the lowest 40 um of the core, where the
+root cells stand. A point of the fine grid that falls in a keep-out takes the
+nearest free place up to two group widths to either side, which puts the clock
+and reset logic's group 60 to 110 um west of the root cells.
+
+=========================================  ==============
+Item                                       Value
+=========================================  ==============
+Groups (46 on the base grid, 29 fine)      75
+Spare cells                                1,275
+Spare area                                 14,697 um2
+Share of the placed standard-cell area     1.32%
+=========================================  ==============
+
+The floorplan check still takes the synthesized cells and SRAMs at 53% of the
+core (52.94% on release 1.3) and reports the spares' share beside it. The
+place stage fails when the grids give another count than the setting
+(``SPARE_GROUPS``), so that the table of groups in the integration notes stays
+true of the layout.
+
+Revision field
+--------------
+
+The ID register's low byte comes from ``sfs_revision``, eight pairs of one
+tie-high and one tie-low cell (``u_regs.u_revision.g_bit[N].u_high`` and
+``u_low``). The bit's net is on the cell that gives its value, and the other
+cell's output is an open net of its own. Synthesis keeps all 16 cells by name.
+The layout locks each pair side by side in the row of the read multiplexer cell
+that the bit drives, before the first legalization, and fixes them with the
+spares. A metal fix moves the bit's net to the other cell of its pair.
+
+Tie cells and repairs
+---------------------
+
+The layout's repairs buffer tie nets like any other, and its constant-net pass
+then moves the tie loads onto shared new ties and removes ties left without
+loads. The pass leaves spare and revision cells alone, as drivers and as
+loads, and their nets are held against every repair, so each group keeps its
+own ties and each revision cell its own net. The floorplan check confirms on
+the placed and the final layout that all 16 revision cells stand fixed in
+pairs within 20 um of their read multiplexer cells, and that each group's two
+ties stand among its cells and drive only them.
+
+
 Clock tree
 ==========
 
