@@ -145,8 +145,9 @@ puts "register clock gates: [llength $clock_gates], each driving one buffer"
 # leaf's delay. The leaf is the SRAM pin's own when it drives only registers and SRAMs, else the
 # nearest one that does: a net that also feeds a clock gate lies higher in the tree, and a move from
 # there would put the SRAM a gated branch ahead of the registers. Where the feed net already drives the
-# fanout limit, a buffer like its driver, fed from the level above, drives them instead. A leaf that
-# is left without loads goes.
+# fanout limit, a buffer like its driver, fed from the level above, drives them instead. It stands
+# beside that driver, because the net above was sized by the tree builder for its own loads and
+# must gain only a pin, not the wire to the SRAM. A leaf that is left without loads goes.
 proc loads {net} {
     expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
 }
@@ -201,7 +202,7 @@ dict for {leaf_name clock_pins} $leaf_pins {
         $feed_net setSigType CLOCK
         [$buffer findITerm A] connect $upper_net
         [$buffer findITerm X] connect $feed_net
-        lassign [[lindex $clock_pins 0] getAvgXY] found x y
+        lassign [$feed_buffer getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
     }
