@@ -118,10 +118,7 @@ export CTS_TRUNK_RC = 0.744 0.744 0.1083 0.1204
 export CTS_LEAF_RC = 1.042 1.042 0.1344 0.1211
 # Liberty's fanout limit of 8 binds the clock nets too.
 export CTS_CLUSTER_SIZE = 8
-# No sg13g2_buf_2 in the tree. At slow it adds 2.4 ps per fF of load against 1.3 for sg13g2_buf_4, so
-# it turns the model's error on a long clock net into the largest late stages (run record Clock wire
-# model, section Weak tree cells).
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Each register clock gate drives one buffer of this size, which drives its branch.
 export CTS_GATE_BUFFER = sg13g2_buf_8
 # The specification's limits over every sink of the three functional clocks, in ns; the cts and eco
