@@ -284,10 +284,23 @@ SRAMs included, and its share of the core.
      - 0 (antennas 0)
      - 2.356 mm2, 60 %
      - `clock_wire_model.rst`
+   * - release 1.3 placement with spare and revision cells, SRAM pins' early buffer beside its feed
+       buffer
+     - 55,759 cells
+     - routed, ECO, GDS
+     - +0.360 routed, +0.110 ECO
+     - 0 / 0
+     - +0.357 / +0.129
+     - route stage 64 edges after its repairs, all with free tracks
+     - 0 (antennas 0)
+     - 2.361 mm2, 60 %
+     - `clock_wire_model.rst`
 
-The last four rows calibrate the tree builder's wire model against sign-off's extraction of the
-clock nets on release 1.2's placement and route the clock trunks first (`clock_wire_model.rst`); the
-last one is the current layout. The row before them is release 1.2's layout, with register clock gates on release 1.1's
+The last row is release 1.3's placement, with the spare and revision cells, on which the cts stage's
+early SRAM buffer had made the clock tree fail; it is the current layout (`clock_wire_model.rst`,
+section Spare cells layout). The four rows before it calibrate the tree builder's wire model against
+sign-off's extraction of the clock nets on release 1.2's placement and route the clock trunks first.
+The row before those is release 1.2's layout, with register clock gates on release 1.1's
 function. The six rows from release 1.1's RTL on are the runs of release 1.2: the layout before the
 gates, the first gated layout, the attempts on the clock tree's skew, whose sign-off readings
 `release_1_2.rst` gives, and the delay cells that the hand-off models asked for.

@@ -243,6 +243,30 @@ clock-check`` on those parasitics:
      - 0.221
      - 0.320
      - 2.327
+   * - release 1.3 placement (spare and revision cells), trunks first
+     - 1,654 buffers, 14 levels
+     - 0.631 (fail)
+     - 0.434
+     - 0.300
+     - 2.529
+   * - the same without ``sg13g2_buf_2`` in the tree
+     - 1,825 buffers, 14 levels
+     - 0.437
+     - 0.282
+     - 0.216
+     - 2.377
+   * - the same with 200 um at most between tree cells
+     - 2,659 buffers, 33 levels
+     - not extracted
+     - -
+     - -
+     - 4.351 in the cts stage's own check, over 2.7
+   * - release 1.3 placement, the SRAM pins' early buffer beside its feed buffer
+     - 1,654 buffers, 14 levels
+     - 0.512
+     - 0.290
+     - 0.337
+     - 2.379
 
 The first fold matched the delays of the nets that were routed, most of them short, but it priced a
 long trunk wire at four times its resistance, so the tree builder cut every long wire with buffers
@@ -250,8 +274,9 @@ and the tree grew three levels deeper. The third run was meant to let trunks cro
 obstructions cover Metal1 to Metal4, on the one upright layer above them; it used TopMetal1 on 26
 segments, and the gated branches of the covariance unit took longer detours than before (29 clock
 nets over 500 um longer than their pins' box, against 11). The second run missed the goal for one
-routed detour, described below. The fourth keeps its tree and routes the clock trunks first; it is
-the current layout.
+routed detour, described below. The fourth keeps its tree and routes the clock trunks first. The
+last four rows start from the release 1.3 placement and are described in the section Spare cells
+layout; the last one is the current layout.
 
 The detour
 ----------
@@ -480,10 +505,116 @@ On the stack fold the worst hold end lay in the late bank, whose capture clock a
 the bank back in line it has 48 ps more, and the hold delay cells number 882 against 1,043 on
 release 1.2.
 
+Spare cells layout
+------------------
+
+On the release 1.3 placement, with the spare and revision cells, the same flow built a tree of 1,654
+buffers that the tree builder read at 221 ps of skew, and the clock check on sign-off's parasitics
+failed at slow: 0.631 ns over every sink, from ``u_cov_mem2`` (1.898 ns) to ``u_cov.hold_r[152]``
+(2.529 ns). The route stage gave no trunk net its own route back. The flow's own extraction read the
+registers' latest at 2.347 ns, so the eco stage's limit check passed. Two groups of sinks set the
+figure, each behind one slow stage.
+
+The ungated registers of ``u_solver.g_schedule`` (``u_unit2``, ``u_unit4``) arrived at 2.49 to 2.505 ns,
+0.25 ns after the ungated mean. Their path at slow, sign-off's parasitics::
+
+    stage                         cell            load (pF)  out slew (ns)  incr (ns)
+    clkbuf_5_1__f__1787_          sg13g2_buf_16   0.330      0.151          0.176
+    clkbuf_6_1_0__1787_           sg13g2_buf_2    0.105      0.341          0.403
+    clkbuf_7_0__f__1787_          sg13g2_buf_16   0.165      0.094          0.268
+
+The net behind the ``sg13g2_buf_2`` had two loads: ``clkbuf_7_0__f__1787_`` 57 um away, for which the
+tree builder had sized it, and ``sram_clock_buffer_1`` at (422.7, 1582.1) um, 575 um away. That
+buffer is not the tree builder's. The cts stage adds it after the tree is built, where the net that
+feeds an SRAM's leaf already drives the fanout limit, and it placed the buffer at the SRAM pins, so
+the net gained the wire to the SRAM (574 um routed). No later step resized the buffer, and the
+``sg13g2_buf_2`` adds 2.4 ps per fF at slow. The same buffer fed ``u_cov_mem0`` and ``u_cov_mem1``,
+which arrived at 2.055 ns against 1.898 for the other SRAMs. The flow's extraction read this stage as
+sign-off did.
+
+The bank of ``u_cov.g_hold_r[2]`` lay +0.191 ns over the ungated mean. Its branch straddles
+``u_cov_mem3`` again: ``clknet_0_u_cov__00042_`` (``sg13g2_buf_16``, five loads, 0.278 pF) runs from
+the west channel to two loads south of the SRAM and three in the channel and lane, 1,812 um routed,
+the same as alone. Sign-off's extraction gave a slew of 0.341 ns at its ``sg13g2_buf_2`` load, the
+flow's 0.179 ns; the wire took 0.173 ns and the buffer 0.294 ns. Of the 2,005 tree cells, its two
+loads south of the SRAM are the only ones whose input slew the two extractions read more than
+0.09 ns apart (0.168 and 0.162 ns).
+
+We first removed ``sg13g2_buf_2`` from the tree's cells, since it multiplies any error in a net's
+load by the most (2.4 ps per fF at slow against 1.3, 0.6 and 0.3 for the sizes 4, 8 and 16). The new
+tree needed no early SRAM buffer, and the skew over every sink fell to 0.437 ns, but the SRAM lead
+fell to 0.216 ns at slow, the tree took 167 more cells, and the bank of ``u_cov.g_hold_r[2]`` stayed
+at +0.136 ns, because its net still crosses the SRAM (1,069 um). So the weak cell was not the
+cause. A bound of 200 um between tree cells (``-distance_between_buffers``) gave 33 levels and 4.35 ns
+of insertion, and was stopped by the cts stage.
+
+The cts stage now places the early buffer beside the feed buffer, where the net above already runs,
+so that net gains one pin. The SRAM pins still sit one level ahead of their leaf. On the same tree
+the net behind ``clkbuf_6_1_0__1787_`` is routed 88 um long, and the clock check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Early buffer moved
+   * - Skew over every sink, slow, typical, fast (ns)
+     - 0.631, 0.443, 0.322
+     - 0.512, 0.358, 0.265
+   * - Insertion, slow, typical, fast (ns)
+     - 2.529, 1.691, 1.198
+     - 2.379, 1.572, 1.103
+   * - Registers' spread at slow (ns)
+     - 0.434
+     - 0.290
+   * - Ungated registers at slow, earliest, mean, latest (ns)
+     - 2.135, 2.249, 2.505
+     - 2.129, 2.226, 2.330
+   * - SRAM lead, slow, typical, fast (ns)
+     - 0.300, 0.181, 0.114
+     - 0.337, 0.200, 0.124
+   * - SRAM pins at slow (ns)
+     - 1.898 to 2.055
+     - 1.867 to 1.911
+   * - Banks' mean offset, slow, typical, fast (ns)
+     - -0.120 to +0.191, -0.060 to +0.160, -0.049 to +0.130
+     - -0.101 to +0.117, -0.050 to +0.093, -0.046 to +0.070
+   * - Banks' latest offset, slow, typical, fast (ns)
+     - -0.343 to +0.092, -0.200 to +0.089, -0.146 to +0.090
+     - -0.173 to +0.089, -0.144 to +0.058, -0.140 to +0.042
+   * - ``u_cov.g_hold_r[2]`` mean and latest offset at slow (ns)
+     - +0.191, +0.024
+     - +0.117, +0.049
+   * - Tree cells (tree builder's, gate buffers, SRAM early buffer)
+     - 1,649, 176, 1
+     - 1,649, 176, 1
+   * - Hold delay cells in the final DEF, spares left out (``sg13g2_dlygate4sd3_1``)
+     - 721 (472)
+     - 687 (443)
+   * - Recovery at slow, setup at slow (ns)
+     - +0.158, +0.423
+     - +0.168, +0.633
+   * - Hold at fast, removal at fast (ns)
+     - +0.038, +0.231
+     - +0.095, +0.230
+
+Sign-off (``--only parasitics,slack,clocks``) passed 3, 42 and 16 items on both layouts. The worst
+hold end at fast was ``u_cov.off_field[9][10]`` to ``u_cov_mem3`` before, under the 0.05 ns goal, and
+is ``u_solver.g_schedule.u_schedule.u_recip.positive_q[2]`` to ``u_unit6.operand_y[16]`` (scan data)
+now. The flow's own extraction reads the registers from 1.900 to 2.188 ns at slow. The route stage
+gave one trunk net its own route back (``clknet_4_0__f__1787_``, 857 um routed, 569 um alone). The
+bank of ``u_cov.g_hold_r[2]`` is still the latest group; its net across ``u_cov_mem3`` is routed
+1,476 um long.
+
 Not done or not checked
 -----------------------
 
 - Only the parasitics, slack and clocks checks of sign-off were run on the current layout.
+- The register banks' branches are still built across the SRAMs. On the current layout the bank of
+  ``u_cov.g_hold_r[2]`` leaves 28 ps to the goal of 0.54 ns, and the length of its net varies with
+  the route (1,476 to 1,812 um on the same tree).
+- The eco stage checks the tree on the flow's extraction, which read that net's slew at half of
+  sign-off's; a bank that the flow passes can still miss the goal in sign-off.
 - The trunk nets that the route stage gives their own routes back are found by length alone. A
   trunk that the signals push less than a quarter and 100 um beyond its own route keeps the detour.
 - The eleven clock nets above still detour round the SRAMs, as the tree builder places their pins on
