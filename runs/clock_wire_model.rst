@@ -585,7 +585,7 @@ the net behind ``clkbuf_6_1_0__1787_`` is routed 88 um long, and the clock check
    * - ``u_cov.g_hold_r[2]`` mean and latest offset at slow (ns)
      - +0.191, +0.024
      - +0.117, +0.049
-   * - Tree cells (tree builder's, gate buffers, SRAM early buffer)
+   * - Tree cells in the final DEF (tree builder's, gate buffers, SRAM early buffer)
      - 1,649, 176, 1
      - 1,649, 176, 1
    * - Hold delay cells in the final DEF, spares left out (``sg13g2_dlygate4sd3_1``)
