@@ -597,8 +597,12 @@ the net behind ``clkbuf_6_1_0__1787_`` is routed 88 um long, and the clock check
    * - Hold at fast, removal at fast (ns)
      - +0.038, +0.231
      - +0.095, +0.230
+   * - Power on the workload at typical, of it the tree cells (mW)
+     - 61.13, 10.08
+     - 61.13, 10.07
 
-Sign-off (``--only parasitics,slack,clocks``) passed 3, 42 and 16 items on both layouts. The worst
+Sign-off (``--only parasitics,slack,clocks``) passed 3, 42 and 16 items on both layouts, and
+``--only power`` passed on both, against the goal of 64 mW. The worst
 hold end at fast was ``u_cov.off_field[9][10]`` to ``u_cov_mem3`` before, under the 0.05 ns goal, and
 is ``u_solver.g_schedule.u_schedule.u_recip.positive_q[2]`` to ``u_unit6.operand_y[16]`` (scan data)
 now. The flow's own extraction reads the registers from 1.900 to 2.188 ns at slow. The route stage
