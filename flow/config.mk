@@ -139,10 +139,12 @@ export HOLD_CELL = sg13g2_dlygate4sd3_1
 # Ports whose hold the hand-off timing models found short at the fast corner, while the layout's
 # session of both corners read them met (run record Release 1.2), get the smallest delay cell
 # (0.15 ns at fast, 0.33 ns at slow) beside their buffer in the ECO stage. The reset's short path
-# is its clear of the phase synchronizer, whose hold the constraints cut but the models keep. The
-# register port's outputs sit within a few picoseconds of the shift-mode budget at fast.
+# is its clear of the phase synchronizer, whose hold the constraints cut but the models keep. On
+# release 1.3's tree that clock arrives 20 ps later and the models missed by 4 ps, so that branch
+# takes the next delay cell (0.04 ns more at fast, 0.08 ns more at slow, against 0.17 ns of recovery
+# to spare). The register port's outputs sit within a few picoseconds of the shift-mode budget at fast.
 export PORT_HOLD_CELL = sg13g2_dlygate4sd1_1
-export PORT_HOLD_PORTS = s_axi_aresetn=u_clkgen.u_sync_phase.* s_axi_rdata* s_axi_rresp* s_axi_rvalid \
+export PORT_HOLD_PORTS = s_axi_aresetn=u_clkgen.u_sync_phase.*@sg13g2_dlygate4sd2_1 s_axi_rdata* s_axi_rresp* s_axi_rvalid \
                          s_axi_bresp* s_axi_bvalid s_axi_awready s_axi_wready s_axi_arready
 
 # ROUTE

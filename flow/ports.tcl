@@ -78,16 +78,20 @@ proc drives_match {inst pattern} {
 
 # Each port that a pattern names gets a delay cell next to its buffer: after an input's buffer, in
 # front of its loads, or before an output's buffer. An input given as PORT=PATTERN pads only the
-# loads whose instance names match the pattern.
+# loads whose instance names match the pattern, and an entry ending in @CELL takes that delay cell.
 proc pad_port_hold {entries} {
     set block [ord::get_db_block]
     set bterms {}
     foreach entry $entries {
+        lassign [split $entry @] entry hold_cell
+        if {$hold_cell eq ""} {
+            set hold_cell $::env(PORT_HOLD_CELL)
+        }
         lassign [split $entry =] port_pattern pattern
         set found 0
         foreach bterm [$block getBTerms] {
             if {[string match $port_pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-                lappend bterms [list $bterm $pattern]
+                lappend bterms [list $bterm $pattern $hold_cell]
                 incr found
             }
         }
@@ -96,7 +100,7 @@ proc pad_port_hold {entries} {
         }
     }
     foreach item $bterms {
-        lassign $item bterm pattern
+        lassign $item bterm pattern hold_cell
         set name [$bterm getName]
         set buffer ""
         foreach iterm [[$bterm getNet] getITerms] {
@@ -146,7 +150,7 @@ proc pad_port_hold {entries} {
         }
         set count 0
         foreach loads $groups {
-            insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -load_pins $loads -buffer_name $cell_name \
+            insert_buffer -buffer_cell $hold_cell -load_pins $loads -buffer_name $cell_name \
                 -net_name ${cell_name}_net
             incr count [llength $loads]
         }
