@@ -35,6 +35,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The first runs of the ECO on release 1.3's layout routed 19 nets again: the eight spare inverters'
+# inputs and outputs, the registers' D and Q nets, the two revision nets and the spare ties.
+[[goal]]
+figure = "nets_rerouted"
+max = 25
+
 # Release 1.2's goals hold for the changed layout too.
 [[goal]]
 figure = "power_mw"
