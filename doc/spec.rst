@@ -747,6 +747,33 @@ worst hold in func mode is +0.383 ns at the slow corner, at an SRAM data input,
 and +0.120 ns at the fast corner, at a scan input in the solver.
 
 
+Release 1.3.1
+=============
+
+Release 1.3.1 is release 1.3 with AVG_COUP reset to 13 instead of 4 and the ID
+reading 0x53465303, made in metal alone on release 1.3's routed layout. The
+clamp, the range and every other reset value stay. The reason is the service
+bound in the repeater's own loop (section Gain unit, Own loop and Long
+service): at 4 every usable G misses it once the weights have learned, and 13
+is the one value that meets it over an hour for 300 and 512 tones. With the
+stepped bring-up of the integration notes a host that writes only G then meets
+it up to 0x100. The new value does not make a held G from reset safe.
+
+The change is a patch of the RTL, testbench, vectors, model and unit tests
+(``eco/release_1_3_1.patch``) that the build applies to a copy of the sources.
+Two registers take the reset value, ``u_regs.cfg_avg_coup`` and the ingress
+copy ``u_ingress.sym_avg_coup``, and bits 0 and 3 of each flip from 0 to 1.
+The ECO stage finds them by comparing the routed netlist with the synthesized
+netlist of the patched RTL, register by register and by reset value. Each such
+register keeps its cell and stores the inverted value, with a spare inverter
+ahead of D and one behind Q taken from the nearest group. The scan chain stays
+on the register's own Q, so shifting is unchanged. Bit 0 of the revision field
+moves its net from the tie-low to the tie-high cell of its pair, and the two
+cells swap nets. No cell is added, removed or moved. Only the changed nets lose
+their wires and are routed again, on Metal1 to Metal4, and TopVia1 and
+TopMetal1 keep every shape.
+
+
 Verification
 ============
 
