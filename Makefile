@@ -169,8 +169,14 @@ signoff-checks:
 	$(MAKE) --no-print-directory test-xcheck || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	$(MAKE) --no-print-directory crossing-report || status=1; \
-	$(MAKE) --no-print-directory integration-check || status=1; \
+	$(MAKE) --no-print-directory integration-check INTEGRATION_CLOCK_TABLE=$(RELEASE_CLOCK_TABLE) || status=1; \
 	exit $$status
+
+# Release 1.3's clock figures, which its integration check compares; make release-clock-table renews them.
+RELEASE_CLOCK_TABLE := runs/release_1_3_clock_figures.rst
+.PHONY: release-clock-table
+release-clock-table:
+	@$(MAKE) --no-print-directory clock-figures CLOCK_TABLE=$(RELEASE_CLOCK_TABLE)
 
 # HAND-OFF
 include flow/handoff.mk

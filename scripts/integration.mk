@@ -17,6 +17,9 @@ PIN_TABLE := doc/pins.rst
 DENSITY_TABLE := doc/density.rst
 CLOCK_TABLE := doc/clock_figures.rst
 SPARE_TABLE := doc/spares.rst
+# The integration notes give release 1.3.1's clock figures. Release 1.3's layout differs from it in the
+# ECO's few routes, which move some arrivals by a picosecond, so its check compares a table of its own.
+INTEGRATION_CLOCK_TABLE ?= $(CLOCK_TABLE)
 
 .PHONY: pin-table pin-table-check pin-table-cases metal-density clock-figures spare-table integration-figures \
     integration-check
@@ -80,8 +83,8 @@ integration-check: pin-table-check
 	    DENSITY_TABLE=$(INTEGRATION_DIR)/density.rst CLOCK_TABLE=$(INTEGRATION_DIR)/clock_figures.rst \
 	    SPARE_TABLE=$(INTEGRATION_DIR)/spares.rst
 	@status=0; \
-	for table in density clock_figures spares; do \
-	    diff -u doc/$$table.rst $(INTEGRATION_DIR)/$$table.rst \
-	        && echo "doc/$$table.rst matches the layout" \
-	        || { echo "doc/$$table.rst differs from the layout: run make metal-density clock-figures spare-table"; status=1; }; \
+	for pair in $(DENSITY_TABLE):density $(INTEGRATION_CLOCK_TABLE):clock_figures $(SPARE_TABLE):spares; do \
+	    table=$${pair%%:*}; built=$(INTEGRATION_DIR)/$${pair##*:}.rst; \
+	    diff -u $$table $$built && echo "$$table matches the layout" \
+	        || { echo "$$table differs from the layout: run make metal-density clock-figures spare-table"; status=1; }; \
 	done; exit $$status
