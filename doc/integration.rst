@@ -22,9 +22,9 @@ driving cell, and the insertion limit is judged on them.
 Every port budget counts from the clock's mean arrival at the block's
 registers, taken midway between early and late as the sign-off takes it. The
 hand-off SDC names a reference register for each clock and gives that mean in
-its comments: 2.025 ns after the ``clk_core`` pin edge at the slow corner,
-0.901 ns at the fast corner and 1.314 ns at the typical corner for clk_core,
-and within 65 ps of those for clk_half and clk_qtr. The chip's tree should
+its comments: 2.099 ns after the ``clk_core`` pin edge at the slow corner,
+0.933 ns at the fast corner and 1.356 ns at the typical corner for clk_core,
+and within 100 ps of those for clk_half and clk_qtr. The chip's tree should
 clock the neighbours' port registers at that arrival.
 
 .. include:: clock_figures.rst
@@ -313,6 +313,27 @@ the abstract obstructs every layer up to TopMetal1 over the whole outline,
 including the area around the pins.
 
 
+Spare cells and revision field
+==============================
+
+The block carries 75 groups of spare cells for fixes in metal alone, fixed on
+a grid over the standard-cell area and denser beside the register port, the
+gain unit, the clock and reset logic and the ingress control (specification,
+section Spare cells and revision field). Every input of a spare is tied to its
+group's own tie cells and every output is open. The flip-flop of each group
+is held in reset with its clock tied low, so no spare loads a clock net or
+times a path. Spare instances and nets are named ``spare_N_``.
+
+The ID register's low byte comes from eight pairs of tie cells beside the read
+multiplexer, so that a metal fix can set the revision. Release 1.3.1 is such
+a fix: it moved bit 0's net to the tie-high cell and wired eight spare
+inverters in beside the AVG_COUP registers. The tables below are generated
+from the final DEF of release 1.3.1, whose spares that the fix used are wired
+in where they stand.
+
+.. include:: spares.rst
+
+
 Supplies and routing over the block
 ===================================
 
@@ -396,11 +417,11 @@ constraints:
   to the model's arcs as to its own cells.
 - The budgets hold with the chip's port registers clocked within a window
   around the block's reference registers. In func mode that is up to 0.28 ns
-  earlier or 0.42 ns later at the slow corner, and up to 16 ps earlier or
-  0.12 ns later at the fast corner. Both fast-corner limits come from hold,
+  earlier or 0.37 ns later at the slow corner, and up to 34 ps earlier or
+  0.10 ns later at the fast corner. Both fast-corner limits come from hold,
   of ``s_axi_aresetn`` into the block and of ``out_tone`` into the chip.
-  In shift mode the fast corner allows 0.07 ns earlier and 0.05 ns later,
-  set by the same two ports. The window takes the chip's launching register
+  In shift mode the fast corner allows 0.12 ns earlier and 43 ps later, set by
+  ``s_axi_aresetn`` and ``s_axi_rdata``. The window takes the chip's launching register
   as having no clock-to-output, which it adds to the hold margin of every
   input. Outputs are judged at the 20 fF load of the constraints.
 
