@@ -136,6 +136,8 @@ export REPAIR_CAP_MARGIN = 10
 # IHP's SRAM inputs need a margin, which the extracted wires and sign-off's own reading eat.
 export HOLD_SLACK_MARGIN = 0.1
 export HOLD_CELL = sg13g2_dlygate4sd3_1
+# The eco stage repairs hold again on its new routes while any end is closer than this to a miss.
+export HOLD_CHECK_MARGIN = 0.07
 # Ports whose hold the hand-off timing models found short at the fast corner, while the layout's
 # session of both corners read them met (run record Release 1.2), get the smallest delay cell
 # (0.15 ns at fast, 0.33 ns at slow) beside their buffer in the ECO stage. The reset's short path

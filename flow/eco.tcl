@@ -42,6 +42,36 @@ write_spef $::env(RESULTS_DIR)/7_eco_routed.spef
 read_corner_parasitics $::env(RESULTS_DIR)/7_eco_routed.spef
 report_slack "routed"
 
+# Each net whose pins changed or moved since the signature is routed again, and the fillers come back.
+proc route_changes {before} {
+    set block [ord::get_db_block]
+    set reports $::env(REPORTS_DIR)
+    set after [net_signatures]
+    set touched 0
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr touched
+        }
+    }
+    puts "nets routed again: $touched"
+    global_route -end_incremental -allow_congestion
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    set drc_file $reports/7_eco_drc.rpt
+    detailed_route -output_drc $drc_file {*}$::env(DETAILED_ROUTE_ARGS)
+    set antenna_count [check_antennas -report_file $reports/7_eco_antenna.rpt]
+    set stream [open $drc_file]
+    set drc_count [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+    puts "router violations: $drc_count, antenna violations: $antenna_count"
+}
+
 # REPAIR
 # The worst late paths of the routed design are repaired on extracted wires, hold after them. The
 # fillers make way and come back, and each net whose pins changed or moved is routed again.
@@ -59,33 +89,34 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 tie_constant_loads
 detailed_placement
 check_placement -verbose
-set after [net_signatures]
-set touched 0
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr touched
+route_changes $before
+
+# SLEW, CAPACITANCE AND HOLD ON THE NEW ROUTES
+# A cell that the repair places across an SRAM from its driver gets a net routed round the macro, which
+# the global route did not foresee; one such net of release 1.3 broke the slew and capacitance limits
+# once extracted, and buffering it took the hold of an SRAM input below its margin. Such nets are
+# repaired again on their extracted wires, for limits and hold only, until none is left; setup and the
+# port hold cells are left as they are.
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/7_eco_repaired.spef
+    read_corner_parasitics $::env(RESULTS_DIR)/7_eco_repaired.spef
+    set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set hold_worst [worst_slack -min]
+    puts [format "after repair round %d: %d slew and capacitance misses, worst hold %.3f ns" $round $limit_misses $hold_worst]
+    if {$limit_misses == 0 && $hold_worst >= $::env(HOLD_CHECK_MARGIN)} {
+        break
     }
+    set before [net_signatures]
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    route_changes $before
 }
-puts "nets routed again: $touched"
-global_route -end_incremental -allow_congestion
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# DETAILED ROUTE
-set drc_file $reports/7_eco_drc.rpt
-detailed_route -output_drc $drc_file {*}$::env(DETAILED_ROUTE_ARGS)
-
-# CHECKS
-set antenna_count [check_antennas -report_file $reports/7_eco_antenna.rpt]
-set stream [open $drc_file]
-set drc_count [regexp -all -line {^violation type} [read $stream]]
-close $stream
-puts "router violations: $drc_count, antenna violations: $antenna_count"
 
 # OUTPUT
 # Written before extraction, which drops the router's patches.
