@@ -22,7 +22,7 @@ driving cell, and the insertion limit is judged on them.
 Every port budget counts from the clock's mean arrival at the block's
 registers, taken midway between early and late as the sign-off takes it. The
 hand-off SDC names a reference register for each clock and gives that mean in
-its comments: 2.099 ns after the ``clk_core`` pin edge at the slow corner,
+its comments: 2.100 ns after the ``clk_core`` pin edge at the slow corner,
 0.933 ns at the fast corner and 1.356 ns at the typical corner for clk_core,
 and within 100 ps of those for clk_half and clk_qtr. The chip's tree should
 clock the neighbours' port registers at that arrival.
@@ -416,11 +416,11 @@ constraints:
   derate, while their setup and hold arcs do. The chip's derate must be applied
   to the model's arcs as to its own cells.
 - The budgets hold with the chip's port registers clocked within a window
-  around the block's reference registers. In func mode that is up to 0.28 ns
-  earlier or 0.37 ns later at the slow corner, and up to 34 ps earlier or
+  around the block's reference registers. In func mode that is up to 0.29 ns
+  earlier or 0.37 ns later at the slow corner, and up to 37 ps earlier or
   0.10 ns later at the fast corner. Both fast-corner limits come from hold,
   of ``s_axi_aresetn`` into the block and of ``out_tone`` into the chip.
-  In shift mode the fast corner allows 0.12 ns earlier and 43 ps later, set by
+  In shift mode the fast corner allows 0.12 ns earlier and 44 ps later, set by
   ``s_axi_aresetn`` and ``s_axi_rdata``. The window takes the chip's launching register
   as having no clock-to-output, which it adds to the hold margin of every
   input. Outputs are judged at the 20 fF load of the constraints.
