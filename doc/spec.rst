@@ -130,7 +130,8 @@ Total               55,864  179     9,186       6,051    895,068      1,002,000
 
 Gates counts the clock root's three in ``u_clkgen`` and the 176 register clock
 gates (section Register clock gates). Without them the block synthesizes to
-69,038 cells.
+69,038 cells. With the revision cells of release 1.3 it synthesizes to 55,759
+cells (893,660 um2), and with release 1.3.1's patch to 55,804 (894,251 um2).
 
 The eight SRAMs add 1,200,819 um2. Placement adds scan, the clock tree, hold
 cells and repair, which bring the block to 69,349 cells in the routed layout of
@@ -644,9 +645,9 @@ drives the bank's branch. The tree builder counts the gate and its branch as
 the delay of the gate's clock pin and balances that pin against the ungated
 registers, so a gated branch adds no insertion of its own, only levels above
 the gate. The gate takes 0.35 to 0.52 ns at slow at a leaf's slew and load. On
-the release 1.2 layout the block's clock check reads an insertion of 2.328 ns
-at the slow corner (1.977 ns without the register gates), on the parasitics of
-the whole sign-off run.
+the release 1.3 layout the block's clock check reads an insertion of 2.379 ns
+at the slow corner (2.328 ns at release 1.2, 1.977 ns without the register
+gates), on sign-off's parasitics.
 
 
 Skew
@@ -656,14 +657,30 @@ Skew is held to 0.6 ns within each functional clock and between sinks of any
 two of them, and it counts every sink, SRAM clock pins included. The SRAM clock
 pins are taken about 0.3 ns early on purpose (section SRAM timing), which uses
 half of it. The register leaves must therefore stay within 0.3 ns of each other,
-and the SRAM pins within 0.3 ns of their own target. In the whole sign-off run of
-release 1.2 the clock check reads 0.316 ns over the registers at the slow
-corner and 0.567 ns over every sink, with the SRAM pins 0.30 ns ahead. The
-register gates widened the registers' spread from 0.207 ns, because
-sign-off's extraction gives the gated tree's longer branches more via
-resistance than the tree builder estimates. The clock check reports each gated
+and the SRAM pins within 0.3 ns of their own target. Release 1.3 sets a goal of
+0.54 ns at slow, 10% inside the limit, which leaves the registers 0.24 ns.
+
+The tree builder balances on its own estimate of the wires. It prices the
+trunks by the values of their layers (Metal4 and Metal5) and the leaves by the
+signal wire values, and it reads no via resistance, while sign-off's
+extraction gives 0.44 ohm/um on every layer and 20 ohms a cut, with the vias
+outweighing the wire. From release 1.3 the estimate takes values fitted to
+sign-off's extraction of the routed clock nets, with each net's via stack
+folded into its length: 0.744 ohm/um for the trunks and 1.042 ohm/um for the
+leaves, and the fitted capacitance of each layer at each corner. The tree bound
+is 0.24 ns, from the goal. Two routing effects are handled outside the model.
+The clock trunks are first routed alone, and a trunk that the signals push
+more than a quarter and 100 um beyond that route, round an SRAM, gets it back.
+The SRAM pins' early buffer stands beside the buffer that feeds it, so that the
+net above gains a pin and not a long wire.
+
+In the whole sign-off run of release 1.3 the clock check reads 0.512 ns over
+every sink at the slow corner (0.567 ns at release 1.2), 0.290 ns over the
+registers, with the SRAM pins 0.337 ns ahead. The clock check reports each gated
 bank's offset from the ungated registers at every corner; at slow the banks'
-means lie within -0.09 and +0.12 ns of the ungated mean.
+means lie within -0.10 and +0.12 ns of the ungated mean. The latest bank,
+behind ``u_cov.g_hold_r[2]``, has a branch that straddles ``u_cov_mem3``,
+which no wire model foresees, and the 28 ps of room rest on its route.
 
 The phase counter and ``sync_q`` sit on balanced core leaves rather than at the
 root, so they count as ordinary registers for skew. The gate enables then run
