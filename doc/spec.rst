@@ -589,8 +589,12 @@ Share of the placed standard-cell area     1.32%
 The floorplan check still takes the synthesized cells and SRAMs at 53% of the
 core (52.94% on release 1.3) and reports the spares' share beside it. The
 place stage fails when the grids give another count than the setting
-(``SPARE_GROUPS``), so that the table of groups in the integration notes stays
-true of the layout.
+(``SPARE_GROUPS``), so that the table of groups below stays true of the
+layout. It is generated from release 1.3.1's final DEF, in which the spares
+that the ECO used are wired in where they stand, and the integration check
+compares it with both layouts.
+
+.. include:: spares.rst
 
 Revision field
 --------------
