@@ -111,10 +111,55 @@ proc use_spare {master x y purpose} {
     return $spare
 }
 
+# A load reaches the scan chain when it is a scan data pin, or a buffer or delay cell in front of one.
+proc reaches_chain {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    if {![regexp {_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            foreach load [[$output getNet] getITerms] {
+                if {$load ne $output && [$load isInputSignal] && [reaches_chain $load]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Moves the logic loads of a net to the inverted net. Scan data pins stay, and so do the buffers and
+# delay cells on the way to them, whose logic loads move in turn.
+proc move_logic_loads {net inverted skip} {
+    global touched
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [lsearch -exact $skip $iterm] >= 0} {
+            continue
+        }
+        if {[reaches_chain $iterm]} {
+            if {[[$iterm getMTerm] getName] ne "SCD"} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        move_logic_loads [$output getNet] $inverted {}
+                    }
+                }
+            }
+            continue
+        }
+        dict set touched [$net getName] 1
+        $iterm disconnect
+        $iterm connect $inverted
+    }
+}
+
 # CHANGE
 # A register whose reset value flips keeps its cell: it stores the inverted value, with one inverter
-# ahead of D and one behind Q. The scan chain stays on the register's own Q, so that shifting is as
-# the release has it.
+# ahead of D and one behind Q. The scan chain stays on the register's own Q, with the hold buffers
+# on its way, so that shifting is as the release has it.
 global_route -start_incremental
 set inverter $::env(ECO_INVERTER)
 set stream [open $::env(ECO_EDITS)]
@@ -142,17 +187,7 @@ while {[gets $stream line] >= 0} {
             move_pin [$spare findITerm A] $output_net
             set inverted [new_net]
             [$spare findITerm Y] connect $inverted
-            foreach iterm [$output_net getITerms] {
-                set load [$iterm getInst]
-                if {$iterm eq $output_pin || $load eq $spare} {
-                    continue
-                }
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    continue
-                }
-                $iterm disconnect
-                $iterm connect $inverted
-            }
+            move_logic_loads $output_net $inverted [list [$spare findITerm A]]
             set inverse_pin [$register findITerm Q_N]
             if {$inverse_pin ne "NULL" && [$inverse_pin getNet] ne "NULL"} {
                 set inverse_net [$inverse_pin getNet]
