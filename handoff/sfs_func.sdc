@@ -42,9 +42,9 @@ set_load 0.020 [all_outputs]
 # measured alone on the routed database with the hand-off's own extraction. A port's budget then differs
 # from the sign-off's by the two registers' distances from the mean at most.
 # Mean arrival and the reference pin's arrival in ns, at slow_1p08V_125C, fast_1p32V_m40C, typ_1p20V_25C:
-#   clk_core (8745 registers): mean 2.100, 0.933, 1.356; pin 2.100, 0.933, 1.357; 0.6 ps off at most
+#   clk_core (8745 registers): mean 2.099, 0.933, 1.356; pin 2.100, 0.933, 1.356; 0.6 ps off at most
 #   clk_half (146 registers): mean 2.027, 0.838, 1.261; pin 2.025, 0.839, 1.261; 2.4 ps off at most
-#   clk_qtr (303 registers): mean 2.051, 0.878, 1.301; pin 2.051, 0.878, 1.301; 0.6 ps off at most
+#   clk_qtr (303 registers): mean 2.051, 0.878, 1.301; pin 2.051, 0.878, 1.301; 0.7 ps off at most
 
 # INGRESS (clk_qtr)
 set_input_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.sym_gain_step[3]$_DFF_PN0_/CLK}] -max 15.0 [get_ports {in_valid in_data[*] in_tone[*]}]

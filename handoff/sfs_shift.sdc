@@ -32,7 +32,7 @@ set_load 0.020 [all_outputs]
 # measured alone on the routed database with the hand-off's own extraction. A port's budget then differs
 # from the sign-off's by the two registers' distances from the mean at most.
 # Mean arrival and the reference pin's arrival in ns, at slow_1p08V_125C, fast_1p32V_m40C, typ_1p20V_25C:
-#   scan_clk (9194 registers): mean 2.206, 0.974, 1.416; pin 2.205, 0.976, 1.418; 2.0 ps off at most
+#   scan_clk (9194 registers): mean 2.205, 0.974, 1.416; pin 2.204, 0.976, 1.418; 2.0 ps off at most
 
 # TEST
 # The tester drives and strobes the chains at 25 MHz. A quarter of the period on each side leaves the
