@@ -295,10 +295,32 @@ SRAMs included, and its share of the core.
      - 0 (antennas 0)
      - 2.361 mm2, 60 %
      - `clock_wire_model.rst`
+   * - the reset's clear with the next delay cell; the ECO stage's repair rounds on extracted wires
+     - 55,759 cells
+     - routed, ECO, GDS
+     - +0.360 routed, +0.008 ECO (the reset's recovery, +0.066 at sign-off)
+     - 0 / 0
+     - +0.375 / +0.133
+     - route stage 64 edges after its repairs, all with free tracks
+     - 0 (antennas 0)
+     - 2.365 mm2, 60 %
+     - `release_1_3.rst`
+   * - release 1.3.1, metal-only ECO on the row above
+     - 55,804 cells (patched RTL)
+     - ECO, GDS
+     - as the row above, changed paths +5.83 / +0.158
+     - none
+     - as the row above
+     - 20 nets routed again
+     - 0 (antennas 0)
+     - as the row above
+     - `release_1_3.rst`
 
-The last row is release 1.3's placement, with the spare and revision cells, on which the cts stage's
-early SRAM buffer had made the clock tree fail; it is the current layout (`clock_wire_model.rst`,
-section Spare cells layout). The four rows before it calibrate the tree builder's wire model against
+The last row is release 1.3.1, made in metal on the layout of the row before it, which is release 1.3:
+its eco stage repairs slew, capacitance and hold again on the extracted wires until none is left, and
+the reset's clear into the phase synchronizer takes the next delay cell for the hand-off models
+(`release_1_3.rst`). The row before those is release 1.3's placement, with the spare and revision cells, on which the cts stage's
+early SRAM buffer had made the clock tree fail (`clock_wire_model.rst`, section Spare cells layout). The four rows before it calibrate the tree builder's wire model against
 sign-off's extraction of the clock nets on release 1.2's placement and route the clock trunks first.
 The row before those is release 1.2's layout, with register clock gates on release 1.1's
 function. The six rows from release 1.1's RTL on are the runs of release 1.2: the layout before the

@@ -10,35 +10,39 @@ this repository.
 
 ## Targets and results
 
-Figures come from the release run of release 1.2: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-348a64e with an empty build folder, recorded in [release_1_2.rst](runs/release_1_2.rst), which also gives the figures
-before the register clock gates. The figures of releases 1.1 and 1.0.1 are in [release_1_1.rst](runs/release_1_1.rst)
+Figures come from the release run of releases 1.3 and 1.3.1: `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 7a40cea with an empty build folder, which builds release 1.3's layout and release 1.3.1's
+metal-only ECO on it and signs off both, recorded in [release_1_3.rst](runs/release_1_3.rst). Where the two differ, the
+table gives release 1.3.1 (`sfs_eco`), whose hand-off views the repository keeps, and release 1.3 (`sfs`) beside it.
+The figures of earlier releases are in [release_1_2.rst](runs/release_1_2.rst), [release_1_1.rst](runs/release_1_1.rst)
 and [release_1_0_1.rst](runs/release_1_0_1.rst).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Setup, clk_core 120 MHz | met at slow (1.08 V, 125 C), 3% uncertainty, 5% derate | +0.164 ns (recovery of the reset's clear into the phase synchronizer, bounded at 12 ns), +0.752 ns on setup paths, 42 of 42 slack items | sign-off |
+| Setup, clk_core 120 MHz | met at slow (1.08 V, 125 C), 3% uncertainty, 5% derate | +0.066 ns (recovery of the reset's clear into the phase synchronizer, bounded at 12 ns), +0.632 ns on setup paths, 42 of 42 slack items | sign-off |
 | Divided and test clocks | clk_half 60 MHz, clk_qtr 30 MHz, scan_clk 25 MHz | timed in func and shift, 16 of 16 clock items | sign-off |
-| Hold | met at slow and fast, 50 ps uncertainty | +0.094 ns (fast, func and shift, a scan input of `u_solver.u_input.r_q`), +0.381 ns at slow | sign-off |
-| Clock gating checks | timed in both modes at both corners, no exception | setup +2.867 ns (slow), hold +0.272 ns (fast), at the register gates' enables | sign-off, slack by class |
-| Port budgets | 15 ns in and 14 ns out on clk_qtr, 9 ns in and 8 ns out on clk_half | met, the constraints checked against the limits (19 of 19 items); the hand-off timing models meet every budget at both corners | sign-off, hand-off model check |
-| Clock insertion, every sink | 2.7 ns at most, dividers included | 2.328 ns (clk_core, slow) | project clock check |
-| Clock skew, every sink | 0.6 ns within and between functional clocks | 0.567 ns (slow, SRAM pins 0.30 ns ahead by design), 0.316 ns over registers; each gated bank's offset per corner in the check's report | project clock check |
-| Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges at slow and fast, gate enables among the endpoints (three gates), none untimed, except the clear of the phase synchronizer from `s_axi_aresetn`, which is bounded at 12 ns | [crossings.rst](runs/crossings.rst) |
-| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, with G held after learning: **300 tones at AVG_COUP 13 met** (worst -22.8 dB in five minutes of service, hourly fit -21.5 dB at worst over three seeds; at 12 also met, -20.2 and -18.2 dB), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); not during learning, after a change of the coupling or of G (see Open). Against the bit-exact block model at 13 the fast model's rms was 0.17 dB lower and its worst the same (48 tones, four average lengths). Release 1.0.1 (AVG_COUP up to 8) misses it in service by 6 to 8 dB | fast model, five-minute runs (run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); model test test_slow_longest_coupling_average_holds_48_tones_below_15_db_for_one_length |
+| Hold | met at slow and fast, 50 ps uncertainty | +0.095 ns (fast, func and shift, a scan input of `u_solver` operand registers), +0.405 ns at slow | sign-off |
+| Electrical | slew, capacitance and fanout limits of the kit | 19 of 19 items | sign-off |
+| Port budgets | 15 ns in and 14 ns out on clk_qtr, 9 ns in and 8 ns out on clk_half | met (19 of 19 constraint items); the hand-off timing models meet every budget at both corners, with a window of 37 ps at fast for the chip's register driving `s_axi_aresetn` | sign-off, hand-off model check |
+| Clock insertion, every sink | 2.7 ns at most, dividers included | 2.379 ns (clk_core, slow) | project clock check |
+| Clock skew, every sink | 0.6 ns within and between functional clocks; goal 0.54 ns at slow | 0.512 / 0.358 / 0.265 ns at slow / typical / fast (SRAM pins 0.337 ns ahead at slow by design), 0.290 ns over registers; each gated bank's offset per corner in the check's report | project clock check |
+| Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges, gate enables among the endpoints, none untimed, except the clear of the phase synchronizer from `s_axi_aresetn`, which is bounded at 12 ns | crossing report |
+| Spare cells | 1 to 2% of the standard-cell area, denser by the register port, gain unit and control | 75 groups of 17 cells, 14,697 um2, 1.32% of the placed standard-cell area, fixed, ties and revision cells present and in place | floorplan check, integration check |
+| Metal-only ECO (release 1.3.1) | no cell added, removed or moved; TopVia1 and TopMetal1 unchanged | release run of 7a40cea: 0 cells added, removed, moved or resized, 19 nets routed again, frozen 10 of 10 items; the fixed ECO (below) routes 20 nets again, on Metal1 to Metal4; 8 spare inverters and one revision cell wired in | sign-off frozen check, `make eco-masks` |
+| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, with G held after learning: **300 tones at AVG_COUP 13 met** (worst -22.8 dB in five minutes of service, hourly fit -21.5 dB at worst over three seeds), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); release 1.3.1 resets AVG_COUP to 13, and its stepped bring-up from 0x040 holds every tone at or below -15 dB from symbol 71 to 307 on, up to 0x100; not during learning, after a change of the coupling or of G (see Open) | fast model (run records [own_loop_long_service.rst](runs/own_loop_long_service.rst), [release_1_3.rst](runs/release_1_3.rst)); model tests |
 | Latency (latency_cycles) | 16 core cycles at most | 16 | bench run `workload` |
 | Throughput (solve_cycles) | one tone per 16 core cycles | 16.000 | bench run `workload` |
-| Utilization | 53% at the start | 52.97% at the floorplan, 59.5% routed | floorplan check, sign-off |
-| Outline | 1.25:1, wider than tall; die area goal 4,360,000 um2 | die 2,281.92 x 1,825.74 um, 1.2499:1, 4,166,216 um2 (release 1.1: 2,334.24 x 1,867.32 um) | sign-off goal, floorplan check |
-| Static IR drop | 3% per rail at most | 0.11% (1.3 mV) on VDD, 0.05% (0.7 mV) on VSS, with ideal supplies at the TopMetal1 pins | sign-off |
-| DRC and LVS | no violation | 0 markers on the kit's main and extra rules (862 rules), LVS 10 of 10 (density rules not run, SRAMs as black boxes) | sign-off |
-| Final netlist against the RTL | equal | rtl check 7 of 7 items, 29,263 of 29,927 points proved, the other 664 (multiplier product bits and solver operands) with no difference in 64 random runs of 20,000 cycles; the equivalence checker proves the hand-off netlist equal | sign-off, project equivalence proof |
-| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 98.9% branches, 30 of 30 and 20 of 20 mutants | sign-off |
-| Power | (recorded only); project goal 64.0 mW | 60.46 mW on the workload, typical corner, glitches not counted: clock 10.15, sequential 28.47, combinational 19.95, macro 1.89 mW (88.17 mW without the register gates, 89.7 mW at release 1.1) | sign-off |
+| Utilization | 53% at the start | 52.94% at the floorplan (spares beside it), 59.8% routed | floorplan check, sign-off |
+| Outline | 1.25:1, wider than tall; die area goal 4,360,000 um2 | die 2,281.92 x 1,825.74 um, 1.2499:1, 4,166,216 um2, as release 1.2 | sign-off goal, floorplan check |
+| Static IR drop | 3% per rail at most | 0.10% (1.24 mV) on VDD, 0.09% (1.08 mV) on VSS, with ideal supplies at the TopMetal1 pins | sign-off |
+| DRC and LVS | no violation | 0 markers on the kit's main and extra rules (862 rules), LVS 10 of 10, on both layouts of the release run (density rules not run, SRAMs as black boxes); the DRC of the fixed ECO layout is open | sign-off |
+| Final netlist against the RTL | equal | rtl check 7 of 7 items, 648 of 29,927 compare points (672 for release 1.3.1) left to 64 random runs of 20,000 cycles with no difference; the equivalence checker proves both hand-off netlists equal to their RTL | sign-off, project equivalence proof |
+| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 98.9% branches (460 of 465), 30 of 30 and 20 of 20 mutants, on release 1.3's sources and on release 1.3.1's patched copy | sign-off |
+| Power | (recorded only); project goal 64.0 mW | 61.15 mW on the workload, typical corner, glitches not counted: clock 10.54, sequential 28.73, combinational 19.99, macro 1.89 mW (60.46 mW at release 1.2); the same to 0.01 mW for release 1.3.1 | sign-off |
 | Register clock gates | one per bank of 8 bits or more with one load condition | 176 gates, 6,051 of 9,186 flip-flops behind them | specification, Register clock gates |
-| Cells | about 33,000 estimated by the requirements; the plan corrects it to about 68,000 from the solver's in-flight state (specification, section Size); the locked limits plan 66,000; project goal 57,300 synthesized | 55,864 after synthesis (69,038 without the register gates), 69,349 placed (79,449 without) | cell report, sign-off |
+| Cells | about 33,000 estimated by the requirements; the plan corrects it to about 68,000 from the solver's in-flight state (specification, section Size); the locked limits plan 66,000; project goal 57,300 synthesized | 55,759 after synthesis (sign-off's count 55,751; 55,804 for release 1.3.1), 70,408 placed with the 1,275 spare cells | cell report, sign-off |
 | SRAMs | eight 512x64 | eight | sign-off |
-| Hold delay cells | about 550 planned | 1,043, 42 of them on the register port's outputs and the reset's clear for the hand-off models (263 without the register gates) | final DEF |
+| Hold delay cells | about 550 planned | 688 (1,043 at release 1.2), spares left out | final DEF |
 
 The cell count of the requirements was a planning estimate of about 33,000 cells that counted two or three of the
 solver's tones in flight. The solver's latency of 123 cycles keeps eight or nine in flight, and the plan was corrected to
@@ -46,50 +50,48 @@ the synthesized size. The sign-off's size check passes against the locked limits
 
 ## Status
 
-Release 1.2 is commit 348a64e: register clock gates on release 1.1's function, on a new layout. Its release run on a
-clean clone gave **SIGNOFF PASS** for `sfs` (30 checks passed; frozen, levels and faults do not apply, and `--record`
-wrote the figures), and every project check passed in the same run: clock insertion and skew over every sink at three
-corners with each gated bank's offset, the scan shift through all eight chains with the gates held open by `scan_en`,
-the floorplan and outline check, the four-state check, the hand-off views read back, the hand-off netlist proved equal
-to the RTL by the equivalence checker, the hand-off SDC timed alone against the sign-off's slacks, the crossing report
-with the gate enables as endpoints, and the integration tables. The release bars (`signoff run signoff/sfs.toml
---release`) on the same build gave SIGNOFF PASS as well (31 passed, the figures within the record); they leave the kit's extra DRC
-rules out at this size, which the release run's drc check ran.
+Release 1.3 is commit 7a40cea: spare cells, a revision field and a clock tree balanced on a wire model fitted to
+sign-off's extraction, on a new layout of release 1.2's function. Its release run on a clean clone (`make signoff
+SIGNOFF_FLAGS=--record`, 86 minutes) gave **SIGNOFF PASS** for `sfs` (29 checks passed; frozen, rebuilt, levels,
+faults and record do not apply at this level), and every project check passed in the same run: clock insertion and
+skew over every sink at three corners with each gated bank's offset, the scan shift through all eight chains, the
+floorplan and outline check with the spare and revision cells, the four-state check, the hand-off views read back and
+proved equal to the RTL, the hand-off SDC timed alone against the sign-off's slacks, the crossing report, and the
+integration tables. Its final DEF is byte for byte the working build's.
 
-Main carries release 1.1's function on its own sources: release 1.1's patch (`eco/release_1_1.patch`) is applied, so the
-RTL, testbench, vectors, model and `design.json` are release 1.1's and the ID register reads 0x53465302. `make signoff`
-builds and signs off the one layout `sfs`; the functional ECO's scripts stay in `flow/func_eco.mk` for a next ECO and
-run only with `ECO_PATCH` set. Releases 1.1 (commit 3cabb85) and 1.0.1 (commit 7607259) stay rebuildable (sections
-Release 1.1 and Release 1.0.1).
+Release 1.3.1 is **not yet signed off**. In the same release run the sign-off command passed for `sfs_eco` (SIGNOFF
+PASS, 31 checks passed, frozen 10 of 10), but the project's scan check failed: chain 2 shifted inverted, because the
+ECO had moved a hold buffer that fed both the chain and the logic behind `u_regs.cfg_avg_coup[0]` onto the new
+inverter. The ECO stage now keeps the chain's hold buffers on the register's own Q and moves only their logic loads
+(commit 569ca2e); on the fixed layout the scan check passes through all eight chains. On the fixed layout a sign-off
+run of every check but drc, mutants, goals and record gave 28 passed and none failed (frozen 10 of 10, 0 cells added,
+removed, moved or resized, 19 nets rerouted), and the project's clock, scan, four-state, hand-off SDC, crossing and
+integration checks passed. Its full release run, drc included, and its release bars are open. The hand-off views in
+`handoff/` are the fixed layout's.
 
-The sign-off's rtl check had failed at release 1.0 on the solver's take flag chain. Its RTL reader numbers a one-bit
-unpacked array from the last element, so the names of the copies met the netlist's on the wrong registers. The schedule
-generator now writes the copies as a packed vector, which is the same logic, and the check passes
-([take_flag_pairing.rst](runs/take_flag_pairing.rst)).
-
-The RTL was frozen at commit a9b9d0f. It has changed three times since: at commit 3d09a8e for the failing rtl check of
-the release 1.0 run (the take flag chain's declaration, with the logic proved unchanged), at commit b1602cb for release
-1.1's coupling average (its patch applied to the sources), and for release 1.2's register clock gates, with the
-function kept and the locked testbench passing. A later RTL change needs a reason from a report, a review or a failing
-test.
+The release bars of release 1.3 (`signoff run signoff/sfs.toml --release`, own output folder, on the release run's
+build) gave SIGNOFF PASS (30 passed, record 17 of 17).
 
 Open:
 
+- Release 1.3.1's release run on the fixed ECO layout, with its drc check, the renewed record of `sfs_eco` and its
+  release bars. The `sfs_eco` rows of `runs/signoff.csv` are those of the release run's ECO before the fix.
 - The loop gain in the repeater's own loop. When the transmit reference is the repeater's own output, the loop
   gain left after nulling does not depend on G but on the coupling average: about 1 / sqrt(2^(AVG_COUP + 1) - 1) rms
   per tone. No rule on G can hold it at a target, so the host holds G (GAIN_MIN = GAIN_MAX) and sets AVG_COUP long.
-  Release 1.0.1 stops at AVG_COUP 8, where the worst tone over an hour of service reaches -7 to -9 dB in the model.
-  Release 1.1 takes AVG_COUP up to 13 by a functional ECO; in the fast model 300 and 512 tones at 13, and 300 tones at
-  12, meet the bound over an hour (figures in the loop gain row). It stays open in these cases: while the weights
-  learn after a reset (the worst tone peaks at -4 dB at G 0x100 and above unity at 0x400), after a change of the
-  coupling (at 13 one seed kept a tone above -15 dB for more than 3.5 s), after a step of G (1.5 to 2.6 s to
+  In the fast model 300 and 512 tones at AVG_COUP 13 meet the bound over an hour, and release 1.3.1 resets AVG_COUP
+  to 13. It stays open in these cases: while the weights learn after a reset (the worst tone peaks at -4 dB at a held
+  G of 0x100 and above unity at 0x400, and at -12.1 to -14.6 dB in the stepped bring-up from 0x040), after a change of
+  the coupling (at 13 one seed kept a tone above -15 dB for more than 3.5 s), after a step of G (1.5 to 2.6 s to
   recover at 13), and for channels, donor levels and seeds that the model has not run. The hourly figures are fits
-  carried from five minutes to an hour, one decade beyond the runs. The fast model's figures stand beside the bit-exact block model's: at 13,
-  over the same 34,816 symbols on 48 tones, the block model's rms was 0.17 dB higher (at most 0.46 dB in one
-  average length) and its worst the same. Model runs `python3 -m model.own_loop_tail`
-  (specification, section Gain unit, Own loop and Long service; integration notes, section Loop gain in the
-  repeater's own loop; run record [own_loop_long_service.rst](runs/own_loop_long_service.rst)); the model test
+  carried from five minutes to an hour, one decade beyond the runs, and the bring-up was run for one dwell of 8,192
+  symbols at 0x100, where its margin is small (-16.8 dB for 512 tones of seed 401). Model runs `python3 -m
+  model.own_loop_tail` and `python3 -m model.bring_up` (specification, section Gain unit, Own loop and Long service;
+  integration notes, section Loop gain in the repeater's own loop); the model test
   `test_repeater_own_output_loop_settles_below_15_db` of release 1.0.1 stays an expected failure at its settings.
+- The clock skew meets its 0.54 ns goal with 28 ps at slow. The tree builder still builds gated branches across the
+  SRAMs, whose routed length varies from run to run, and the flow's own extraction reads such a branch's slew at
+  about half of sign-off's, so its limit check can pass a tree that sign-off fails (run record Clock wire model).
 - The kit's density rules have not been run on the block, which carries no fill; every metal layer is below the kit's
   minimum density and the chip's fill must reach into the block (integration notes, Fill and density). DRC and LVS
   take the SRAMs as black boxes.
@@ -97,15 +99,69 @@ Open:
 - The timing models carry no derate on their clock-to-output and clock-tree arcs, and they can't express the divided
   clocks' edges; the integration notes give the multicycles and the derate that the chip's constraints must add.
 - The port budgets leave the chip a narrow window at the fast corner in func mode: its register that drives
-  `s_axi_aresetn` may be clocked at most 16 ps earlier than the block's reference register, before its own
-  clock-to-output (integration notes, Views and constraints). It was 25 ps at release 1.1 and 0.10 ns at release 1.0;
-  the deeper gated clock tree took the rest.
-- The clock skew over every sink meets its 0.6 ns limit with 33 ps to spare at slow. The tree builder's estimate
-  leaves out the vias' resistance, which spreads the gated tree's arrivals in sign-off's extraction, so the tree's
-  bound was chosen from three runs (run record Release 1.2) and a change of the netlist can move the skew either way.
-- The rtl check's proof leaves 664 compare points of the netlist to random runs (802 at release 1.1, 430 at release
-  1.0.1); the equivalence checker proves the hand-off netlist equal to the RTL in full.
-- The mouth of the west pair's channel is the tightest spot of global routing. Detailed routing is clean.
+  `s_axi_aresetn` may be clocked at most 37 ps earlier than the block's reference register, before its own
+  clock-to-output (integration notes, Views and constraints).
+- The rtl check's proof leaves 648 compare points of release 1.3's netlist (672 of release 1.3.1's) to random runs; the equivalence checker proves the hand-off netlists equal to the RTL in full.
+- Outside the solver, gates of banks with an asynchronous reset also open while the reset is asserted, so that the
+  unit testbenches, which hold the reset from time zero, reset them.
+
+## Release 1.3.1
+
+Release 1.3.1 resets AVG_COUP to 13 instead of 4 and reads ID 0x53465303; the clamp, the range and every other reset
+value are release 1.3's. At the old reset value every usable G misses the loop-gain bound once the weights have
+learned, and 13 is the one value that meets it over an hour for 300 and 512 tones; with the stepped bring-up of the
+integration notes a host that writes only G now meets it up to 0x100. The new value does not make a held G from reset
+safe, and the stepped bring-up stays required. `eco/release_1_3_1.patch` holds the RTL, testbench, vectors, model and
+unit tests of the change, which make applies to a copy of the sources; the documents of the checkout describe release
+1.3.1 and say how release 1.3 differs.
+
+It is a metal-only ECO on release 1.3's routed database (`flow/metal_eco.mk`). The stage compares the routed netlist
+with the synthesized netlist of the patched RTL, finds the four register bits whose reset value flips (bits 0 and 3 of
+`u_regs.cfg_avg_coup` and `u_ingress.sym_avg_coup`) and revision bit 0, wires a spare inverter ahead of D and one
+behind Q of each register from the nearest group, keeps the scan chain on the register's own Q, and moves bit 0's net
+to the tie-high cell of its pair. No cell is added, removed or moved; only the 20 nets whose pins changed are routed again, on
+Metal1 to Metal4, and TopVia1 and TopMetal1 keep every shape. The masks that changed are Metal1 to Metal4 and Via1 to
+Via3, and Via4 and Metal5 by the removal of two old wires; the worst changed path has +5.83 ns of setup at slow and
++0.158 ns of hold at fast. The sign-off's frozen table keeps the base layers, clock tree, ports, pins, pin order and
+outline of release 1.3 and every shape on TopVia1 and above. The hand-off views (`handoff/`, and the GDS, netlist and
+parasitics in `build/sfs_eco/handoff/`) and the integration notes' tables come from this layout.
+
+![Layout of sfs at release 1.3.1, the spare and revision cells that the ECO wired in marked](runs/sfs_eco_layout.png)
+
+To rebuild release 1.3, and release 1.3.1 with the fixed ECO stage, from a clean checkout of main, with `build/`
+empty or a link to an empty folder:
+
+    make signoff
+
+`make signoff` builds release 1.3 to GDS and the ECO on it, writes the hand-off views of both and runs the sign-off
+command and the project's checks on both, side by side, each into its own log under `build/signoff/`. At commit
+7a40cea it rebuilds release 1.3 as signed off, and the ECO before its fix.
+
+## Release 1.3
+
+Release 1.3 is a new layout of release 1.2's function and ID (0x53465302) that can take a fix in metal alone
+(specification, section Spare cells and revision field):
+
+- 75 groups of spare cells (four inverters, two NAND2, two NOR2, an AOI21 and an OAI21, a multiplexer, an XOR, a
+  buffer, a delay cell of another master than the hold repair's, and a non-scan flip-flop, with their own tie-high
+  and tie-low), 14,697 um2 or 1.32% of the placed standard-cell area, on a 200 um grid and a 100 um grid over the
+  register port, the gain unit and the control logic, inserted after scan stitching and global placement, fixed and
+  named `spare_`; the scan, clock and hold counts leave them out;
+- the ID register's low byte from eight pairs of tie-high and tie-low cells behind `sfs_revision`, kept by synthesis,
+  locked beside their read multiplexer cells; the constant-net pass and the repairs leave spare and revision cells and
+  their nets alone, and the floorplan check confirms that they are all there and in place;
+- the tree builder's wire model fitted to sign-off's extraction of the routed clock nets (0.744 and 1.042 ohm/um for
+  trunks and leaves, the via stacks folded in, capacitance within 3%), the tree bound set from it at 0.24 ns, the
+  clock trunks routed first and given their own route back when the signals push them round an SRAM, and the SRAM
+  pins' early buffer placed beside its feed buffer. Skew over every sink at slow went from 0.567 to 0.512 ns, within
+  the 0.54 ns goal; the attempts on the way are in the run record;
+- after its repairs and routes the eco stage repairs slew, capacitance and hold alone on the extracted wires until
+  none is left, because a repair buffer placed across an SRAM from its driver left a net of 1.6 mm that the
+  electrical check failed.
+
+Outline, pins, SRAMs and grid are release 1.2's, and the die-area, power and cell goals hold. Its figures are in the
+run record [release_1_3.rst](runs/release_1_3.rst), and its clock table, which its integration check compares, in
+[release_1_3_clock_figures.rst](runs/release_1_3_clock_figures.rst).
 
 ## Release 1.2
 
@@ -168,7 +224,6 @@ locked since, as `eco/release_1_1.patch` makes them, and 3cabb85 keeps release 1
 bisection, with a test (`model/tests/test_out_gain.py`) that holds it equal to the former scan; the RTL, the layout's
 scripts and the vectors are unchanged.
 
-![Layout of sfs at release 1.1, the ECO's cells marked](runs/sfs_eco_layout.png)
 
 ## Release 1.0.1
 
@@ -218,16 +273,18 @@ flag chain, which stands in its `signoff/pending` with the equivalence checker's
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, unit testbenches, the block testbench in both simulators, the four-state check, the sign-off's function checks, placement with its floorplan checks, equivalence and early sign-off |
+| `make test` | what CI runs: model tests, unit testbenches, the block testbench in both simulators, the four-state check, the sign-off's function checks on the sources and on release 1.3.1's patched copy, placement with its floorplan checks, the cases of the ECO's edits, equivalence and early sign-off |
 | `make synth` | synthesis of `sfs` and the cell report |
 | `make final` | synthesis to GDS, stage by stage (floorplan, place, cts, hold, clock routes, route, eco, final) |
-| `make signoff` | `make final` and `make handoff`, then the sign-off command and the project's checks (see Status) |
+| `make signoff` | release 1.3 and release 1.3.1 to GDS with their hand-off views, then the sign-off command and the project's checks on both, side by side (see Status) |
 | `make handoff` | the hand-off views in `build/sfs/handoff/`, each read back by its check |
 | `make handoff-commit` | copies the views that are kept under `handoff/` from the last `make handoff` |
 | `make crossing-report` | every path between the functional clocks with its launch and capture edges, clock-gate enables included |
 | `make clock-check`, `make scan-check` | clock insertion and skew over every sink with each gated bank's offset; the scan shift through every chain |
 | `make slack-classes` | the sign-off's slack items by class, with clock-gating setup and hold as classes of their own |
-| `make pin-table`, `make metal-density`, `make clock-figures` | the generated tables of the integration notes |
+| `make pin-table`, `make metal-density`, `make clock-figures`, `make spare-table` | the generated tables of the integration notes |
+| `make eco-final`, `make signoff-eco` | release 1.3.1: the patch `eco/release_1_3_1.patch` applied to a copy of the sources, the metal-only ECO on release 1.3's routed database, and its sign-off with the project's checks |
+| `make eco-masks`, `make eco-image`, `make metal-eco-cases` | the ECO's changed shapes per mask layer, its picture with the cells that it wired in, and the cases of its edits |
 | `python3 -m model.loop_gain_table` | the loop gain table of the repeater's own loop (specification, Gain unit, Own loop), about 17 minutes on four cores |
 
 ## Tools
@@ -248,7 +305,8 @@ flag chain, which stands in its `signoff/pending` with the equivalence checker's
 | `tests/unit/` | unit testbenches |
 | `tests/scan/`, `tests/sim/` | scan shift simulation and the four-state check |
 | `constraints/` | timing constraints, one file per mode |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts and settings |
+| `flow/` | floorplan, power grid, placement with spare cells, clock tree, routing, ECO and hand-off scripts and settings |
+| `eco/` | the patches of the functional changes made on a routed layout (releases 1.1 and 1.3.1) |
 | `scripts/` | cell report, floorplan, clock tree and scan checks, hand-off view checks, the integration tables |
 | `handoff/` | the hand-off abstract, timing models and constraints, generated by `make handoff` |
 | `signoff/` | sign-off configuration and limits |
