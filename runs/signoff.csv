@@ -24,8 +24,8 @@ sfs_eco,exceptions,10
 sfs_eco,hold_slack_ns,0.095209
 sfs_eco,max_delays_ns,36
 sfs_eco,period_ns,8.333
-sfs_eco,power_mw,61.1465
-sfs_eco,setup_slack_ns,0.066453
+sfs_eco,power_mw,61.1463
+sfs_eco,setup_slack_ns,0.066441
 sfs_eco,synth_cells,55796
 sfs_eco,timed_endpoints,40548
-sfs_eco,wire_length_um,4.82149e+06
+sfs_eco,wire_length_um,4.8215e+06
