@@ -8,8 +8,9 @@ Release 1.3.1 is the first such fix: AVG_COUP resets to 13 and the ID reads 0x53
 release 1.3's routed database without adding, removing or moving a cell. One make run builds both
 layouts and signs off both (``sfs`` and ``sfs_eco``).
 
-Figures come from the release run of commit 7a40cea (section Release run) unless a row names
-another run. The release 1.2 figures are those of its own release run (run record Release 1.2).
+Release 1.3's figures come from the release run of commit 7a40cea (section Release run), and release
+1.3.1's from the release run of commit 718e390 (section Release run of release 1.3.1), unless a row names
+another run; the second run rebuilt release 1.3 with the same recorded figures. The release 1.2 figures are those of its own release run (run record Release 1.2).
 
 Release 1.3
 -----------
@@ -300,12 +301,68 @@ output folder of its own, gave 28 passed and nothing failed, frozen 10 of 10 wit
 removed, moved or resized and 19 nets rerouted (``SIGNOFF PARTIAL sfs_eco (not signed off): 28
 passed``). The project's clock check at three corners, the scan check, the four-state check on the
 patched sources, the hand-off SDC check, the crossing report and the integration tables passed on it
-as well. The full release run of the fixed layout, with its drc check and release bars, had not
-finished when this record was written, so release 1.3.1 is not signed off here.
+as well. The full release run of the fixed layout follows.
 
 The release bars of release 1.3 (``signoff run signoff/sfs.toml --release --out
 build/signoff/sfs_release``) gave SIGNOFF PASS (30 passed, record 17 of 17), on the release run's
 build.
+
+Release run of release 1.3.1
+----------------------------
+
+The release run of release 1.3.1 took a clean clone of commit 718e390, linked ``build/`` to an empty
+folder, put the lock beside it and ran ``make signoff SIGNOFF_FLAGS=--record`` (40 minutes, no make error,
+on a machine whose drc ran in about half the time of the first run's). It rebuilt release 1.3 and the
+fixed ECO on it and signed off both side by side. The ECO stage's log::
+
+    registers compared: 9186, reset values flipped: 4
+    nets routed again: 20
+    router violations: 0
+    cells added, removed, moved or resized: 0
+    antenna violations: 0
+    after the change, slow corner: setup WNS 0.008 ns, TNS 0.000 ns, hold WNS 0.375 ns, TNS 0.000 ns
+    after the change, fast corner: setup WNS 1.771 ns, TNS 0.000 ns, hold WNS 0.133 ns, TNS 0.000 ns
+
+The spare inverters and distances were those of the table in section Release 1.3.1. Excerpts of the
+two sign-off logs::
+
+    PASS  electrical   19 of 19 items passed, 165 s
+    PASS  slack        42 of 42 items passed, 169 s
+    PASS  lvs          10 of 10 items passed, 752 s
+    PASS  rtl          7 of 7 items passed, 783 s
+    PASS  drc          3 of 3 items passed, 1970 s
+    SIGNOFF PASS sfs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  electrical   19 of 19 items passed, 180 s
+    PASS  slack        42 of 42 items passed, 184 s
+    PASS  frozen       10 of 10 items passed, 342 s
+    PASS  lvs          10 of 10 items passed, 804 s
+    PASS  rtl          7 of 7 items passed, 835 s
+            note: not a full proof: 429 of 29927 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 2013 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS sfs_eco: 31 passed; not applicable: levels, faults, record
+
+The frozen check's figures: 0 cells added, removed, resized or moved, 19 nets rerouted (goal 25 at
+most). The rtl check left 429 compare points of each netlist to random runs in this run, against 648
+and 672 in the run of 7a40cea. Every project check passed on both layouts: the clock check at three
+corners (skew 0.512, 0.358 and 0.265 ns, insertion 2.379 ns at slow, as release 1.3), the scan check
+(128 of 128 bits intact in each of the eight chains), the floorplan check, the four-state check
+(``XCHECK PASS: no control output unknown in 913 core cycles after reset``), the hand-off views with
+the equivalence proof, the hand-off SDC, the crossing report and the integration tables. The
+renewed ``runs/signoff.csv`` differs from the one of 7a40cea's run only in the ECO's power (61.1465 to
+61.1463 mW), reset recovery (0.066453 to 0.066441 ns) and wire length.
+
+The release bars, each with its own output folder on this run's build::
+
+    signoff run signoff/sfs_eco.toml --release --out build/signoff/sfs_eco_release
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sfs_eco: 32 passed; not applicable: levels, faults
+
+    signoff run signoff/sfs.toml --release --out build/signoff/sfs_release
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sfs: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Not run or open
 ---------------

@@ -10,9 +10,10 @@ this repository.
 
 ## Targets and results
 
-Figures come from the release run of releases 1.3 and 1.3.1: `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 7a40cea with an empty build folder, which builds release 1.3's layout and release 1.3.1's
-metal-only ECO on it and signs off both, recorded in [release_1_3.rst](runs/release_1_3.rst). Where the two differ, the
+Figures come from the release run of release 1.3.1: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 718e390 with an empty build folder, which builds release 1.3's layout and release 1.3.1's metal-only ECO on it
+and signs off both, recorded in [release_1_3.rst](runs/release_1_3.rst). Release 1.3's figures in that run are those
+of its own release run of commit 7a40cea, whose recorded figures it repeated. Where the two differ, the
 table gives release 1.3.1 (`sfs_eco`), whose hand-off views the repository keeps, and release 1.3 (`sfs`) beside it.
 The figures of earlier releases are in [release_1_2.rst](runs/release_1_2.rst), [release_1_1.rst](runs/release_1_1.rst)
 and [release_1_0_1.rst](runs/release_1_0_1.rst).
@@ -28,15 +29,15 @@ and [release_1_0_1.rst](runs/release_1_0_1.rst).
 | Clock skew, every sink | 0.6 ns within and between functional clocks; goal 0.54 ns at slow | 0.512 / 0.358 / 0.265 ns at slow / typical / fast (SRAM pins 0.337 ns ahead at slow by design), 0.290 ns over registers; each gated bank's offset per corner in the check's report | project clock check |
 | Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges, gate enables among the endpoints, none untimed, except the clear of the phase synchronizer from `s_axi_aresetn`, which is bounded at 12 ns | crossing report |
 | Spare cells | 1 to 2% of the standard-cell area, denser by the register port, gain unit and control | 75 groups of 17 cells, 14,697 um2, 1.32% of the placed standard-cell area, fixed, ties and revision cells present and in place | floorplan check, integration check |
-| Metal-only ECO (release 1.3.1) | no cell added, removed or moved; TopVia1 and TopMetal1 unchanged | release run of 7a40cea: 0 cells added, removed, moved or resized, 19 nets routed again, frozen 10 of 10 items; the fixed ECO (below) routes 20 nets again, on Metal1 to Metal4; 8 spare inverters and one revision cell wired in | sign-off frozen check, `make eco-masks` |
+| Metal-only ECO (release 1.3.1) | no cell added, removed or moved; TopVia1 and TopMetal1 unchanged | 0 cells added, removed, moved or resized, 19 nets routed again by sign-off's count (the ECO stage routes 20, on Metal1 to Metal4, one of them to the same shape), frozen 10 of 10 items; 8 spare inverters and one revision cell wired in | sign-off frozen check, `make eco-masks` |
 | Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, with G held after learning: **300 tones at AVG_COUP 13 met** (worst -22.8 dB in five minutes of service, hourly fit -21.5 dB at worst over three seeds), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); release 1.3.1 resets AVG_COUP to 13, and its stepped bring-up from 0x040 holds every tone at or below -15 dB from symbol 71 to 307 on, up to 0x100; not during learning, after a change of the coupling or of G (see Open) | fast model (run records [own_loop_long_service.rst](runs/own_loop_long_service.rst), [release_1_3.rst](runs/release_1_3.rst)); model tests |
 | Latency (latency_cycles) | 16 core cycles at most | 16 | bench run `workload` |
 | Throughput (solve_cycles) | one tone per 16 core cycles | 16.000 | bench run `workload` |
 | Utilization | 53% at the start | 52.94% at the floorplan (spares beside it), 59.8% routed | floorplan check, sign-off |
 | Outline | 1.25:1, wider than tall; die area goal 4,360,000 um2 | die 2,281.92 x 1,825.74 um, 1.2499:1, 4,166,216 um2, as release 1.2 | sign-off goal, floorplan check |
 | Static IR drop | 3% per rail at most | 0.10% (1.24 mV) on VDD, 0.09% (1.08 mV) on VSS, with ideal supplies at the TopMetal1 pins | sign-off |
-| DRC and LVS | no violation | 0 markers on the kit's main and extra rules (862 rules), LVS 10 of 10, on both layouts of the release run (density rules not run, SRAMs as black boxes); the DRC of the fixed ECO layout is open | sign-off |
-| Final netlist against the RTL | equal | rtl check 7 of 7 items, 648 of 29,927 compare points (672 for release 1.3.1) left to 64 random runs of 20,000 cycles with no difference; the equivalence checker proves both hand-off netlists equal to their RTL | sign-off, project equivalence proof |
+| DRC and LVS | no violation | 0 markers on the kit's main and extra rules (862 rules), LVS 10 of 10, on both layouts (density rules not run, SRAMs as black boxes) | sign-off |
+| Final netlist against the RTL | equal | rtl check 7 of 7 items, 429 of 29,927 compare points on each layout (648 and 672 in the release run of 7a40cea) left to 64 random runs of 20,000 cycles with no difference; the equivalence checker proves both hand-off netlists equal to their RTL | sign-off, project equivalence proof |
 | Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 98.9% branches (460 of 465), 30 of 30 and 20 of 20 mutants, on release 1.3's sources and on release 1.3.1's patched copy | sign-off |
 | Power | (recorded only); project goal 64.0 mW | 61.15 mW on the workload, typical corner, glitches not counted: clock 10.54, sequential 28.73, combinational 19.99, macro 1.89 mW (60.46 mW at release 1.2); the same to 0.01 mW for release 1.3.1 | sign-off |
 | Register clock gates | one per bank of 8 bits or more with one load condition | 176 gates, 6,051 of 9,186 flip-flops behind them | specification, Register clock gates |
@@ -59,23 +60,30 @@ floorplan and outline check with the spare and revision cells, the four-state ch
 proved equal to the RTL, the hand-off SDC timed alone against the sign-off's slacks, the crossing report, and the
 integration tables. Its final DEF is byte for byte the working build's.
 
-Release 1.3.1 is **not yet signed off**. In the same release run the sign-off command passed for `sfs_eco` (SIGNOFF
-PASS, 31 checks passed, frozen 10 of 10), but the project's scan check failed: chain 2 shifted inverted, because the
-ECO had moved a hold buffer that fed both the chain and the logic behind `u_regs.cfg_avg_coup[0]` onto the new
-inverter. The ECO stage now keeps the chain's hold buffers on the register's own Q and moves only their logic loads
-(commit 569ca2e); on the fixed layout the scan check passes through all eight chains. On the fixed layout a sign-off
-run of every check but drc, mutants, goals and record gave 28 passed and none failed (frozen 10 of 10, 0 cells added,
-removed, moved or resized, 19 nets rerouted), and the project's clock, scan, four-state, hand-off SDC, crossing and
-integration checks passed. Its full release run, drc included, and its release bars are open. The hand-off views in
-`handoff/` are the fixed layout's.
+Release 1.3.1 is commit 718e390: AVG_COUP resets to 13 and ID reads 0x53465303, made in metal alone on release 1.3's
+routed database. Its release run on a clean clone (`make signoff SIGNOFF_FLAGS=--record`, 40 minutes) rebuilt release
+1.3 and the ECO on it and gave **SIGNOFF PASS** for `sfs_eco` (31 checks passed, frozen 10 of 10 with 0 cells added,
+removed, moved or resized and 19 nets routed again; levels, faults and record do not apply) and **SIGNOFF PASS** for
+`sfs` (29 checks passed), and every project check passed on both layouts in the same run: the clock check at three
+corners, the scan shift through all eight chains (128 of 128 bits intact in each), the floorplan check, the four-state
+check on each level's sources, the hand-off views read back and proved equal to their RTL, the hand-off SDC, the
+crossing report and the integration tables. The sign-off's rebuilt check found the committed hand-off views equal to
+the run's, and the renewed `runs/signoff.csv` differs from the one of 7a40cea's run only in the ECO's power (61.1465 to
+61.1463 mW), reset recovery (0.066453 to 0.066441 ns) and wire length (4.82149e6 to 4.8215e6 um), the ECO being the
+fixed one.
 
-The release bars of release 1.3 (`signoff run signoff/sfs.toml --release`, own output folder, on the release run's
-build) gave SIGNOFF PASS (30 passed, record 17 of 17).
+The first release run of 1.3.1, on commit 7a40cea, had failed the project's scan check: chain 2 shifted inverted,
+because the ECO had moved a hold buffer that fed both the chain and the logic behind `u_regs.cfg_avg_coup[0]` onto the
+new inverter. The ECO stage now keeps the chain's hold buffers on the register's own Q and moves only their logic
+loads (commit 569ca2e).
+
+The release bars, each with its own output folder on the release run's build of 718e390, gave SIGNOFF PASS for
+`sfs_eco` (`signoff run signoff/sfs_eco.toml --release`, 32 passed, record 17 of 17) and for `sfs` (`signoff run
+signoff/sfs.toml --release`, 30 passed, record 17 of 17). Release 1.3's release bars on the build of
+7a40cea had given the same for `sfs` (30 passed, record 17 of 17).
 
 Open:
 
-- Release 1.3.1's release run on the fixed ECO layout, with its drc check, the renewed record of `sfs_eco` and its
-  release bars. The `sfs_eco` rows of `runs/signoff.csv` are those of the release run's ECO before the fix.
 - The loop gain in the repeater's own loop. When the transmit reference is the repeater's own output, the loop
   gain left after nulling does not depend on G but on the coupling average: about 1 / sqrt(2^(AVG_COUP + 1) - 1) rms
   per tone. No rule on G can hold it at a target, so the host holds G (GAIN_MIN = GAIN_MAX) and sets AVG_COUP long.
@@ -101,7 +109,9 @@ Open:
 - The port budgets leave the chip a narrow window at the fast corner in func mode: its register that drives
   `s_axi_aresetn` may be clocked at most 37 ps earlier than the block's reference register, before its own
   clock-to-output (integration notes, Views and constraints).
-- The rtl check's proof leaves 648 compare points of release 1.3's netlist (672 of release 1.3.1's) to random runs; the equivalence checker proves the hand-off netlists equal to the RTL in full.
+- The rtl check's proof leaves 429 of 29,927 compare points of each netlist to random runs in the release run of
+  718e390 (648 and 672 in that of 7a40cea); the equivalence checker proves the hand-off netlists equal to the RTL in
+  full.
 - Outside the solver, gates of banks with an asynchronous reset also open while the reset is asserted, so that the
   unit testbenches, which hold the reset from time zero, reset them.
 
@@ -135,7 +145,7 @@ empty or a link to an empty folder:
 
 `make signoff` builds release 1.3 to GDS and the ECO on it, writes the hand-off views of both and runs the sign-off
 command and the project's checks on both, side by side, each into its own log under `build/signoff/`. At commit
-7a40cea it rebuilds release 1.3 as signed off, and the ECO before its fix.
+718e390 it rebuilds both as signed off; at commit 7a40cea, release 1.3 as signed off and the ECO before its fix.
 
 ## Release 1.3
 
