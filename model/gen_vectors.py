@@ -320,8 +320,13 @@ def visible_slots():
     return max(0, math.ceil(solver.WT_VISIBLE / sfs_model.SLOT_CYCLES) - 1)
 
 
+# AVG_COUP of the cases written before its reset value became 13. They write it, so that their
+# vectors stay as they were and the bench keeps a short coupling average.
+SHORT_AVG_COUP = (sfs_model.ADDR_AVG_COUP, 4)
+
+
 def case_sustained():
-    run = Run("sustained", 101, [(sfs_model.ADDR_TONE_COUNT, 512)])
+    run = Run("sustained", 101, [(sfs_model.ADDR_TONE_COUNT, 512), SHORT_AVG_COUP])
     run.symbols(4, 512)
     return run, ["solve_cycles 16", "latency_cycles 16"]
 
@@ -342,14 +347,14 @@ def case_low_level():
 
 
 def case_strong_group():
-    run = Run("strong_group", 104, [(sfs_model.ADDR_TONE_COUNT, 64)], coupling_level=0.05)
+    run = Run("strong_group", 104, [(sfs_model.ADDR_TONE_COUNT, 64), SHORT_AVG_COUP], coupling_level=0.05)
     run.channel.scale_coupling(range(16, 24), 10.0 ** (25.0 / 20.0))
     run.symbols(6, 64)
     return run, []
 
 
 def case_startup():
-    run = Run("startup", 105, [(sfs_model.ADDR_TONE_COUNT, 32)])
+    run = Run("startup", 105, [(sfs_model.ADDR_TONE_COUNT, 32), SHORT_AVG_COUP])
     run.symbols(4, 32)
     run.symbols(1, 32, transmit=False)
     run.symbols(3, 32)
@@ -357,7 +362,7 @@ def case_startup():
 
 
 def case_silence():
-    run = Run("silence", 106, [(sfs_model.ADDR_TONE_COUNT, 16)])
+    run = Run("silence", 106, [(sfs_model.ADDR_TONE_COUNT, 16), SHORT_AVG_COUP])
     run.symbols(3, 16)
     run.symbols(6, 16, transmit=False)
     run.symbols(4, 16)
@@ -365,7 +370,7 @@ def case_silence():
 
 
 def case_repeat_lost():
-    run = Run("repeat_lost", 107, [(sfs_model.ADDR_TONE_COUNT, 32)])
+    run = Run("repeat_lost", 107, [(sfs_model.ADDR_TONE_COUNT, 32), SHORT_AVG_COUP])
     run.symbols(2, 32)
     # a repeated beat: tone 10 twice, which ends the symbol before the repeat
     run.symbol(range(0, 11))
@@ -380,7 +385,7 @@ def case_repeat_lost():
 
 def case_tones_1():
     # a write of 0 stores 1
-    run = Run("tones_1", 108, [(sfs_model.ADDR_TONE_COUNT, 0)])
+    run = Run("tones_1", 108, [(sfs_model.ADDR_TONE_COUNT, 0), SHORT_AVG_COUP])
     rng = np.random.default_rng(108)
     gap = visible_slots()
     for n in range(24):
@@ -390,7 +395,7 @@ def case_tones_1():
 
 def case_tones_512():
     # a write above 512 stores 512
-    run = Run("tones_512", 109, [(sfs_model.ADDR_TONE_COUNT, 1023)])
+    run = Run("tones_512", 109, [(sfs_model.ADDR_TONE_COUNT, 1023), SHORT_AVG_COUP])
     run.symbols(1, 512)
     run.symbol(range(24))
     return run, ["latency_cycles 16"]
@@ -398,7 +403,7 @@ def case_tones_512():
 
 def case_power_spread():
     writes = [(sfs_model.ADDR_TONE_COUNT, 64), (sfs_model.ADDR_GAIN_MIN, 0x100),
-              (sfs_model.ADDR_GAIN_MAX, 0x100)]
+              (sfs_model.ADDR_GAIN_MAX, 0x100), SHORT_AVG_COUP]
     run = Run("power_spread", 110, writes, spread_db=6.0, transmit_level=512.0)
     run.symbols(6, 64)
     return run, []
@@ -462,7 +467,7 @@ def case_v_scale(seed=316):
     # top bit of y2.I or y1.Q often at bit 11. The seed was searched for the most weight changes on
     # compared beats when that bit is ignored.
     writes = [(sfs_model.ADDR_TONE_COUNT, 32), (sfs_model.ADDR_GAIN_MIN, 0x100),
-              (sfs_model.ADDR_GAIN_MAX, 0x100)]
+              (sfs_model.ADDR_GAIN_MAX, 0x100), SHORT_AVG_COUP]
     run = Run("v_scale", seed, writes, transmit_level=1024.0, delay_spread_ns=2000.0,
               donor_level=dbfs(-80.0), noise_factors=(250.0, 1.0, 1.0, 250.0))
     run.channel.scale_antennas(range(0, 32, 2), (0.01, 0.01, 0.5, 2.0))

@@ -28,7 +28,7 @@ class Config:
     ctrl: int = 0
     tone_count: int = 300
     avg_cov: int = 4
-    avg_coup: int = 4
+    avg_coup: int = 13
     loading: int = 6
     gain_min: int = 0x010
     gain_max: int = 0x400

@@ -40,7 +40,7 @@ module sfs_ingress (
   // RESET VALUES
   localparam logic [9:0]  RESET_TONE_COUNT = 10'd300;
   localparam logic [3:0]  RESET_AVG_COV    = 4'd4;
-  localparam logic [3:0]  RESET_AVG_COUP   = 4'd4;
+  localparam logic [3:0]  RESET_AVG_COUP   = 4'd13;
   localparam logic [3:0]  RESET_LOADING    = 4'd6;
   localparam logic [11:0] RESET_GAIN_MIN   = 12'h010;
   localparam logic [11:0] RESET_GAIN_MAX   = 12'h400;

@@ -61,7 +61,7 @@ module sfs_regs #(
   localparam logic [5:0] IDX_SYMBOL_COUNT = 6'h0C;
 
   localparam logic [23:0] ID_UPPER = 24'h53_4653;
-  localparam logic [7:0]  REVISION = 8'h02;
+  localparam logic [7:0]  REVISION = 8'h03;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -69,7 +69,7 @@ module sfs_regs #(
   // RESET VALUES
   localparam logic [9:0]  RESET_TONE_COUNT = 10'd300;
   localparam logic [3:0]  RESET_AVG_COV    = 4'd4;
-  localparam logic [3:0]  RESET_AVG_COUP   = 4'd4;
+  localparam logic [3:0]  RESET_AVG_COUP   = 4'd13;
   localparam logic [3:0]  RESET_LOADING    = 4'd6;
   localparam logic [11:0] RESET_GAIN_MIN   = 12'h010;
   localparam logic [11:0] RESET_GAIN_MAX   = 12'h400;

@@ -179,6 +179,10 @@ def test_bench_vectors_are_current(name):
         expect = handle.read().split()
     with open(os.path.join(folder, "gain.hex")) as handle:
         gains = handle.read().split()
+    with open(os.path.join(folder, "cfg.hex")) as handle:
+        writes = handle.read().split()
+    assert writes == ([f"{addr:02x}{data:08x}" for addr, data in run.writes]
+                      + [f"{beat:04x}{addr:02x}{data:08x}" for beat, addr, data in run.later_writes])
     assert beats == [f"{pack_beat(gap, tone, x, s):036x}" for gap, tone, x, s, h, result in run.records]
     assert len(expect) == len(run.records)
     for line, record in zip(expect, run.records):
@@ -187,6 +191,11 @@ def test_bench_vectors_are_current(name):
         assert (word >> 44, (word >> 32) & 0x1FF) == (int(result.unsure), result.tone)
         assert (word & 0xFFFF, (word >> 16) & 0xFFFF) == (result.y[0] & 0xFFFF, result.y[1] & 0xFFFF)
     assert gains == [f"{end.gain:03x}" for end in run.block.symbol_ends]
+
+
+def test_register_reset_values():
+    assert sfs_model.Config() == sfs_model.Config(ctrl=0, tone_count=300, avg_cov=4, avg_coup=13, loading=6,
+                                                  gain_min=0x010, gain_max=0x400, gain_step=0x010)
 
 
 def test_register_clamp_on_whole_word():

@@ -176,6 +176,9 @@ module sfs_freeze_tb;
     #1;
     s_axi_aresetn = 1'b1;
     axi_write(8'h08, 32'd2);
+    // At the reset AVG_COUP of 13 one beat leaves sigma_t^2 below the solver's floor, so no weights
+    // would be written. AVG_COUP 4 lets every tone be solved after its first beat.
+    axi_write(8'h10, 32'd4);
 
     // TRAFFIC
     // The gap inside each symbol moves the last beat against the start grid

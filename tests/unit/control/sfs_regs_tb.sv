@@ -8,7 +8,7 @@ module sfs_regs_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = 32'h5346_5302;
+  localparam logic [31:0] ID_VALUE = 32'h5346_5303;
   localparam int AVG_COUP_MAX = 13;
 
   logic        clk_half = 1'b0;
@@ -74,7 +74,7 @@ module sfs_regs_tb;
       0: return ID_VALUE;
       2: return 32'd300;
       3: return 32'd4;
-      4: return 32'd4;
+      4: return 32'd13;
       5: return 32'd6;
       6: return 32'h010;
       7: return 32'h400;
