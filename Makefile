@@ -4,6 +4,13 @@ TOP := sfs
 THREADS := 4
 BUILD_DIR := build
 
+# SPEED GRADES
+# One layout serves both grades: it is synthesized and laid out against the faster one, and signed off at
+# each. The func SDC takes the grade from SFS_GRADE.
+LAYOUT_GRADE := 133
+GRADES := 120 133
+export SFS_GRADE ?= $(LAYOUT_GRADE)
+
 # SOURCES AND CONSTRAINTS
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null)
@@ -81,7 +88,7 @@ synth: $(SYNTH_NETLIST)
 
 # Synthesis runs again when the content of its inputs or a setting changes, whatever the file dates say.
 SYNTH_INPUTS := $(SYNTH_DIR)/synth.inputs
-SYNTH_SETTINGS := TOP RESET_PORTS SYNTH_UNITS SYNTH_KEEP_CELLS SYNTH_DONT_USE SYNTH_TOOL SYNTH_FLAGS
+SYNTH_SETTINGS := TOP LAYOUT_GRADE RESET_PORTS SYNTH_UNITS SYNTH_KEEP_CELLS SYNTH_DONT_USE SYNTH_TOOL SYNTH_FLAGS
 $(SYNTH_INPUTS): always
 	@mkdir -p $(@D)
 	@{ $(foreach name,$(SYNTH_SETTINGS),echo '$(name)=$($(name))';) \

@@ -1,5 +1,25 @@
+# SPEED GRADE
+# One layout serves two grades of the chip: clk_core at 120 MHz (grade 120) and at 133.33 MHz (grade 133).
+# The grade comes from the sign-off configuration's mode, or from the environment in the flow's and the
+# checks' sessions. Everything but the periods and the two budgets derived from the core period below is
+# kept in nanoseconds at both grades.
+if {[info exists ::SFS_GRADE]} {
+    set sfs_grade $::SFS_GRADE
+} elseif {[info exists ::env(SFS_GRADE)]} {
+    set sfs_grade $::env(SFS_GRADE)
+} else {
+    error "SFS_GRADE is not set: give 120 or 133"
+}
+switch -- $sfs_grade {
+    120 { set core_period 8.333 }
+    133 { set core_period 7.5 }
+    default { error "SFS_GRADE is $sfs_grade: give 120 or 133" }
+}
+# Half a core period: 4.0 ns at grade 120 (4.1665, rounded down as before) and 3.75 ns at grade 133.
+set half_core [expr {$sfs_grade == 120 ? 4.0 : 3.75}]
+
 # CLOCKS
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_half and clk_qtr are the outputs of the sfs_clkgen clock gates. The gate cell has no arc from its
 # enable to its output, so their latency follows the clock path through the mux and the gate alone.
@@ -72,13 +92,14 @@ set_false_path -hold -from [get_ports s_axi_aresetn] -to [get_cells u_clkgen.u_s
 
 # CLOCK AND CONTROL
 # sync_in is launched by a clk_core register of the chip and captured by an ordinary clk_core register
-# at the next rising edge. Half the period is left to the chip's wiring.
+# at the next rising edge. 4.0 ns are left to the chip's wiring at both grades, since the wiring does not
+# shrink with the period.
 set_input_delay {*}$core_arrival -max 4.0 [get_ports sync_in]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports sync_in]
 
 # rst_n is asserted asynchronously and released through the reset synchronizers, so no clock edge
 # applies to it. Half a core period keeps its assertion at every synchronizer within one core cycle.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 4.0
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $half_core
 # The synchronizers take up the release, so no hold check applies to rst_n.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -87,7 +108,7 @@ set_false_path -hold -from [get_ports rst_n]
 # each chain, so they keep half a core period each way and every port stays timed in both modes.
 set scan_inputs [get_ports scan_in[*]]
 set scan_outputs [get_ports scan_out[*]]
-set_input_delay {*}$core_arrival -max 4.0 $scan_inputs
+set_input_delay {*}$core_arrival -max $half_core $scan_inputs
 set_input_delay {*}$core_arrival -min 0.0 $scan_inputs
-set_output_delay {*}$core_arrival -max 4.0 $scan_outputs
+set_output_delay {*}$core_arrival -max $half_core $scan_outputs
 set_output_delay {*}$core_arrival -min 0.0 $scan_outputs

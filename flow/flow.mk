@@ -6,6 +6,8 @@ export REPORTS_DIR ?= $(RESULTS_DIR)/reports
 export LOG_DIR ?= $(RESULTS_DIR)/logs
 export SYNTH_NETLIST
 export SDC_FILE = $(FUNC_SDC)
+# The layout is built against one speed grade of the func SDC, whatever grade the checks time.
+LAYOUT_GRADE ?= 133
 export PYTHON ?= python3
 # The GDS merge needs a Python with the klayout module.
 export PYTHON_EXE ?= python3
@@ -35,7 +37,7 @@ FORCE:
 # .inputs file holds their sums and is rewritten only when these differ, so its date tells make.
 FLOW_COMMON = flow/load.tcl flow/design.tcl $(SDC_FILE) $(SET_RC_TCL) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
               $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(PNR_SETTINGS)
-SETTINGS_COMMON = CORNERS DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR PNR_SETTINGS \
+SETTINGS_COMMON = LAYOUT_GRADE CORNERS DONT_USE_CELLS NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR PNR_SETTINGS \
                   TIE_REACH TIE_FANOUT REVISION_CELLS
 
 floorplan_FILES = $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/floorplan.py $(PDN_TCL)
@@ -82,7 +84,7 @@ define run_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	@echo "$(1): $(PNR) flow/$(1).tcl > $(LOG_DIR)/$(2).log"
 	@start=$$(date +%s); \
-	if $(PNR) flow/$(1).tcl > $(LOG_DIR)/$(2).log 2>&1; then \
+	if SFS_GRADE=$(LAYOUT_GRADE) $(PNR) flow/$(1).tcl > $(LOG_DIR)/$(2).log 2>&1; then \
 	    echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/$(2).time; \
 	else \
 	    tail -30 $(LOG_DIR)/$(2).log; echo "$(1) failed, see $(LOG_DIR)/$(2).log"; exit 1; \

@@ -34,7 +34,7 @@ $(ECO_RESULTS)/8_metal_eco.odb: $(ECO_RESULTS)/metal_eco.inputs
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	@echo "metal_eco: $(PNR) flow/metal_eco.tcl > $(ECO_LOGS)/8_metal_eco.log"
 	@start=$$(date +%s); \
-	if env RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_LOGS) \
+	if env SFS_GRADE=$(LAYOUT_GRADE) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_LOGS) \
 	    ECO_BASE_DB=$(RESULTS_DIR)/7_eco.odb ECO_BASE_SPEF=$(RESULTS_DIR)/7_eco.spef ECO_EDITS=$(ECO_DIR)/metal_edits.txt \
 	    $(PNR) flow/metal_eco.tcl > $(ECO_LOGS)/8_metal_eco.log 2>&1; then \
 	    echo "metal_eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_REPORTS)/8_metal_eco.time; \

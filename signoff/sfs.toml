@@ -10,9 +10,12 @@ synth = "build/synth/sfs_synth.v"
 def = "build/sfs/final/sfs_final.def"
 gds = "build/sfs/final/sfs_final.gds"
 
+# The func SDC serves both speed grades; the grade is a variable of the mode (signoff/sfs_133.toml
+# signs off the same layout at 133.33 MHz).
 [[mode]]
 name = "func"
 sdc = ["constraints/sfs_func.sdc"]
+vars = { SFS_GRADE = "120" }
 
 [[mode]]
 name = "shift"
