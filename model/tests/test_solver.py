@@ -256,3 +256,29 @@ def test_schedule_rtl_is_generated(mults, tmp_path):
     solver.write_rtl(mults, str(written))
     with open(committed) as handle:
         assert handle.read() == written.read_text(), f"{committed} differs from write_rtl({mults})"
+
+
+# WEIGHT VISIBILITY AGAINST THE LOCKED VECTORS
+# The tones_1 and repeat_lost vectors put two beats of one tone 160 core cycles apart, so the solver's
+# weights must be written within 160 cycles of C0 or the second beat reads older weights than the
+# expected values assume. At most 5 cycles may be added to the output chain.
+LOCKED_BEAT_SPACING = 160
+
+
+def check_wt_visible_within_spacing():
+    from model import gen_vectors, sfs_model
+    visible = solver.wt_visible(7)
+    slots = max(0, math.ceil(visible / sfs_model.SLOT_CYCLES) - 1)
+    assert visible <= LOCKED_BEAT_SPACING, f"weights visible {visible} cycles after C0"
+    assert (slots + 1) * sfs_model.SLOT_CYCLES == LOCKED_BEAT_SPACING
+    assert gen_vectors.visible_slots() == slots
+
+
+def test_wt_visible_within_locked_beat_spacing():
+    check_wt_visible_within_spacing()
+
+
+def test_wt_visible_check_fails_on_a_sixth_added_cycle(monkeypatch):
+    monkeypatch.setattr(solver, "OUTPUT_DELAY", solver.OUTPUT_DELAY + 6)
+    with pytest.raises(AssertionError, match="weights visible 161 cycles"):
+        check_wt_visible_within_spacing()
