@@ -313,6 +313,20 @@ the abstract obstructs every layer up to TopMetal1 over the whole outline,
 including the area around the pins.
 
 
+Outline and pins against release 1.3
+====================================
+
+We keep release 1.3's abstract as the reference for the releases after it,
+and ``make outline-compare`` sets the outline of a new layout and the edge,
+layer, position and order along the edge of every pin against it. The check
+fails on a difference that is not recorded below and on a recorded one that it
+does not find. A row names the item as ``outline``, ``pin NAME`` or
+``order EDGE``, gives both values as the check prints them and says why they
+differ.
+
+No difference is recorded.
+
+
 Spare cells and revision field
 ==============================
 
