@@ -83,6 +83,16 @@ repair_timing -setup -sequence $::env(ROUTED_SETUP_MOVES)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 keep_port_buffers
 pad_port_hold $::env(PORT_HOLD_PORTS)
+# The reset's clear of the phase synchronizer has 0.7 ns inside the block, and its delay cell takes
+# 0.33 ns of them, so the port buffer and repair tree ahead of it must stay fast. Setup repair runs
+# again with the port delay cells kept.
+set port_hold_cells [get_cells *_hold*]
+set_dont_touch $port_hold_cells
+repair_timing -setup -sequence $::env(ROUTED_SETUP_MOVES)
+unset_dont_touch $port_hold_cells
+# A buffer that the repair put between the port buffer and the reset's delay cell is taken out of
+# that branch, whose gate then reads the port buffer's output itself.
+port_branch_from_buffer s_axi_aresetn s_axi_aresetn_hold*
 # The delay cells that hold repair puts before the SRAM inputs have slow edges; the SRAM's own slew
 # limit there is 0.6 ns.
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)

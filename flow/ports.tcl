@@ -157,3 +157,61 @@ proc pad_port_hold {entries} {
         puts "port hold: [llength $groups] delay cells before $count loads of $name"
     }
 }
+
+# PORT BRANCH
+# The gate in front of the delay cell named by the pattern reads the port buffer's output, not a buffer
+# of a repair tree behind it.
+proc port_branch_from_buffer {port pattern} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port] getNet]
+    set port_buffer ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    if {$port_buffer eq ""} {
+        error "port $port has no buffer"
+    }
+    set buffer_net [[$port_buffer findITerm X] getNet]
+    set cells [get_cells $pattern]
+    if {[llength $cells] != 1} {
+        error "[llength $cells] delay cells match $pattern"
+    }
+    set delay_cell [$block findInst [get_full_name [lindex $cells 0]]]
+    set gate [[[$delay_cell findITerm A] getNet] getFirstOutput]
+    if {$gate eq "NULL"} {
+        error "the delay cell [$delay_cell getName] has no driver"
+    }
+    set gate [$gate getInst]
+    foreach input [$gate getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver [$driver getInst]
+        if {[regexp {_buf_} [[$driver getMaster] getName]] && $driver ne $port_buffer &&
+            [[[$driver findITerm A] getNet] getName] eq [$buffer_net getName]} {
+            $input disconnect
+            $input connect $buffer_net
+            puts "port branch: [$gate getName] reads [$buffer_net getName] in place of [$driver getName]"
+            break
+        }
+    }
+
+    # The chip's hold on the port counts on this branch's delay at the fast corner, and the clear's
+    # recovery at the slow corner has about twice as much to spare. The gates on either side of the
+    # delay cell take their smallest size, which adds about 25 ps at fast and 50 ps at slow.
+    set sink [[[$delay_cell findITerm X] getNet] getITerms]
+    foreach inst [list $gate {*}[lmap iterm $sink {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]] {
+        set master [[$inst getMaster] getName]
+        set smallest [regsub {_[0-9]+$} $master _1]
+        if {$smallest ne $master && [[ord::get_db] findMaster $smallest] ne "NULL"} {
+            replace_cell [$inst getName] $smallest
+            puts "port branch: [$inst getName] from $master to $smallest"
+        }
+    }
+}
