@@ -795,6 +795,129 @@ their wires and are routed again, on Metal1 to Metal4, and TopVia1 and
 TopMetal1 keep every shape.
 
 
+Speed grades
+============
+
+Release 1.4 is one layout that serves two speed grades of the chip. It is
+synthesized and laid out against the faster grade and signed off at both, as
+``sfs`` at 120 MHz against the specification's limits and as ``sfs_133`` at
+133.33 MHz against the speed grade's limits. The two differ in the three
+periods alone.
+
+=======================================  ====================  ====================
+Item                                     Grade 120             Grade 133
+=======================================  ====================  ====================
+clk_core, clk_half, clk_qtr              8.333, 16.666,        7.5, 15.0, 30.0 ns
+                                         33.332 ns
+Setup uncertainty                        0.25, 0.5, 1.0 ns     the same
+Ingress and egress budgets (clk_qtr)     15.0, 14.0 ns         the same
+Register port budgets (clk_half)         9.0, 8.0 ns           the same
+``sync_in`` budget                       4.0 ns                4.0 ns
+Clear of the phase synchronizer          12.0 ns               12.0 ns
+``rst_n`` bound                          4.0 ns                3.75 ns
+Scan pins in func mode                   4.0 ns                3.75 ns
+Insertion cap, skew limit (goal)         2.7 ns, 0.6 ns        the same
+                                         (0.54 ns)
+=======================================  ====================  ====================
+
+The func SDC takes the grade from the variable ``SFS_GRADE`` (120 or 133), which
+each sign-off configuration sets for its func mode and the layout's stages set
+to 133. The shift SDC does not depend on the grade.
+
+Budgets
+-------
+
+The chip's wiring, the neighbours' clock-to-output and the tree's jitter do not
+shrink with the period, so the port budgets and the uncertainty stay in
+nanoseconds. ``sync_in`` keeps 4.0 ns of chip wiring. The clear of the phase
+synchronizer by ``s_axi_aresetn`` keeps the 9 ns port budget plus 3 ns inside the
+block, 12 ns in all.
+
+Two bounds were set as half a core period and are derived again:
+
+- ``rst_n`` is bounded at half a core period, 3.75 ns at grade 133, so that its
+  assertion reaches every synchronizer within one core cycle.
+- In func mode the scan pins keep half a core period each way, 3.75 ns at
+  grade 133. The chip leaves them idle in func mode, and the shift budgets of
+  10 ns at scan_clk are unchanged.
+
+The clear of the phase synchronizer is the tightest of these at both grades.
+Its budget counts from the mean clk_half arrival at the registers, about
+2.1 ns at slow, so about 0.9 ns are left inside the block, and the flop's
+recovery takes 0.21 ns of them. The branch also carries the delay cell that
+gives the chip its hold on the port at fast (0.33 ns at slow). The ECO stage
+therefore takes this branch straight from the port buffer and gives its two
+gates their smallest size, which leaves a few tens of picoseconds both ways
+(run record Release 1.4).
+
+Cycle counts
+------------
+
+The locked testbench fixes more than latency and rate. It holds the egress
+load at 12 cycles after C0 (LOAD_EDGE), the gain output exactly 68 cycles
+after a symbol's last beat (GAIN_DELAY) and the weight visibility WT_VISIBLE
+within the 160 cycles by which the ``tones_1`` and ``repeat_lost`` vectors
+space two beats of one tone. WT_VISIBLE is 155 at SOLVER_MULTS 7, so the
+solver's output chain could take at most 5 more cycles. The model test
+``test_wt_visible_within_locked_beat_spacing`` holds ``wt_visible()`` within
+160 and fails with a sixth cycle added.
+
+The covariance read-modify-write loop reads at C1 and writes at C16 on
+single-port macros, and the next beat reads at C17. A stage added to that loop
+would collide with the next read on every beat, so its blend and field paths
+must close within their steps.
+
+Timing at 7.5 ns
+----------------
+
+Release 1.3.1's layout meets 120 MHz with +0.632 ns of setup slack. The same
+sources laid out as before and timed at 7.5 ns missed by up to 0.408 ns, in
+the solver's operand select, its reciprocal, its multipliers and
+accumulators, the combiner's multipliers and the covariance blend. Synthesis
+and layout against 7.5 ns closed every one of these classes with the RTL
+unchanged (run record Release 1.4, worst paths by class), so release 1.4 keeps
+release 1.3.1's RTL, every cycle count and the covariance loop as they are.
+The solver needs no added cycle and WT_VISIBLE stays 155.
+
+The SRAMs bound the grade. Every read goes straight into a flop beside the
+macro (section SRAM timing), and the clock tree takes the SRAM clock pins
+ahead of the register leaves.
+
+=============================================================  ==========
+Item                                                           ns
+=============================================================  ==========
+Period                                                         7.5
+SRAM clock taken early                                         +0.30
+Clock-to-output at slow, derated                               -6.82
+Setup uncertainty                                              -0.25
+Capture flop setup at slow                                     -0.20
+Derate of the unshared clock path and DOUT wire (estimate)     -0.15
+Slack                                                          0.38
+=============================================================  ==========
+
+The lead is set within the skew goal. Skew over every sink is the lead plus
+the spread of the register leaves above their mean, which was about 0.18 ns
+in release 1.3, so a lead of at most 0.36 ns keeps the goal of 0.54 ns. The
+read needs no lead to meet 7.5 ns on paper, and the lead of about 0.3 ns that
+the tree gives is kept as margin for the capture flop's distance from the
+macro.
+
+Area
+----
+
+The synthesis at 7.5 ns comes first. It gives 56,232 cells and 897,631 um2,
+3,971 um2 above release 1.3's 893,660 um2, within the floorplan check's band of
+53 +- 0.5% (about 22,000 um2). Release 1.3's outline, pins and grid are
+therefore kept, and no difference is recorded against release 1.3's abstract
+(integration notes, section Outline and pins against release 1.3).
+
+The goals of both grades are set from the first layout of this synthesis,
+before the release run. At grade 120 the goals of release 1.2 hold (64.0 mW
+and 57,300 synthesized cells, with 4.6% and 1.9% of room). At grade 133 the
+power goal follows the workload at 7.5 ns (section Speed grades, run record
+Release 1.4).
+
+
 Verification
 ============
 

@@ -81,7 +81,9 @@ reason = "the phase counter's reset, released through a two-stage synchronizer o
 
 # Goals of release 1.2, set from the first layout with register clock gates (168 gates, run record
 # Release 1.2): 60.86 mW on the workload at typical and 56,142 synthesized cells, with about 5% room
-# on power and 2% on cells. The same RTL without the gates drew 88.17 mW from 69,030 cells.
+# on power and 2% on cells. The same RTL without the gates drew 88.17 mW from 69,030 cells. Release
+# 1.4's layout, built against 7.5 ns, draws 61.20 mW from 56,224 synthesized cells at this grade, so
+# both goals stand with 4.6% and 1.9% of room.
 [[goal]]
 figure = "power_mw"
 max = 64.0

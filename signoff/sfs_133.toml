@@ -81,13 +81,17 @@ reason = "the phase counter's reset, released through a two-stage synchronizer o
 # The hand-off views kept in the repository are release 1.3.1's, from the ECO's layout, and
 # signoff/sfs_eco.toml compares them.
 
-# Goals of release 1.2, set from the first layout with register clock gates (168 gates, run record
-# Release 1.2): 60.86 mW on the workload at typical and 56,142 synthesized cells, with about 5% room
-# on power and 2% on cells. The same RTL without the gates drew 88.17 mW from 69,030 cells.
+# Goals of this grade, set from the first layout of the 7.5 ns synthesis (run record Release 1.4):
+# 67.98 mW on the workload at 7.5 ns and typical, and 56,224 synthesized cells, with 5.2% room on
+# power and 1.9% on cells. At grade 120 the same layout draws 61.20 mW against release 1.2's 64.0 mW.
 [[goal]]
 figure = "power_mw"
-max = 64.0
+max = 71.5
 
 [[goal]]
 figure = "synth_cells"
 max = 57300
+
+# The workload runs clk_core at this grade's period.
+[power]
+workload = "test=workload,case=sustained +period_ns=7.5"
