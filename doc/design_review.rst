@@ -560,3 +560,86 @@ and the plan was fixed for each.
      - minor
      - The model file gains the tie-high and tie-low cells.
      - ``make test`` (bench in both simulators, four-state check)
+
+
+Review of the plan for the 133 MHz speed grade (release 1.4)
+============================================================
+
+Two reviewers read the requirements, the plan for release 1.4, the proposed
+limits of the faster grade and the design as it stood, looking for faults
+across the speed grade. Seven faults were shown, and the plan and the limits
+were fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - The covariance read-modify-write loop has no spare step. One more stage
+       puts the write on the next beat's read cycle, so the slot grows to 20
+       cycles and 512 tones need 76.8 us against the 71.4 us symbol at
+       133.33 MHz.
+     - serious
+     - No stage in that loop. The blend and field paths close within their
+       steps. Layout against 7.5 ns closed them with the RTL unchanged.
+     - class "covariance blend and field" at 7.5 ns in the run record
+       Release 1.4, and the workload's solve_cycles figure in the bench
+   * - R26
+     - The locked bench fixes LOAD_EDGE 12, GAIN_DELAY 68 and spaces two beats
+       of one tone by 160 cycles against WT_VISIBLE 155. A deeper multiplier
+       or reciprocal would make later beats read older weights.
+     - serious
+     - Those counts are targets beside latency and rate. Solver paths close
+       within their stages or with at most 5 added cycles, checked with
+       ``wt_visible()`` first. None was added.
+     - the locked bench at both grades, model test
+       ``test_wt_visible_within_locked_beat_spacing`` (fails with a sixth
+       cycle)
+   * - R27
+     - The proposed limits scaled the port budgets and the uncertainty with
+       the period, giving away 1.5 and 0.9 ns of outside delay and 25 ps of
+       jitter that does not shrink.
+     - serious
+     - The grade's limits differ in the three periods alone. ``sync_in`` keeps
+       4.0 ns and the reset clear 12 ns. Only the ``rst_n`` bound and the scan
+       pins' func budgets follow the period (specification, section Speed
+       grades).
+     - the lock check, ``signoff validate`` and the sign-off of ``sfs_133``
+   * - R28
+     - The same outline cannot hold 53% once a register on R's 256 bits and a
+       deeper multiplier go in (53.8%), and the 120 MHz goals would have
+       little room.
+     - serious
+     - Synthesis at 7.5 ns first. The outline is kept only inside the band,
+       no logic fills a die, and both grades' goals are set from that
+       synthesis with the room stated.
+     - floorplan check and the die-area goal
+   * - R29
+     - The promised outline is not in the lock, whose die-area goal allows
+       4,360,000 um2.
+     - moderate
+     - The integration check compares the outline and pins with release 1.3's
+       abstract and fails on a difference that the integration notes do not
+       record.
+     - ``make outline-compare`` at both grades, and its cases in
+       ``tests/cases/outline`` (a moved pin among them)
+   * - R30
+     - The qtr-to-core crossings (610 endpoints at +0.94 ns in release 1.2)
+       fall to about +0.1 ns at 7.5 ns and must stay single-stage.
+     - moderate
+     - They are named among the paths to close. Placement against 7.5 ns
+       left them +0.626 ns at slow on the first layout of the grade, so their
+       capture flops needed no placement or clock change.
+     - the crossing report at both grades
+   * - R31
+     - The next metal-only ECO would be signed off at 120 MHz alone.
+     - moderate
+     - Release 1.4 supersedes release 1.3.1 as the one layout of both grades,
+       with the same ID. The next ECO starts from its database and is signed
+       off at both grades.
+     - the next ECO, nothing in release 1.4
