@@ -1,7 +1,9 @@
 # HAND-OFF CONSTRAINTS
 # The project SDCs take their port budgets from the sign-off's helper, which a chip team does not have.
-# Each mode's SDC is evaluated on the routed database, one corner a session, and written out plain.
-HANDOFF_SDC_WORK = $(HANDOFF_WORK)/sdc
+# Each mode's SDC is evaluated on the routed database, one corner a session, and written out plain, at
+# the speed grade in SFS_GRADE into that grade's folder.
+HANDOFF_SDC_WORK = $(HANDOFF_GRADE_WORK)/sdc
+HANDOFF_SDC_TCL ?= tclsh
 HANDOFF_SDC_MODES = func shift
 HANDOFF_SDC_func = $(FUNC_SDC)
 HANDOFF_SDC_shift = $(SHIFT_SDC)
@@ -76,14 +78,19 @@ done
 endef
 
 # SDC
+# The generator reads the project SDC with the grade's values written in (flow/handoff_grade.tcl). The
+# written SDC's first line then names the project SDC, and the grade where the SDC has one.
 handoff-sdc:
 	$(handoff_sdc_inputs)
 	$(handoff_sdc_arrival_spef)
-	@rm -rf $(HANDOFF_SDC_WORK)/arrivals $(HANDOFF_SDC_MODES:%=$(HANDOFF_DIR)/sfs_%.sdc)
-	@mkdir -p $(HANDOFF_SDC_WORK)/arrivals $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_SDC_WORK)/arrivals $(HANDOFF_SDC_WORK)/graded $(HANDOFF_SDC_MODES:%=$(HANDOFF_GRADE_DIR)/sfs_%.sdc)
+	@mkdir -p $(HANDOFF_SDC_WORK)/arrivals $(HANDOFF_SDC_WORK)/graded $(HANDOFF_GRADE_DIR)
 	@start=$$(date +%s); \
 	for pair in $(foreach mode,$(HANDOFF_SDC_MODES),$(mode):$(HANDOFF_SDC_$(mode))); do \
-	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
+	    mode=$${pair%%:*}; project=$${pair#*:}; sdc=$(HANDOFF_SDC_WORK)/graded/sfs_$$mode.sdc; \
+	    written=$(HANDOFF_GRADE_DIR)/sfs_$$mode.sdc; \
+	    $(call handoff_sdc_step,graded/$$mode,env SFS_GRADE=$(SFS_GRADE) HANDOFF_SDC=$$project HANDOFF_GRADED_SDC=$$sdc \
+	        $(HANDOFF_SDC_TCL) flow/handoff_grade.tcl) || exit 1; \
 	    for corner in $(HANDOFF_SDC_CORNERS); do \
 	        $(handoff_sdc_corner_libs); \
 	        $(call handoff_sdc_step,arrivals/$${mode}_$${corner},env $(HANDOFF_ENV) HANDOFF_CORNER=$$corner \
@@ -91,12 +98,16 @@ handoff-sdc:
 	            HANDOFF_ARRIVALS=$(HANDOFF_SDC_WORK)/arrivals/$${mode}_$${corner}.tsv $(PNR) flow/handoff_sdc.tcl) \
 	            || exit 1; \
 	    done; \
-	    python3 scripts/handoff_sdc.py --sdc $$sdc -o $(HANDOFF_DIR)/sfs_$$mode.sdc \
+	    python3 scripts/handoff_sdc.py --sdc $$sdc -o $$written \
 	        --arrivals $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_WORK)/arrivals/$${mode}_$(corner).tsv) \
 	        || exit 1; \
-	    grep '^#   ' $(HANDOFF_DIR)/sfs_$$mode.sdc; \
+	    source=$$project; cmp -s $$project $$sdc || source="$$project at speed grade $(SFS_GRADE)"; \
+	    sed -i "1s| from $$sdc | from $$source |" $$written; \
+	    head -1 $$written | grep -q -F " from $$source " \
+	        || { echo "$$written does not begin with the generator's line"; exit 1; }; \
+	    grep '^#   ' $$written; \
 	done; \
-	echo "handoff-sdc: $$(( $$(date +%s) - start )) s, $(HANDOFF_DIR)/sfs_func.sdc and sfs_shift.sdc"
+	echo "handoff-sdc: $$(( $$(date +%s) - start )) s, $(HANDOFF_GRADE_DIR)/sfs_func.sdc and sfs_shift.sdc"
 
 # CHECK
 # Each mode and corner is timed in a session of its own on the final netlist, with the hand-off SDC
@@ -106,7 +117,8 @@ handoff-sdc-check:
 	$(handoff_sdc_signoff_spef)
 	@test -f $(HANDOFF_SDC_REPORT) || { echo "$(HANDOFF_SDC_REPORT) is missing: run make signoff"; exit 1; }
 	@for mode in $(HANDOFF_SDC_MODES); do \
-	    test -f $(HANDOFF_DIR)/sfs_$$mode.sdc || { echo "$(HANDOFF_DIR)/sfs_$$mode.sdc is missing: run make handoff-sdc"; exit 1; }; \
+	    test -f $(HANDOFF_GRADE_DIR)/sfs_$$mode.sdc \
+	        || { echo "$(HANDOFF_GRADE_DIR)/sfs_$$mode.sdc is missing: run make handoff-sdc"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF_SDC_WORK)/slack && mkdir -p $(HANDOFF_SDC_WORK)/slack
 	@start=$$(date +%s); \
@@ -114,26 +126,27 @@ handoff-sdc-check:
 	    for corner in $(HANDOFF_SDC_CORNERS); do \
 	        $(handoff_sdc_corner_libs); \
 	        $(call handoff_sdc_step,slack/$${mode}_$${corner},$(call handoff_sdc_timing,$$mode,$$corner,\
-	            $(HANDOFF_DIR)/sfs_$$mode.sdc,$(HANDOFF_SDC_WORK)/slack/$${mode}_$${corner}.tsv)); \
+	            $(HANDOFF_GRADE_DIR)/sfs_$$mode.sdc,$(HANDOFF_SDC_WORK)/slack/$${mode}_$${corner}.tsv)); \
 	    done; \
 	done; \
-	$(HANDOFF_SDC_COMPARE) $(foreach mode,$(HANDOFF_SDC_MODES),--sdc $(mode)=$(HANDOFF_DIR)/sfs_$(mode).sdc) \
+	$(HANDOFF_SDC_COMPARE) $(foreach mode,$(HANDOFF_SDC_MODES),--sdc $(mode)=$(HANDOFF_GRADE_DIR)/sfs_$(mode).sdc) \
 	    --corners $(HANDOFF_SDC_CORNERS) --table $(HANDOFF_SDC_WORK)/comparison.txt \
 	    --slack $$(ls $(HANDOFF_SDC_WORK)/slack/*.tsv 2>/dev/null); \
-	status=$$?; echo "handoff-sdc-check: $$(( $$(date +%s) - start )) s, $(HANDOFF_SDC_WORK)/comparison.txt"; exit $$status
+	status=$$?; echo "handoff-sdc-check at grade $(SFS_GRADE): $$(( $$(date +%s) - start )) s, $(HANDOFF_SDC_WORK)/comparison.txt"; \
+	exit $$status
 
 # BAD CASES
 # An .sdc case adds lines to the func hand-off SDC, which is then timed at the slow corner. A .txt case
 # edits the slack tables of the last check. Each must fail the comparison on the item that it expects.
 handoff-sdc-cases:
 	@test -n "$(wildcard $(HANDOFF_SDC_CASES)/*)" || { echo "no cases in $(HANDOFF_SDC_CASES)"; exit 1; }
-	@test -f $(HANDOFF_DIR)/sfs_func.sdc || { echo "run make handoff-sdc first"; exit 1; }
+	@test -f $(HANDOFF_GRADE_DIR)/sfs_func.sdc || { echo "run make handoff-sdc first"; exit 1; }
 	@ls $(HANDOFF_SDC_WORK)/slack/*.tsv > /dev/null 2>&1 || { echo "run make handoff-sdc-check first"; exit 1; }
 	@rm -rf $(HANDOFF_SDC_WORK)/cases && mkdir -p $(HANDOFF_SDC_WORK)/cases
 	@passed=0; \
 	for case in $(wildcard $(HANDOFF_SDC_CASES)/*.sdc); do \
 	    name=$$(basename $$case .sdc); corner=$(firstword $(HANDOFF_SDC_CORNERS)); \
-	    cat $(HANDOFF_DIR)/sfs_func.sdc $$case > $(HANDOFF_SDC_WORK)/cases/$$name.sdc; \
+	    cat $(HANDOFF_GRADE_DIR)/sfs_func.sdc $$case > $(HANDOFF_SDC_WORK)/cases/$$name.sdc; \
 	    $(handoff_sdc_corner_libs); \
 	    $(call handoff_sdc_step,cases/$$name,$(call handoff_sdc_timing,func,$$corner,\
 	        $(HANDOFF_SDC_WORK)/cases/$$name.sdc,$(HANDOFF_SDC_WORK)/cases/$$name.tsv)) > /dev/null; \
@@ -144,7 +157,7 @@ handoff-sdc-cases:
 	done; \
 	for case in $(wildcard $(HANDOFF_SDC_CASES)/*.txt); do \
 	    name=$$(basename $$case .txt); \
-	    $(HANDOFF_SDC_COMPARE) $(foreach mode,$(HANDOFF_SDC_MODES),--sdc $(mode)=$(HANDOFF_DIR)/sfs_$(mode).sdc) \
+	    $(HANDOFF_SDC_COMPARE) $(foreach mode,$(HANDOFF_SDC_MODES),--sdc $(mode)=$(HANDOFF_GRADE_DIR)/sfs_$(mode).sdc) \
 	        --corners $(HANDOFF_SDC_CORNERS) --slack $(HANDOFF_SDC_WORK)/slack/*.tsv --case $$case \
 	        > $(HANDOFF_SDC_WORK)/cases/$$name.txt || passed=$$((passed + 1)); \
 	    grep -E 'FAIL$$|missing|^hand-off SDC timing|case' $(HANDOFF_SDC_WORK)/cases/$$name.txt; \
