@@ -1,5 +1,6 @@
 # PROJECT CHECKS
-# Targets of the specification that sign-off does not measure. Each check fails when it can't run.
+# Targets of the specification that sign-off does not measure. Each check fails when it can't run. The
+# sign-off gives each speed grade a CHECKS_DIR of its own.
 CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_CASES := tests/cases/checks
 
@@ -26,7 +27,8 @@ CLOCK_CHECK_DIR = $(CHECKS_DIR)/clock
 # Runs the clock check at corner $(1) with case file $(2) into log $(3); the session must end on its verdict line.
 define clock_check_run
 mkdir -p $(CLOCK_CHECK_DIR); \
-env CHECK_CORNER=$(1) CHECK_DEF=$(CLOCK_CHECK_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_LIBS="$(CLOCK_CHECK_LIBS_$(1))" \
+env CHECK_CORNER=$(1) CHECK_DEF=$(CLOCK_CHECK_DEF) CHECK_SDC=$(FUNC_SDC) SFS_GRADE=$(SFS_GRADE) \
+    CHECK_LIBS="$(CLOCK_CHECK_LIBS_$(1))" \
     CHECK_SPEF=$(if $(CLOCK_CHECK_SPEF_DIR),$(CLOCK_CHECK_SPEF_DIR)/$(CLOCK_CHECK_SPEF_$(1))) CHECK_RC=$(SET_RC_TCL) \
     CHECK_REPORT=$(3:.log=.sinks.tsv) CHECK_CASE=$(2) \
     TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
@@ -90,8 +92,11 @@ scan-check-cases:
 	@$(SCAN_RUN) --cases $(CHECK_CASES)
 
 # OUTLINE
-# The floorplan check already holds the design to the starting utilization and the die to 1.25:1.
-outline-check: check-floorplan
+# The floorplan check already holds the design to the starting utilization and the die to 1.25:1. It
+# reads the placement as it stands, since the grades of the sign-off run it side by side and neither may
+# start the layout's stages again.
+outline-check:
+	@$(MAKE) --no-print-directory -o $(RESULTS_DIR)/2_place.odb check-floorplan
 
 # SLACK BY CLASS
 # The slack items of a sign-off run for the run record, with the clock gates' setup and hold as classes

@@ -7,6 +7,7 @@ PYTHON_EXE ?= python3
 THREADS ?= 4
 SRAM_MACRO ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 INTEGRATION_DIR ?= $(CHECKS_DIR)/integration
 INTEGRATION_DEF ?= $(BUILD_DIR)/sfs/final/sfs_final.def
 INTEGRATION_LEF ?= $(BUILD_DIR)/sfs/handoff/sfs.lef
@@ -17,9 +18,6 @@ PIN_TABLE := doc/pins.rst
 DENSITY_TABLE := doc/density.rst
 CLOCK_TABLE := doc/clock_figures.rst
 SPARE_TABLE := doc/spares.rst
-# The integration notes give release 1.3.1's clock figures. Release 1.3's layout differs from it in the
-# ECO's few routes, which move some arrivals by a picosecond, so its check compares a table of its own.
-INTEGRATION_CLOCK_TABLE ?= $(CLOCK_TABLE)
 
 .PHONY: pin-table pin-table-check pin-table-cases metal-density clock-figures spare-table integration-figures \
     integration-check
@@ -65,7 +63,8 @@ metal-density:
 
 # CLOCK FIGURES
 # The project's clock check runs on the signed-off layout with the sign-off parasitics, into a folder of
-# its own; the figures are then read from its logs and sink reports.
+# its own; the figures are then read from its logs and sink reports. Insertion and skew do not depend on
+# the period, so one table serves both speed grades, and each grade's sign-off compares it.
 clock-figures:
 	$(MAKE) --no-print-directory -f Makefile clock-check CLOCK_CHECK_DEF=$(INTEGRATION_DEF) \
 	    CLOCK_CHECK_SPEF_DIR=$(INTEGRATION_SPEF_DIR) CHECKS_DIR=$(INTEGRATION_DIR)/checks
@@ -83,7 +82,7 @@ integration-check: pin-table-check
 	    DENSITY_TABLE=$(INTEGRATION_DIR)/density.rst CLOCK_TABLE=$(INTEGRATION_DIR)/clock_figures.rst \
 	    SPARE_TABLE=$(INTEGRATION_DIR)/spares.rst
 	@status=0; \
-	for pair in $(DENSITY_TABLE):density $(INTEGRATION_CLOCK_TABLE):clock_figures $(SPARE_TABLE):spares; do \
+	for pair in $(DENSITY_TABLE):density $(CLOCK_TABLE):clock_figures $(SPARE_TABLE):spares; do \
 	    table=$${pair%%:*}; built=$(INTEGRATION_DIR)/$${pair##*:}.rst; \
 	    diff -u $$table $$built && echo "$$table matches the layout" \
 	        || { echo "$$table differs from the layout: run make metal-density clock-figures spare-table"; status=1; }; \
