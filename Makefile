@@ -52,12 +52,20 @@ include tools/tools.mk
 
 # LAYOUT (flow/flow.mk sets LAYOUT_NETLIST and LAYOUT_DEF)
 -include flow/flow.mk
-# RELEASE 1.3.1
-# A metal-only ECO on release 1.3's routed database (flow/metal_eco.mk), whose RTL, bench, model and
-# unit tests are a patch applied to a copy of these sources. A functional ECO with new cells, as for
-# release 1.1, is flow/func_eco.mk.
-ECO_PATCH ?= eco/release_1_3_1.patch
+# METAL-ONLY ECO
+# A metal-only ECO on a release's routed database (flow/metal_eco.mk), whose RTL, bench, model and unit
+# tests are a patch applied to a copy of these sources. Release 1.3.1's patch is applied to these sources
+# and kept as a record. The next metal-only ECO names its patch, make eco-final ECO_PATCH=FILE, and starts
+# from this release's routed database. A functional ECO with new cells, as for release 1.1, is
+# flow/func_eco.mk.
+ECO_PATCH ?=
 include flow/metal_eco.mk
+ifeq ($(strip $(ECO_PATCH)),)
+.PHONY: eco-patch-missing
+$(ECO_DIR)/src.inputs: eco-patch-missing
+eco-patch-missing:
+	@echo "no ECO patch is named: make eco-final ECO_PATCH=FILE"; exit 1
+endif
 
 # PROJECT CHECKS (clock tree, scan chains, outline)
 include scripts/checks.mk
@@ -115,14 +123,15 @@ early: $(EARLY_INPUT)
 
 # TESTS
 # The test command of CI: the models, the unit benches, the block bench in both
-# simulators, the four-state check after reset, the sign-off's function checks, and
-# the flow through placement with its equivalence proof, early sign-off and the
-# floorplan checks.
+# simulators, the four-state check after reset, the sign-off's function checks, the
+# metal-only ECO's edit cases, and the flow through placement with its equivalence
+# proof, early sign-off and the floorplan checks.
 UNIT_BENCHES := control cov combiner solver gain
 CI_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/ci
+XCHECK_DIR ?= $(BUILD_DIR)/bench/xcheck
 
 .PHONY: test test-model test-units test-bench test-xcheck test-signoff
-test: test-model test-units test-bench test-xcheck test-signoff test-signoff-eco check-floorplan check-floorplan-cases \
+test: test-model test-units test-bench test-xcheck test-signoff check-floorplan check-floorplan-cases \
     metal-eco-cases equiv early
 
 test-model:
@@ -136,38 +145,67 @@ test-bench:
 	SIMULATOR=fourstate bash tests/run_bench.sh
 
 test-xcheck:
-	bash tests/sim/run_xcheck.sh
+	BUILD_DIR=$(XCHECK_DIR) bash tests/sim/run_xcheck.sh
 
 test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 
 # SIGN-OFF
-# Rebuilds release 1.3's layout to GDS and release 1.3.1's ECO on it, writes the hand-off views of each,
-# which the sign-off compares with the committed ones, and runs the sign-off command and the project's own
-# checks on both: clock insertion and skew with the extracted parasitics, the scan shift through the final
-# netlist, the outline, the four-state check after reset, the hand-off SDC timed alone against the
-# sign-off's slacks, the crossing report, and the integration notes' tables against the layout. The
-# hand-off writes the final netlist and proves it equal to the RTL. The two levels run side by side, each
-# into its own log; every step runs, and the target fails if any of them failed.
+# Builds the layout to GDS once and writes the hand-off views that serve both speed grades, the abstract,
+# the GDS, the parasitics and the final netlist, which is proven equal to the RTL. The grades then run
+# side by side, each into its own log. Each writes its timing models and hand-off SDCs, which its sign-off
+# compares with the committed ones, and runs the sign-off command with its configuration and the
+# project's own checks: clock insertion and skew with the extracted parasitics, the scan shift through
+# the final netlist, the outline, the four-state check after reset, the hand-off SDC timed alone against
+# the sign-off's slacks, the crossing report, and the integration notes' tables against the layout.
+# Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/sfs
 # --record renews runs/signoff.csv, which is then committed.
 FINAL_NETLIST ?= $(RESULTS_DIR)/7_eco.v
 
-.PHONY: signoff signoff-checks
-signoff: final eco-final
-	@mkdir -p $(BUILD_DIR)/signoff
+# SPEED GRADE LEVELS
+# Each grade's level names its configuration, and after it its sign-off folder and log, and a checks'
+# folder of its own, so that the two grades never write the same file.
+SIGNOFF_CONFIG_120 := signoff/sfs.toml
+SIGNOFF_CONFIG_133 := signoff/sfs_133.toml
+signoff_name = $(basename $(notdir $(SIGNOFF_CONFIG_$(1))))
+grade_level = SFS_GRADE=$(1) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_$(1)) SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(call signoff_name,$(1)) \
+    CHECKS_DIR=$(BUILD_DIR)/checks/grade_$(1) XCHECK_DIR=$(BUILD_DIR)/checks/grade_$(1)/xcheck \
+    INTEGRATION_SPEF_DIR=$(BUILD_DIR)/signoff/$(call signoff_name,$(1))/parasitics
+SIGNOFF_GRADES := $(GRADES:%=signoff-grade-%)
+
+.PHONY: signoff signoff-layout signoff-grades signoff-grade-checks $(SIGNOFF_GRADES)
+signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-checks > $(BUILD_DIR)/signoff/sfs.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > $(BUILD_DIR)/signoff/sfs_eco.log 2>&1 & change=$$!; \
-	wait $$base || status=1; wait $$change || status=1; \
-	for level in sfs sfs_eco; do echo "== $$level"; cat $(BUILD_DIR)/signoff/$$level.log; done; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-grades || status=1; \
 	exit $$status
 
-signoff-checks:
+signoff-layout:
 	@status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-layout || status=1; \
 	cmp -s $(FINAL_NETLIST) $(HANDOFF_DIR)/sfs.v && echo "the hand-off netlist is the final netlist $(FINAL_NETLIST)" \
 	    || { echo "the hand-off netlist differs from $(FINAL_NETLIST)"; status=1; }; \
+	exit $$status
+
+signoff-grades:
+	@mkdir -p $(BUILD_DIR)/signoff
+	@status=0; pids=; \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory signoff-grade-$(grade) \
+	    > $(BUILD_DIR)/signoff/$(call signoff_name,$(grade)).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(MAKE) --no-print-directory handoff-sums || status=1; \
+	$(foreach grade,$(GRADES),echo "== grade $(grade), $(call signoff_name,$(grade))"; \
+	    cat $(BUILD_DIR)/signoff/$(call signoff_name,$(grade)).log;) \
+	exit $$status
+
+$(SIGNOFF_GRADES): signoff-grade-%:
+	@$(MAKE) --no-print-directory signoff-grade-checks $(call grade_level,$*)
+
+signoff-grade-checks:
+	@echo "speed grade $(SFS_GRADE): $(SIGNOFF_CONFIG), sign-off in $(SIGNOFF_OUT), checks in $(CHECKS_DIR)"
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-grade || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-check CLOCK_CHECK_DEF=$(FINAL_DIR)/sfs_final.def \
 	    CLOCK_CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
@@ -176,14 +214,8 @@ signoff-checks:
 	$(MAKE) --no-print-directory test-xcheck || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	$(MAKE) --no-print-directory crossing-report || status=1; \
-	$(MAKE) --no-print-directory integration-check INTEGRATION_CLOCK_TABLE=$(RELEASE_CLOCK_TABLE) || status=1; \
+	$(MAKE) --no-print-directory integration-check || status=1; \
 	exit $$status
-
-# Release 1.3's clock figures, which its integration check compares; make release-clock-table renews them.
-RELEASE_CLOCK_TABLE := runs/release_1_3_clock_figures.rst
-.PHONY: release-clock-table
-release-clock-table:
-	@$(MAKE) --no-print-directory clock-figures CLOCK_TABLE=$(RELEASE_CLOCK_TABLE)
 
 # HAND-OFF
 include flow/handoff.mk
