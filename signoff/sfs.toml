@@ -76,8 +76,19 @@ to = ["u_clkgen.u_sync_phase.stage1", "u_clkgen.u_sync_phase.stage2"]
 modes = ["func"]
 reason = "the phase counter's reset, released through a two-stage synchronizer on clk_core"
 
-# The hand-off views kept in the repository are release 1.3.1's, from the ECO's layout, and
-# signoff/sfs_eco.toml compares them.
+# The hand-off views kept in the repository must equal the ones that 'make handoff' writes from the
+# layout. The abstract serves both speed grades, and the timing models and SDCs are this grade's.
+[[rebuilt]]
+committed = "handoff/sfs.lef"
+built = "build/sfs/handoff/sfs.lef"
+
+[[rebuilt]]
+committed = "handoff/grade_120/sfs_*.lib"
+built = "build/sfs/handoff/grade_120/sfs_*.lib"
+
+[[rebuilt]]
+committed = "handoff/grade_120/sfs_*.sdc"
+built = "build/sfs/handoff/grade_120/sfs_*.sdc"
 
 # Goals of release 1.2, set from the first layout with register clock gates (168 gates, run record
 # Release 1.2): 60.86 mW on the workload at typical and 56,142 synthesized cells, with about 5% room

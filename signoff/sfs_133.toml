@@ -78,8 +78,19 @@ to = ["u_clkgen.u_sync_phase.stage1", "u_clkgen.u_sync_phase.stage2"]
 modes = ["func"]
 reason = "the phase counter's reset, released through a two-stage synchronizer on clk_core"
 
-# The hand-off views kept in the repository are release 1.3.1's, from the ECO's layout, and
-# signoff/sfs_eco.toml compares them.
+# The hand-off views kept in the repository must equal the ones that 'make handoff' writes from the
+# layout. The abstract serves both speed grades, and the timing models and SDCs are this grade's.
+[[rebuilt]]
+committed = "handoff/sfs.lef"
+built = "build/sfs/handoff/sfs.lef"
+
+[[rebuilt]]
+committed = "handoff/grade_133/sfs_*.lib"
+built = "build/sfs/handoff/grade_133/sfs_*.lib"
+
+[[rebuilt]]
+committed = "handoff/grade_133/sfs_*.sdc"
+built = "build/sfs/handoff/grade_133/sfs_*.sdc"
 
 # Goals of this grade, set from the first layout of the 7.5 ns synthesis (run record Release 1.4):
 # 67.98 mW on the workload at 7.5 ns and typical, and 56,224 synthesized cells, with 5.2% room on
