@@ -132,7 +132,7 @@ XCHECK_DIR ?= $(BUILD_DIR)/bench/xcheck
 
 .PHONY: test test-model test-units test-bench test-xcheck test-signoff
 test: test-model test-units test-bench test-xcheck test-signoff check-floorplan check-floorplan-cases \
-    metal-eco-cases equiv early
+    metal-eco-cases outline-compare-cases equiv early
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -215,6 +215,7 @@ signoff-grade-checks:
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	$(MAKE) --no-print-directory crossing-report || status=1; \
 	$(MAKE) --no-print-directory integration-check || status=1; \
+	$(MAKE) --no-print-directory outline-compare OUTLINE_DIR=$(CHECKS_DIR)/outline || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -224,3 +225,4 @@ include flow/handoff_checks.mk
 
 # INTEGRATION NOTES (pin table, metal density and clock figures)
 include scripts/integration.mk
+include scripts/outline.mk
