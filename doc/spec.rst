@@ -909,7 +909,12 @@ The synthesis at 7.5 ns comes first. It gives 56,232 cells and 897,631 um2,
 3,971 um2 above release 1.3's 893,660 um2, within the floorplan check's band of
 53 +- 0.5% (about 22,000 um2). Release 1.3's outline, pins and grid are
 therefore kept, and no difference is recorded against release 1.3's abstract
-(integration notes, section Outline and pins against release 1.3).
+(integration notes, section Outline and pins against release 1.3). Sizing the
+core from the utilization would have made the die one site (0.48 um) wider
+and moved every pin on the south edge by as much, which the outline check
+showed on the first layout. The floorplan therefore keeps release 1.3's core
+width of 2,232.00 um (setting ``CORE_WIDTH``) and derives the height from the
+aspect ratio as before, which gives 53.04% at the floorplan.
 
 The goals of both grades are set from the first layout of this synthesis,
 before the release run. At grade 120 the goals of release 1.2 hold (64.0 mW

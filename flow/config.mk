@@ -15,6 +15,9 @@ export NUM_CORES = 4
 
 # FLOORPLAN
 export CORE_UTILIZATION = 53
+# Release 1.3's core width, kept while the synthesized cells stay within the utilization band, so that
+# the outline, the pins and the grid stay the same. Empty sizes the core from the utilization.
+export CORE_WIDTH = 2232.00
 # Height over width of the die, so the outline is 1.25:1 wider than tall.
 export DIE_ASPECT_RATIO = 0.8
 export CORE_MARGIN = 25

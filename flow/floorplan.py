@@ -96,7 +96,11 @@ def main():
         score = abs(north - margin_y) / margin_y + abs(width * height / core_area - 1)
         return score, width, height, die_height
 
-    _, core_width, core_height, die_height = min(outline(first_width + step * site_width) for step in range(-10, 11))
+    kept_width = os.environ.get("CORE_WIDTH", "")
+    if kept_width:
+        _, core_width, core_height, die_height = outline(snap_near(float(kept_width), site_width))
+    else:
+        _, core_width, core_height, die_height = min(outline(first_width + step * site_width) for step in range(-10, 11))
     die_width = core_width + 2 * margin_x
     core_x0, core_y0 = margin_x, margin_y
     core_x1, core_y1 = core_x0 + core_width, core_y0 + core_height

@@ -184,20 +184,26 @@ proc port_branch_from_buffer {port pattern} {
         error "the delay cell [$delay_cell getName] has no driver"
     }
     set gate [$gate getInst]
+    # Hold repair may also have put buffers between the port and the buffer that feeds the gate, so the
+    # chain is followed back through buffers to the port buffer's own net.
     foreach input [$gate getITerms] {
         if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
             continue
         }
-        set driver [[$input getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
+        set net [$input getNet]
+        set skipped {}
+        while {[$net getName] ne [$buffer_net getName]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {_buf_} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            lappend skipped [[$driver getInst] getName]
+            set net [[[$driver getInst] findITerm A] getNet]
         }
-        set driver [$driver getInst]
-        if {[regexp {_buf_} [[$driver getMaster] getName]] && $driver ne $port_buffer &&
-            [[[$driver findITerm A] getNet] getName] eq [$buffer_net getName]} {
+        if {[$net getName] eq [$buffer_net getName] && [llength $skipped] > 0} {
             $input disconnect
             $input connect $buffer_net
-            puts "port branch: [$gate getName] reads [$buffer_net getName] in place of [$driver getName]"
+            puts "port branch: [$gate getName] reads [$buffer_net getName] in place of [join $skipped {, }]"
             break
         }
     }
