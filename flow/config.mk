@@ -123,6 +123,10 @@ export CTS_LEAF_RC = 1.042 1.042 0.1344 0.1211
 # Liberty's fanout limit of 8 binds the clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# SRAM pairs whose clock pins get a buffer of their own behind their feed. On release 1.4's tree the
+# south-west and west pairs, nearest the root, came 0.16 to 0.19 ns ahead of the north-west pair and
+# took the skew over every sink to 0.599 ns at slow.
+export SRAM_CLOCK_RETARD = u_coup_mem* u_cov_mem2* u_cov_mem3*
 # Each register clock gate drives one buffer of this size, which drives its branch.
 export CTS_GATE_BUFFER = sg13g2_buf_8
 # The specification's limits over every sink of the three functional clocks, in ns; the cts and eco

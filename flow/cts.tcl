@@ -218,6 +218,40 @@ dict for {leaf_name clock_pins} $leaf_pins {
 }
 puts "SRAM clock pins taken one level ahead of a register leaf, $moved_to_other_leaf from a leaf that fed a gate, $early_buffers buffers added"
 
+# A pair whose feed lies close to the root comes out far ahead of the others, and its lead alone would
+# spend the skew goal. Its pins get one small buffer of their own after the feed net, beside its driver.
+set retarded 0
+foreach pattern $::env(SRAM_CLOCK_RETARD) {
+    set pins [dict create]
+    foreach inst $srams {
+        if {[string match $pattern [$inst getName]]} {
+            set clock_pin [$inst findITerm A_CLK]
+            dict lappend pins [[$clock_pin getNet] getName] $clock_pin
+        }
+    }
+    if {[dict size $pins] == 0} {
+        error "no SRAM matches $pattern in SRAM_CLOCK_RETARD"
+    }
+    dict for {net_name clock_pins} $pins {
+        incr retarded
+        set feed_net [$block findNet $net_name]
+        set driver [[$feed_net getFirstOutput] getInst]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] sram_clock_retard_$retarded]
+        set retard_net [odb::dbNet_create $block sram_clock_retard_net_$retarded]
+        $retard_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed_net
+        [$buffer findITerm X] connect $retard_net
+        foreach clock_pin $clock_pins {
+            $clock_pin disconnect
+            $clock_pin connect $retard_net
+        }
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "SRAM clock pins behind a buffer of their own: $retarded nets"
+
 # CONSTRAINTS
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
