@@ -4,15 +4,23 @@ Ferberite-SFS integration notes
 
 ``sfs`` is a hard block of the repeater, placed between the FFT and IFFT
 neighbours and reached from the control fabric over AXI4-Lite. It takes the chip
-clock and the chip's sync strobe, makes its own 60 MHz and 30 MHz clocks from
-them, and expects its neighbours to be phased by the same strobe. The ports
-themselves are specified in the ports and registers document.
+clock and the chip's sync strobe, makes its own half-rate and quarter-rate
+clocks from them, and expects its neighbours to be phased by the same strobe.
+The ports themselves are specified in the ports and registers document.
+
+Release 1.4 serves both speed grades of the chip with one layout: grade 120
+runs ``clk_core`` at 120 MHz and grade 133 at 133.33 MHz (7.5 ns), with the
+divided clocks at a half and a quarter of it. The GDS, the abstract, the
+netlist and the parasitics are the same for both. The timing models and the
+constraints are given for each grade (section Views and constraints). Release
+1.4 supersedes release 1.3.1 and keeps its function, register map and ID
+(0x53465303), so software can't tell the two apart.
 
 
 Clock and sync strobe
 =====================
 
-``clk_core`` comes from the chip clock tree at 120 MHz. The insertion delay
+``clk_core`` comes from the chip clock tree at 120 MHz or 133.33 MHz. The insertion delay
 from the ``clk_core`` pin to any sink in the block is at most 2.7 ns for all
 three functional clocks, dividers included. The table below gives what the
 signed-off layout measures, from the project's clock check with the sign-off's
@@ -35,8 +43,8 @@ no allowance for that lead, because no SRAM pin is a port.
 
 ``sync_in`` is an ordinary input on ``clk_core``, sampled by a register on a
 balanced leaf of the core tree. It may arrive up to 4.0 ns after the block's
-mean register arrival, so the chip has 4.3 ns of the period for its own
-launch and wiring. The chip must drive it as a strobe one ``clk_core``
+mean register arrival at both grades, so the chip has 4.3 ns of the period
+for its own launch and wiring at grade 120 and 3.5 ns at grade 133. The chip must drive it as a strobe one ``clk_core``
 cycle wide, from the same strobe that phases the neighbours' dividers.
 
 A strobe is required after every block reset, because the clk_half and clk_qtr
@@ -83,7 +91,7 @@ service, start-up and changes, in the model's channel with its 16-QAM donor
 at -14 dBFS per antenna. Every figure is a model figure.
 
 The block takes AVG_COUP 1 to 13. A write of 14 or 15 stores 13 and a write of
-0 stores 1. Release 1.3.1 resets AVG_COUP to 13 and reads ID 0x53465303.
+0 stores 1. Releases 1.3.1 and 1.4 reset AVG_COUP to 13 and read ID 0x53465303.
 Releases 1.1 to 1.3 reset it to 4 and read ID 0x53465302, and release 1.0.1
 reads ID 0x53465301 and stores 8 for writes of 9 to 15, so software that
 writes 0xF to AVG_COUP gets 13 from release 1.1 on and 8 on release 1.0.1. At
@@ -276,8 +284,9 @@ register traffic. An accepted transfer still gets its response, and the
 configuration need not be written again.
 
 
-``rst_n`` is asserted asynchronously. The constraints bound it at 4.0 ns from
-the pin to every reset input of the block, so that its assertion reaches every
+``rst_n`` is asserted asynchronously. The constraints bound it at half a core
+period from the pin to every reset input of the block (4.0 ns at grade 120 and
+3.75 ns at grade 133), so that its assertion reaches every
 synchronizer within one core cycle, and the chip must route it so that it
 arrives at the pin at most one core half-period after its source. Its release
 is taken up by the synchronizers and needs no timing.
@@ -339,11 +348,12 @@ is held in reset with its clock tied low, so no spare loads a clock net or
 times a path. Spare instances and nets are named ``spare_N_``.
 
 The ID register's low byte comes from eight pairs of tie cells beside the read
-multiplexer, so that a metal fix can set the revision. Release 1.3.1 is such
-a fix: it moved bit 0's net to the tie-high cell and wired eight spare
-inverters in beside the AVG_COUP registers. The tables below are generated
-from the final DEF of release 1.3.1, whose spares that the fix used are wired
-in where they stand.
+multiplexer, so that a metal fix can set the revision. Release 1.3.1 was such
+a fix on release 1.3's layout. Release 1.4 takes its function into the RTL,
+so its revision cells read 0x03 as laid out and every spare is unused. The
+tables below are generated from release 1.4's final DEF, whose placement
+gives 77 groups. The next metal-only fix starts from this layout and is
+signed off at both grades.
 
 .. include:: spares.rst
 
@@ -384,27 +394,34 @@ judged only at the chip level.
 Views and constraints
 =====================
 
-``make handoff`` writes every view from the routed database. The LEF, the four
-timing models and the two SDC files are also kept in the repository under
-``handoff/``, and the sign-off run proves them equal to the ones rebuilt from
-the design.
+``make handoff`` writes every view from the routed database. The LEF and, for
+each grade, the four timing models and the two SDC files are also kept in the
+repository under ``handoff/``, and each grade's sign-off run proves them equal
+to the ones rebuilt from the design.
 
-==========================  ======================================  ==============================
-View                        Files                                   Used for
-==========================  ======================================  ==============================
-Layout                      ``sfs.gds``, SRAM layouts merged        chip GDS merge, DRC and LVS
-Abstract                    ``sfs.lef``                             chip floorplan, placement and
-                                                                    routing
-Timing, functional mode     ``sfs_func_slow.lib``,                  chip timing in func mode
-                            ``sfs_func_fast.lib``
-Timing, shift mode          ``sfs_shift_slow.lib``,                 chip timing in shift mode
-                            ``sfs_shift_fast.lib``
-Netlist                     ``sfs.v``                               chip LVS and gate-level
-                                                                    simulation, flat timing
-Parasitics                  ``sfs_slow.spef``, ``sfs_fast.spef``    flat timing with the netlist
-Constraints                 ``sfs_func.sdc``, ``sfs_shift.sdc``     the block's own timing with
-                                                                    the netlist and parasitics
-==========================  ======================================  ==============================
+==========================  =========================================  =========  ==============================
+View                        Files                                      Grades     Used for
+==========================  =========================================  =========  ==============================
+Layout                      ``sfs.gds``, SRAM layouts merged           both       chip GDS merge, DRC and LVS
+Abstract                    ``sfs.lef``                                both       chip floorplan, placement and
+                                                                                  routing
+Netlist                     ``sfs.v``                                  both       chip LVS and gate-level
+                                                                                  simulation, flat timing
+Parasitics                  ``sfs_slow.spef``, ``sfs_fast.spef``       both       flat timing with the netlist
+Timing, functional mode     ``grade_120/sfs_func_slow.lib``,           120        chip timing in func mode
+                            ``grade_120/sfs_func_fast.lib``
+Timing, shift mode          ``grade_120/sfs_shift_slow.lib``,          120        chip timing in shift mode
+                            ``grade_120/sfs_shift_fast.lib``
+Constraints                 ``grade_120/sfs_func.sdc``,                120        the block's own timing with
+                            ``grade_120/sfs_shift.sdc``                           the netlist and parasitics
+Timing and constraints      the same names under ``grade_133/``        133        as for grade 120
+==========================  =========================================  =========  ==============================
+
+The timing models of the two grades have the same arcs, since the extracted
+delays do not depend on the period. They differ in the constraints that each
+was written and checked against, and the SDC files differ in the periods and
+in the two budgets derived from the core period. The shift mode's files are
+the same at both grades.
 
 The timing models are written at the slow corner (1.08 V, 125 C) and the fast
 corner (1.32 V, -40 C; the SRAM's fast view is at -55 C), each from one mode's
@@ -430,14 +447,15 @@ constraints:
   derate, while their setup and hold arcs do. The chip's derate must be applied
   to the model's arcs as to its own cells.
 - The budgets hold with the chip's port registers clocked within a window
-  around the block's reference registers. In func mode that is up to 0.29 ns
-  earlier or 0.37 ns later at the slow corner, and up to 37 ps earlier or
-  0.10 ns later at the fast corner. Both fast-corner limits come from hold,
-  of ``s_axi_aresetn`` into the block and of ``out_tone`` into the chip.
-  In shift mode the fast corner allows 0.12 ns earlier and 44 ps later, set by
-  ``s_axi_aresetn`` and ``s_axi_rdata``. The window takes the chip's launching register
-  as having no clock-to-output, which it adds to the hold margin of every
-  input. Outputs are judged at the 20 fF load of the constraints.
+  around the block's reference registers. In func mode that is up to 0.36 ns
+  earlier or 0.35 ns later at the slow corner, and up to 86 ps earlier or
+  93 ps later at the fast corner, at both grades. Both fast-corner limits come
+  from hold, of ``s_axi_aresetn`` into the block and of ``scan_out`` into the
+  chip. In shift mode the fast corner allows 0.19 ns earlier and 27 ps later,
+  set by ``s_axi_aresetn`` and ``out_tone``. The window takes the chip's
+  launching register as having no clock-to-output, which it adds to the hold
+  margin of every input. Outputs are judged at the 20 fF load of the
+  constraints.
 
 DRC and LVS of the block take the SRAMs as the kit's black boxes: their pins,
 spacing and shorts to their metal are checked, and their insides are the kit's.
