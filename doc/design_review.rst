@@ -633,8 +633,9 @@ were fixed for each.
        fall to about +0.1 ns at 7.5 ns and must stay single-stage.
      - moderate
      - They are named among the paths to close. Placement against 7.5 ns
-       left them +0.626 ns at slow on the first layout of the grade, so their
-       capture flops needed no placement or clock change.
+       leaves the 599 endpoints +0.499 ns at slow in the release run of
+       release 1.4 (+1.332 ns at 8.333 ns), so their capture flops needed no
+       placement or clock change.
      - the crossing report at both grades
    * - R31
      - The next metal-only ECO would be signed off at 120 MHz alone.

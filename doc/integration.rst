@@ -30,9 +30,9 @@ driving cell, and the insertion limit is judged on them.
 Every port budget counts from the clock's mean arrival at the block's
 registers, taken midway between early and late as the sign-off takes it. The
 hand-off SDC names a reference register for each clock and gives that mean in
-its comments: 2.100 ns after the ``clk_core`` pin edge at the slow corner,
-0.933 ns at the fast corner and 1.356 ns at the typical corner for clk_core,
-and within 100 ps of those for clk_half and clk_qtr. The chip's tree should
+its comments: 1.972 ns after the ``clk_core`` pin edge at the slow corner,
+0.871 ns at the fast corner and 1.275 ns at the typical corner for clk_core,
+and within 130 ps of those for clk_half and clk_qtr, at both grades. The chip's tree should
 clock the neighbours' port registers at that arrival.
 
 .. include:: clock_figures.rst

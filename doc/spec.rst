@@ -918,9 +918,9 @@ aspect ratio as before, which gives 53.04% at the floorplan.
 
 The goals of both grades are set from the first layout of this synthesis,
 before the release run. At grade 120 the goals of release 1.2 hold (64.0 mW
-and 57,300 synthesized cells, with 4.6% and 1.9% of room). At grade 133 the
-power goal follows the workload at 7.5 ns (section Speed grades, run record
-Release 1.4).
+and 57,300 synthesized cells, against 61.20 mW and 56,224 cells, with 4.6% and
+1.9% of room). At grade 133 the workload at 7.5 ns drew 67.98 mW, and the power
+goal is 71.5 mW (5.2% of room), with the same cell goal.
 
 
 Verification

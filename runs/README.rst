@@ -315,8 +315,63 @@ SRAMs included, and its share of the core.
      - 0 (antennas 0)
      - as the row above
      - `release_1_3.rst`
+   * - release 1.3.1's function laid out against 8.333 ns as before, timed by sign-off at 7.5 ns
+     - 55,804 cells (the folded sources at 8.333 ns)
+     - GDS
+     - -0.408 at 7.5 ns (solver operand select), -0.172 recovery of the reset's clear at both periods
+     - not read
+     - +0.092 fast
+     - none
+     - not read
+     - as release 1.3
+     - `release_1_4.rst`
+   * - the same sources laid out against 7.5 ns
+     - 56,224 cells
+     - GDS
+     - -0.156 recovery of the reset's clear, +0.244 on setup paths (sign-off, 7.5 ns)
+     - -0.313
+     - +0.118 fast
+     - none
+     - not read
+     - 2,098,447 um2, 53.03% at the floorplan, die one site wider
+     - `release_1_4.rst`
+   * - reset clear taken from the port buffer, its gates smallest, setup repair after the port cells
+     - 56,224 cells
+     - GDS
+     - +0.023 recovery, chip's hold window at fast +0.012
+     - none
+     - +0.118 fast
+     - none
+     - not read
+     - as the row above
+     - `release_1_4.rst`
+   * - release 1.3's core width kept; skew over every sink 0.599 ns at slow
+     - 56,224 cells
+     - GDS
+     - +0.108 (recovery), window +0.062
+     - none
+     - +0.109 fast
+     - none
+     - not read
+     - 53.04%, outline and pins as release 1.3
+     - `release_1_4.rst`
+   * - south-west and west SRAM pairs behind a clock buffer of their own (release 1.4)
+     - 56,224 cells
+     - GDS
+     - +0.094 (SRAM read), skew 0.453 ns, window +0.086
+     - none
+     - +0.107 fast
+     - none
+     - 0 (antennas 0)
+     - as the row above
+     - `release_1_4.rst`
 
-The last row is release 1.3.1, made in metal on the layout of the row before it, which is release 1.3:
+The last five rows are release 1.4, the 133 MHz speed grade, each a full layout to GDS read by
+sign-off's timing at 7.5 ns: release 1.3.1's function laid out as before, the same laid out against
+7.5 ns, the reset's clear repaired, release 1.3's outline kept, and the SRAM clocks balanced
+(`release_1_4.rst`).
+
+The row before those is release 1.3.1, made in metal on the layout of the row before it, which is release 1.3:
 its eco stage repairs slew, capacitance and hold again on the extracted wires until none is left, and
 the reset's clear into the phase synchronizer takes the next delay cell for the hand-off models
 (`release_1_3.rst`). The row before those is release 1.3's placement, with the spare and revision cells, on which the cts stage's

@@ -3,47 +3,45 @@
 Ferberite-SFS (block `sfs`) is the spatial feedback suppressor of a MIMO repeater ASIC. For up to 512 tones it learns the
 coupling from the repeater's transmit array into its four receive antennas, combines the four receive samples with
 weights that null that coupling, and sets the transmit gain once per symbol so that the loop gain stays at least 15 dB
-below unity. It is a flat block on IHP SG13G2 with a 120 MHz core clock and eight 512x64 SRAMs, taken from RTL to GDS in
-this repository.
+below unity. It is a flat block on IHP SG13G2 with eight 512x64 SRAMs, taken from RTL to GDS in this repository. One
+layout serves two speed grades of the chip: `clk_core` at 120 MHz (grade 120, signed off as `sfs`) and at 133.33 MHz
+(grade 133, signed off as `sfs_133`).
 
-![Layout of sfs](runs/sfs_layout.png)
+![Layout of sfs, release 1.4](runs/sfs_layout.png)
 
 ## Targets and results
 
-Figures come from the release run of release 1.3.1: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 718e390 with an empty build folder, which builds release 1.3's layout and release 1.3.1's metal-only ECO on it
-and signs off both, recorded in [release_1_3.rst](runs/release_1_3.rst). Release 1.3's figures in that run are those
-of its own release run of commit 7a40cea, whose recorded figures it repeated. Where the two differ, the
-table gives release 1.3.1 (`sfs_eco`), whose hand-off views the repository keeps, and release 1.3 (`sfs`) beside it.
-The figures of earlier releases are in [release_1_2.rst](runs/release_1_2.rst), [release_1_1.rst](runs/release_1_1.rst)
-and [release_1_0_1.rst](runs/release_1_0_1.rst).
+Figures come from the release run of release 1.4: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit d4b51dd with an empty build folder, which builds the layout once and signs it off at both grades, recorded in
+[release_1_4.rst](runs/release_1_4.rst). The figures of earlier releases are in
+[release_1_3.rst](runs/release_1_3.rst), [release_1_2.rst](runs/release_1_2.rst),
+[release_1_1.rst](runs/release_1_1.rst) and [release_1_0_1.rst](runs/release_1_0_1.rst).
 
-| Target | Specification | Measured | From |
-|---|---|---|---|
-| Setup, clk_core 120 MHz | met at slow (1.08 V, 125 C), 3% uncertainty, 5% derate | +0.066 ns (recovery of the reset's clear into the phase synchronizer, bounded at 12 ns), +0.632 ns on setup paths, 42 of 42 slack items | sign-off |
-| Divided and test clocks | clk_half 60 MHz, clk_qtr 30 MHz, scan_clk 25 MHz | timed in func and shift, 16 of 16 clock items | sign-off |
-| Hold | met at slow and fast, 50 ps uncertainty | +0.095 ns (fast, func and shift, a scan input of `u_solver` operand registers), +0.405 ns at slow | sign-off |
-| Electrical | slew, capacitance and fanout limits of the kit | 19 of 19 items | sign-off |
-| Port budgets | 15 ns in and 14 ns out on clk_qtr, 9 ns in and 8 ns out on clk_half | met (19 of 19 constraint items); the hand-off timing models meet every budget at both corners, with a window of 37 ps at fast for the chip's register driving `s_axi_aresetn` | sign-off, hand-off model check |
-| Clock insertion, every sink | 2.7 ns at most, dividers included | 2.379 ns (clk_core, slow) | project clock check |
-| Clock skew, every sink | 0.6 ns within and between functional clocks; goal 0.54 ns at slow | 0.512 / 0.358 / 0.265 ns at slow / typical / fast (SRAM pins 0.337 ns ahead at slow by design), 0.290 ns over registers; each gated bank's offset per corner in the check's report | project clock check |
-| Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges, gate enables among the endpoints, none untimed, except the clear of the phase synchronizer from `s_axi_aresetn`, which is bounded at 12 ns | crossing report |
-| Spare cells | 1 to 2% of the standard-cell area, denser by the register port, gain unit and control | 75 groups of 17 cells, 14,697 um2, 1.32% of the placed standard-cell area, fixed, ties and revision cells present and in place | floorplan check, integration check |
-| Metal-only ECO (release 1.3.1) | no cell added, removed or moved; TopVia1 and TopMetal1 unchanged | 0 cells added, removed, moved or resized, 19 nets routed again by sign-off's count (the ECO stage routes 20, on Metal1 to Metal4, one of them to the same shape), frozen 10 of 10 items; 8 spare inverters and one revision cell wired in | sign-off frozen check, `make eco-masks` |
-| Loop gain after combining | at least 15 dB below unity | met where the transmit signal is independent of the donor (model test test_review_case5_loop_settles_at_15_db). In the repeater's own loop, with G held after learning: **300 tones at AVG_COUP 13 met** (worst -22.8 dB in five minutes of service, hourly fit -21.5 dB at worst over three seeds), **512 tones at AVG_COUP 13 met** (worst -21.8 dB in five minutes, hourly fit -18.6 dB at worst); release 1.3.1 resets AVG_COUP to 13, and its stepped bring-up from 0x040 holds every tone at or below -15 dB from symbol 71 to 307 on, up to 0x100; not during learning, after a change of the coupling or of G (see Open) | fast model (run records [own_loop_long_service.rst](runs/own_loop_long_service.rst), [release_1_3.rst](runs/release_1_3.rst)); model tests |
-| Latency (latency_cycles) | 16 core cycles at most | 16 | bench run `workload` |
-| Throughput (solve_cycles) | one tone per 16 core cycles | 16.000 | bench run `workload` |
-| Utilization | 53% at the start | 52.94% at the floorplan (spares beside it), 59.8% routed | floorplan check, sign-off |
-| Outline | 1.25:1, wider than tall; die area goal 4,360,000 um2 | die 2,281.92 x 1,825.74 um, 1.2499:1, 4,166,216 um2, as release 1.2 | sign-off goal, floorplan check |
-| Static IR drop | 3% per rail at most | 0.10% (1.24 mV) on VDD, 0.09% (1.08 mV) on VSS, with ideal supplies at the TopMetal1 pins | sign-off |
-| DRC and LVS | no violation | 0 markers on the kit's main and extra rules (862 rules), LVS 10 of 10, on both layouts (density rules not run, SRAMs as black boxes) | sign-off |
-| Final netlist against the RTL | equal | rtl check 7 of 7 items, 429 of 29,927 compare points on each layout (648 and 672 in the release run of 7a40cea) left to 64 random runs of 20,000 cycles with no difference; the equivalence checker proves both hand-off netlists equal to their RTL | sign-off, project equivalence proof |
-| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 98.9% branches (460 of 465), 30 of 30 and 20 of 20 mutants, on release 1.3's sources and on release 1.3.1's patched copy | sign-off |
-| Power | (recorded only); project goal 64.0 mW | 61.15 mW on the workload, typical corner, glitches not counted: clock 10.54, sequential 28.73, combinational 19.99, macro 1.89 mW (60.46 mW at release 1.2); the same to 0.01 mW for release 1.3.1 | sign-off |
-| Register clock gates | one per bank of 8 bits or more with one load condition | 176 gates, 6,051 of 9,186 flip-flops behind them | specification, Register clock gates |
-| Cells | about 33,000 estimated by the requirements; the plan corrects it to about 68,000 from the solver's in-flight state (specification, section Size); the locked limits plan 66,000; project goal 57,300 synthesized | 55,759 after synthesis (sign-off's count 55,751; 55,804 for release 1.3.1), 70,408 placed with the 1,275 spare cells | cell report, sign-off |
-| SRAMs | eight 512x64 | eight | sign-off |
-| Hold delay cells | about 550 planned | 688 (1,043 at release 1.2), spares left out | final DEF |
+| Target | Specification | Grade 120 (`sfs`) | Grade 133 (`sfs_133`) | From |
+|---|---|---|---|---|
+| Setup at slow (1.08 V, 125 C), 5% derate | met; clk_core 8.333 / 7.5 ns, uncertainty 0.25 ns | +0.122 ns (recovery of the reset's clear into the phase synchronizer, bounded at 12 ns), +0.927 ns on setup paths (SRAM read) | +0.094 ns (SRAM read of `u_coup_mem1` into `u_cov.dout`), +0.122 ns recovery; 42 of 42 slack items | sign-off |
+| Divided and test clocks | clk_half and clk_qtr at a half and a quarter of clk_core, scan_clk 25 MHz | timed in func and shift, 16 of 16 clock items | the same | sign-off |
+| Hold | met at slow and fast, 50 ps uncertainty | +0.107 ns (fast), 42 of 42 slack items | the same | sign-off |
+| Electrical | slew, capacitance and fanout limits of the kit | 19 of 19 items | 19 of 19 items | sign-off |
+| Port budgets | 15 ns in and 14 ns out on clk_qtr, 9 ns in and 8 ns out on clk_half, at both grades | met; the hand-off timing models meet every budget at both corners, with a window of 86 ps earlier and 93 ps later at fast for the chip's port registers | the same | sign-off, hand-off model check |
+| Clock insertion, every sink | 2.7 ns at most | 2.241 ns (slow) | the same layout | project clock check |
+| Clock skew, every sink | 0.6 ns; goal 0.54 ns at slow | 0.453 / 0.266 / 0.193 ns at slow / typical / fast for clk_core with its SRAM pins (SRAM lead 0.239 ns at slow), 0.281 ns over registers | the same layout | project clock check |
+| Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges, gate enables among the endpoints, none untimed; clk_qtr to clk_core +1.332 ns over 599 endpoints; the reset's clear of the phase synchronizer is bounded at 12 ns | the same pairs at 7.5, 15 and 30 ns; clk_qtr to clk_core +0.499 ns | crossing report per grade |
+| Latency (latency_cycles) | 16 core cycles at most | 16 | 16 | bench run `workload` |
+| Throughput (solve_cycles) | one tone per 16 core cycles | 16.000 | 16.000 | bench run `workload` |
+| Weight visibility | within the 160 cycles of the locked vectors | 155 cycles (WT_VISIBLE) | the same | model test |
+| Power | (recorded only); project goals 64.0 mW (120) and 71.5 mW (133) | 61.03 mW on the workload at typical, glitches not counted: clock 9.80, sequential 28.58, combinational 20.76, macro 1.89 mW | 67.79 mW on the workload at 7.5 ns: clock 10.88, sequential 31.75, combinational 23.07, macro 2.10 mW | sign-off |
+| Utilization | 53% at the start | 53.04% at the floorplan, 60.1% routed | the same layout | floorplan check, sign-off |
+| Outline | 1.25:1, wider than tall; die-area goal 4,360,000 um2 | die 2,281.92 x 1,825.74 um, 1.2499:1, release 1.3's outline and pins, no difference recorded | the same layout | floorplan check, outline check |
+| Static IR drop | 3% per rail at most | 0.095% (1.15 mV) on VDD, 0.074% on VSS, with ideal supplies at the TopMetal1 pins | 0.106% (1.27 mV) on VDD, 0.082% on VSS | sign-off |
+| DRC and LVS | no violation | 0 markers on the kit's main and extra rules (862 rules), LVS 10 of 10 (density rules not run, SRAMs as black boxes) | the same, run again on the same GDS | sign-off |
+| Final netlist against the RTL | equal | rtl check 7 of 7 items, 8,758 of 9,187 register next states proved and 429 left to random runs with no difference; the equivalence checker proves the hand-off netlist equal to the RTL | the same | sign-off, project equivalence proof |
+| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 98.9% branches (460 of 465), 30 of 30 and 20 of 20 mutants | the same | sign-off |
+| Cells | about 33,000 estimated by the requirements; the plan corrects it to about 68,000 (specification, section Size); project goal 57,300 synthesized | 56,232 after synthesis (sign-off's count 56,224), 71,686 placed with the spare cells | the same | cell report, sign-off |
+| Spare cells | 1 to 2% of the standard-cell area | 77 groups of 17 cells, ties and revision cells present and in place | the same layout | floorplan check, integration check |
+| SRAMs | eight 512x64 | eight | eight | sign-off |
+| Hold delay cells | about 550 planned | 1,156 (688 at release 1.3), spares left out | the same layout | final DEF |
+| Loop gain after combining | at least 15 dB below unity | as release 1.3.1: met where the transmit signal is independent of the donor; in the repeater's own loop with G held after learning, 300 and 512 tones at AVG_COUP 13 met over an hour in the fast model (worst hourly fit -21.5 and -18.6 dB); not during learning, after a change of the coupling or of G (see Open) | the same function | fast model, model tests |
 
 The cell count of the requirements was a planning estimate of about 33,000 cells that counted two or three of the
 solver's tones in flight. The solver's latency of 123 cycles keeps eight or nine in flight, and the plan was corrected to
@@ -51,101 +49,92 @@ the synthesized size. The sign-off's size check passes against the locked limits
 
 ## Status
 
-Release 1.3 is commit 7a40cea: spare cells, a revision field and a clock tree balanced on a wire model fitted to
-sign-off's extraction, on a new layout of release 1.2's function. Its release run on a clean clone (`make signoff
-SIGNOFF_FLAGS=--record`, 86 minutes) gave **SIGNOFF PASS** for `sfs` (29 checks passed; frozen, rebuilt, levels,
-faults and record do not apply at this level), and every project check passed in the same run: clock insertion and
-skew over every sink at three corners with each gated bank's offset, the scan shift through all eight chains, the
-floorplan and outline check with the spare and revision cells, the four-state check, the hand-off views read back and
-proved equal to the RTL, the hand-off SDC timed alone against the sign-off's slacks, the crossing report, and the
-integration tables. Its final DEF is byte for byte the working build's.
-
-Release 1.3.1 is commit 718e390: AVG_COUP resets to 13 and ID reads 0x53465303, made in metal alone on release 1.3's
-routed database. Its release run on a clean clone (`make signoff SIGNOFF_FLAGS=--record`, 40 minutes) rebuilt release
-1.3 and the ECO on it and gave **SIGNOFF PASS** for `sfs_eco` (31 checks passed, frozen 10 of 10 with 0 cells added,
-removed, moved or resized and 19 nets routed again; levels, faults and record do not apply) and **SIGNOFF PASS** for
-`sfs` (29 checks passed), and every project check passed on both layouts in the same run: the clock check at three
-corners, the scan shift through all eight chains (128 of 128 bits intact in each), the floorplan check, the four-state
-check on each level's sources, the hand-off views read back and proved equal to their RTL, the hand-off SDC, the
-crossing report and the integration tables. The sign-off's rebuilt check found the committed hand-off views equal to
-the run's, and the renewed `runs/signoff.csv` differs from the one of 7a40cea's run only in the ECO's power (61.1465 to
-61.1463 mW), reset recovery (0.066453 to 0.066441 ns) and wire length (4.82149e6 to 4.8215e6 um), the ECO being the
-fixed one.
-
-The first release run of 1.3.1, on commit 7a40cea, had failed the project's scan check: chain 2 shifted inverted,
-because the ECO had moved a hold buffer that fed both the chain and the logic behind `u_regs.cfg_avg_coup[0]` onto the
-new inverter. The ECO stage now keeps the chain's hold buffers on the register's own Q and moves only their logic
-loads (commit 569ca2e).
-
-The release bars, each with its own output folder on the release run's build of 718e390, gave SIGNOFF PASS for
-`sfs_eco` (`signoff run signoff/sfs_eco.toml --release`, 32 passed, record 17 of 17) and for `sfs` (`signoff run
-signoff/sfs.toml --release`, 30 passed, record 17 of 17). Release 1.3's release bars on the build of
-7a40cea had given the same for `sfs` (30 passed, record 17 of 17).
+Release 1.4 is commit d4b51dd: release 1.3.1's function on a new layout that serves both speed grades. Its release run on a clean clone (`make signoff
+SIGNOFF_FLAGS=--record`, 45 minutes) gave **SIGNOFF PASS** for `sfs` at 120 MHz (30 checks passed; frozen, levels,
+faults and record do not apply) and **SIGNOFF PASS** for `sfs_133` at 133.33 MHz (30 checks passed), and every project
+check passed at each grade in the same run: the clock check at three corners, the scan shift through all eight chains
+(128 of 128 bits intact in each), the floorplan check, the four-state check, the hand-off views read back (abstract,
+each grade's timing models against its constraints, the netlist proved equal to the RTL), each grade's hand-off SDC
+timed alone against its sign-off's slacks, the crossing report at each grade, the integration tables and the outline
+check against release 1.3's abstract. Its final DEF is byte for byte the working build's, and the sign-off's rebuilt
+check found the committed hand-off views equal to the run's at both grades. The release bars, each with its own output folder on the release run's build of d4b51dd, gave
+SIGNOFF PASS for `sfs` (`signoff run signoff/sfs.toml --release`, 31 passed, record 17 of 17) and for `sfs_133`
+(`signoff run signoff/sfs_133.toml --release`, 31 passed, record 17 of 17).
 
 Open:
 
+- The reset's clear into the phase synchronizer is the tightest item at grade 120 and the second at 133: its
+  recovery at slow (+0.122 ns) and the chip's hold window on `s_axi_aresetn` at fast (86 ps) share one branch, whose
+  delay cell sets the one against the other. Both are met, with little to give either way.
+- The SRAM reads hold +0.094 ns at 7.5 ns, after the south-west and west pairs' clocks were delayed to bring the skew
+  within its goal (0.453 ns, 87 ps to spare). Either figure can only be bought from the other.
+- Hold delay cells rose from 688 to 1,156.
 - The loop gain in the repeater's own loop. When the transmit reference is the repeater's own output, the loop
   gain left after nulling does not depend on G but on the coupling average: about 1 / sqrt(2^(AVG_COUP + 1) - 1) rms
   per tone. No rule on G can hold it at a target, so the host holds G (GAIN_MIN = GAIN_MAX) and sets AVG_COUP long.
-  In the fast model 300 and 512 tones at AVG_COUP 13 meet the bound over an hour, and release 1.3.1 resets AVG_COUP
-  to 13. It stays open in these cases: while the weights learn after a reset (the worst tone peaks at -4 dB at a held
-  G of 0x100 and above unity at 0x400, and at -12.1 to -14.6 dB in the stepped bring-up from 0x040), after a change of
-  the coupling (at 13 one seed kept a tone above -15 dB for more than 3.5 s), after a step of G (1.5 to 2.6 s to
-  recover at 13), and for channels, donor levels and seeds that the model has not run. The hourly figures are fits
+  In the fast model 300 and 512 tones at AVG_COUP 13 meet the bound over an hour, and releases 1.3.1 and 1.4 reset
+  AVG_COUP to 13. It stays open in these cases: while the weights learn after a reset (the worst tone peaks at -4 dB
+  at a held G of 0x100 and above unity at 0x400, and at -12.1 to -14.6 dB in the stepped bring-up from 0x040), after a
+  change of the coupling (at 13 one seed kept a tone above -15 dB for more than 3.5 s), after a step of G (1.5 to 2.6 s
+  to recover at 13), and for channels, donor levels and seeds that the model has not run. The hourly figures are fits
   carried from five minutes to an hour, one decade beyond the runs, and the bring-up was run for one dwell of 8,192
   symbols at 0x100, where its margin is small (-16.8 dB for 512 tones of seed 401). Model runs `python3 -m
   model.own_loop_tail` and `python3 -m model.bring_up` (specification, section Gain unit, Own loop and Long service;
   integration notes, section Loop gain in the repeater's own loop); the model test
   `test_repeater_own_output_loop_settles_below_15_db` of release 1.0.1 stays an expected failure at its settings.
-- The clock skew meets its 0.54 ns goal with 28 ps at slow. The tree builder still builds gated branches across the
-  SRAMs, whose routed length varies from run to run, and the flow's own extraction reads such a branch's slew at
-  about half of sign-off's, so its limit check can pass a tree that sign-off fails (run record Clock wire model).
 - The kit's density rules have not been run on the block, which carries no fill; every metal layer is below the kit's
   minimum density and the chip's fill must reach into the block (integration notes, Fill and density). DRC and LVS
   take the SRAMs as black boxes.
 - Power is given without glitches, because the workload's activity comes from a simulation without cell delays.
 - The timing models carry no derate on their clock-to-output and clock-tree arcs, and they can't express the divided
-  clocks' edges; the integration notes give the multicycles and the derate that the chip's constraints must add.
-- The port budgets leave the chip a narrow window at the fast corner in func mode: its register that drives
-  `s_axi_aresetn` may be clocked at most 37 ps earlier than the block's reference register, before its own
-  clock-to-output (integration notes, Views and constraints).
-- The rtl check's proof leaves 429 of 29,927 compare points of each netlist to random runs in the release run of
-  718e390 (648 and 672 in that of 7a40cea); the equivalence checker proves the hand-off netlists equal to the RTL in
-  full.
+  clocks' edges; the integration notes give the multicycles and the derate that the chip's constraints must add. In
+  shift mode the fast-corner window allows the chip's registers only 27 ps later than the reference (`out_tone`).
+- The rtl check's proof leaves 429 of 9,187 register next states of the netlist to random runs; the equivalence
+  checker proves the hand-off netlist equal to the RTL in full.
 - Outside the solver, gates of banks with an asynchronous reset also open while the reset is asserted, so that the
   unit testbenches, which hold the reset from time zero, reset them.
+- The next metal-only ECO starts from release 1.4's database and must be signed off at both grades; the ECO stage's
+  scripts and `signoff/sfs_eco.toml` still describe one grade and release 1.3's database, and are not run by
+  `make signoff`.
+
+## Release 1.4
+
+Release 1.4 supersedes release 1.3.1 with the same function, register map and ID (0x53465303). Its RTL is release
+1.3.1's: the first commit of the release applies `eco/release_1_3_1.patch` to the main sources as it stood, with the
+speed grade's limits `signoff/sfs_133.limits.toml`, which differ from the specification's in the three periods alone.
+
+- The func SDC takes the grade from `SFS_GRADE` (120 or 133), set by each sign-off configuration's mode and, for the
+  layout, fixed at 133. `sync_in` keeps 4.0 ns and the reset's clear 12 ns; the `rst_n` bound and the scan pins'
+  func budgets are half a core period, 3.75 ns at grade 133 (specification, section Speed grades).
+- Release 1.3.1's sources laid out as before missed 7.5 ns by up to 0.408 ns in five classes of the core clock (solver
+  operand select, reciprocal, multipliers, combiner, covariance blend). Synthesis and layout against 7.5 ns closed all
+  of them with the RTL unchanged, so every cycle count stays, the covariance loop keeps its steps and WT_VISIBLE stays
+  155 within the locked 160.
+- The reset's clear missed recovery by 0.172 ns at both periods on the new placement; the ECO stage now runs setup
+  repair after the port delay cells, takes that branch straight from the port buffer and sizes its two gates down.
+- The 7.5 ns synthesis (56,232 cells, 897,631 um2) stays within the utilization band, so the floorplan keeps release
+  1.3's core width and with it the outline, pins and grid; the outline check against release 1.3's abstract passes
+  with no recorded difference, and a moved pin fails it.
+- The south-west and west SRAM pairs' clock pins hang behind a small buffer of their own, which took the skew over
+  every sink from 0.599 to 0.453 ns at slow.
+- Power and cell goals of both grades were set from the first layout of the 7.5 ns synthesis: 64.0 mW stays at grade
+  120 (61.20 mW measured there), 71.5 mW at grade 133 (67.98 mW), and 57,300 synthesized cells at both.
+- Hand-off: `handoff/sfs.lef` serves both grades, the timing models and SDCs of each grade are under
+  `handoff/grade_120/` and `handoff/grade_133/`; the GDS, netlist and SPEF in `build/sfs/handoff/` are shared.
+
+The figures, the worst paths by class before and after at both periods, the crossings at their edge pairs and the
+port windows are in the run record [release_1_4.rst](runs/release_1_4.rst), and the layout runs on the way in
+[runs/README.rst](runs/README.rst).
 
 ## Release 1.3.1
 
-Release 1.3.1 resets AVG_COUP to 13 instead of 4 and reads ID 0x53465303; the clamp, the range and every other reset
-value are release 1.3's. At the old reset value every usable G misses the loop-gain bound once the weights have
-learned, and 13 is the one value that meets it over an hour for 300 and 512 tones; with the stepped bring-up of the
-integration notes a host that writes only G now meets it up to 0x100. The new value does not make a held G from reset
-safe, and the stepped bring-up stays required. `eco/release_1_3_1.patch` holds the RTL, testbench, vectors, model and
-unit tests of the change, which make applies to a copy of the sources; the documents of the checkout describe release
-1.3.1 and say how release 1.3 differs.
-
-It is a metal-only ECO on release 1.3's routed database (`flow/metal_eco.mk`). The stage compares the routed netlist
-with the synthesized netlist of the patched RTL, finds the four register bits whose reset value flips (bits 0 and 3 of
-`u_regs.cfg_avg_coup` and `u_ingress.sym_avg_coup`) and revision bit 0, wires a spare inverter ahead of D and one
-behind Q of each register from the nearest group, keeps the scan chain on the register's own Q, and moves bit 0's net
-to the tie-high cell of its pair. No cell is added, removed or moved; only the 20 nets whose pins changed are routed again, on
-Metal1 to Metal4, and TopVia1 and TopMetal1 keep every shape. The masks that changed are Metal1 to Metal4 and Via1 to
-Via3, and Via4 and Metal5 by the removal of two old wires; the worst changed path has +5.83 ns of setup at slow and
-+0.158 ns of hold at fast. The sign-off's frozen table keeps the base layers, clock tree, ports, pins, pin order and
-outline of release 1.3 and every shape on TopVia1 and above. The hand-off views (`handoff/`, and the GDS, netlist and
-parasitics in `build/sfs_eco/handoff/`) and the integration notes' tables come from this layout.
-
-![Layout of sfs at release 1.3.1, the spare and revision cells that the ECO wired in marked](runs/sfs_eco_layout.png)
-
-To rebuild release 1.3, and release 1.3.1 with the fixed ECO stage, from a clean checkout of main, with `build/`
-empty or a link to an empty folder:
-
-    make signoff
-
-`make signoff` builds release 1.3 to GDS and the ECO on it, writes the hand-off views of both and runs the sign-off
-command and the project's checks on both, side by side, each into its own log under `build/signoff/`. At commit
-718e390 it rebuilds both as signed off; at commit 7a40cea, release 1.3 as signed off and the ECO before its fix.
+Release 1.3.1 is commit 718e390, a metal-only ECO of release 1.3 that reset AVG_COUP to 13 and set the ID to
+0x53465303 (run record [release_1_3.rst](runs/release_1_3.rst)). Release 1.4 carries its function in the RTL and
+supersedes it. Releases 1.3 and 1.3.1 stay rebuildable from their commits: in a clean checkout of 718e390, with
+`build/` empty or a link to an empty folder, `make signoff` builds release 1.3 to GDS and the fixed ECO on it and
+signs off both, side by side. Such a rebuild compares against the lock of its time, whose limits and bench were
+release 1.3's, so its lock check fails against the current lock, which holds release 1.3.1's bench and the speed
+grade's limits.
 
 ## Release 1.3
 
@@ -170,7 +159,7 @@ Release 1.3 is a new layout of release 1.2's function and ID (0x53465302) that c
   electrical check failed.
 
 Outline, pins, SRAMs and grid are release 1.2's, and the die-area, power and cell goals hold. Its figures are in the
-run record [release_1_3.rst](runs/release_1_3.rst), and its clock table, which its integration check compares, in
+run record [release_1_3.rst](runs/release_1_3.rst), and its clock table in
 [release_1_3_clock_figures.rst](runs/release_1_3_clock_figures.rst).
 
 ## Release 1.2
@@ -283,17 +272,19 @@ flag chain, which stands in its `signoff/pending` with the equivalence checker's
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, unit testbenches, the block testbench in both simulators, the four-state check, the sign-off's function checks on the sources and on release 1.3.1's patched copy, placement with its floorplan checks, the cases of the ECO's edits, equivalence and early sign-off |
+| `make test` | what CI runs: model tests, unit testbenches, the block testbench in both simulators, the four-state check, the sign-off's function checks, placement with its floorplan checks, the cases of the ECO's edits and of the outline check, equivalence and early sign-off |
 | `make synth` | synthesis of `sfs` and the cell report |
-| `make final` | synthesis to GDS, stage by stage (floorplan, place, cts, hold, clock routes, route, eco, final) |
-| `make signoff` | release 1.3 and release 1.3.1 to GDS with their hand-off views, then the sign-off command and the project's checks on both, side by side (see Status) |
-| `make handoff` | the hand-off views in `build/sfs/handoff/`, each read back by its check |
+| `make final` | synthesis to GDS against grade 133, stage by stage (floorplan, place, cts, hold, clock routes, route, eco, final) |
+| `make signoff` | the layout to GDS with its shared hand-off views, then, for grades 120 and 133 side by side, each grade's timing models and SDCs, the sign-off command (`signoff/sfs.toml`, `signoff/sfs_133.toml`) and the project's checks, each into `build/signoff/sfs.log` and `sfs_133.log` (see Status) |
+| `make handoff` | the hand-off views in `build/sfs/handoff/` (shared) and `build/sfs/handoff/grade_120/`, `grade_133/`, each read back by its check |
 | `make handoff-commit` | copies the views that are kept under `handoff/` from the last `make handoff` |
+| `make outline-compare` | the outline and pins against release 1.3's abstract, every difference to be recorded in the integration notes |
+| `python3 scripts/path_classes.py RUN [RUN]` | worst setup and hold slack by path class from one or two sign-off runs' output folders |
 | `make crossing-report` | every path between the functional clocks with its launch and capture edges, clock-gate enables included |
 | `make clock-check`, `make scan-check` | clock insertion and skew over every sink with each gated bank's offset; the scan shift through every chain |
 | `make slack-classes` | the sign-off's slack items by class, with clock-gating setup and hold as classes of their own |
 | `make pin-table`, `make metal-density`, `make clock-figures`, `make spare-table` | the generated tables of the integration notes |
-| `make eco-final`, `make signoff-eco` | release 1.3.1: the patch `eco/release_1_3_1.patch` applied to a copy of the sources, the metal-only ECO on release 1.3's routed database, and its sign-off with the project's checks |
+| `make eco-final ECO_PATCH=FILE`, `make signoff-eco` | a metal-only ECO: the patch applied to a copy of the sources, the ECO on the routed database, and its sign-off with the project's checks (release 1.3.1's patch is already in the sources; the next ECO is to be signed off at both grades) |
 | `make eco-masks`, `make eco-image`, `make metal-eco-cases` | the ECO's changed shapes per mask layer, its picture with the cells that it wired in, and the cases of its edits |
 | `python3 -m model.loop_gain_table` | the loop gain table of the repeater's own loop (specification, Gain unit, Own loop), about 17 minutes on four cores |
 
@@ -316,9 +307,9 @@ flag chain, which stands in its `signoff/pending` with the equivalence checker's
 | `tests/scan/`, `tests/sim/` | scan shift simulation and the four-state check |
 | `constraints/` | timing constraints, one file per mode |
 | `flow/` | floorplan, power grid, placement with spare cells, clock tree, routing, ECO and hand-off scripts and settings |
-| `eco/` | the patches of the functional changes made on a routed layout (releases 1.1 and 1.3.1) |
+| `eco/` | the patches of the functional changes made on a routed layout (releases 1.1 and 1.3.1, both now in the sources) |
 | `scripts/` | cell report, floorplan, clock tree and scan checks, hand-off view checks, the integration tables |
-| `handoff/` | the hand-off abstract, timing models and constraints, generated by `make handoff` |
+| `handoff/` | the hand-off abstract, the timing models and constraints of each grade, and release 1.3's abstract for the outline check, generated by `make handoff` |
 | `signoff/` | sign-off configuration and limits |
 | `doc/` | specification, ports and registers, integration notes, design review |
 | `runs/` | table of layout runs and records of the runs that decided something |
