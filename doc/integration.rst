@@ -43,14 +43,14 @@ no allowance for that lead, because no SRAM pin is a port.
 
 ``sync_in`` is an ordinary input on ``clk_core``, sampled by a register on a
 balanced leaf of the core tree. It may arrive up to 4.0 ns after the block's
-mean register arrival at both grades, so the chip has 4.3 ns of the period
-for its own launch and wiring at grade 120 and 3.5 ns at grade 133. The chip must drive it as a strobe one ``clk_core``
+mean register arrival at both grades, so the chip has 4.0 ns for its own
+launch and wiring at both grades. The chip must drive it as a strobe one ``clk_core``
 cycle wide, from the same strobe that phases the neighbours' dividers.
 
 A strobe is required after every block reset, because the clk_half and clk_qtr
 domains, and with them ``in_ready`` and the AXI ready outputs, stay in reset
 until the first strobe after the core reset ends. It must be sampled at the
-third ``clk_core`` edge after ``rst_n`` rises or later. A periodic strobe that
+fourth ``clk_core`` edge after ``rst_n`` rises or later. A periodic strobe that
 finds the dividers in phase changes nothing, so the chip may send it at any
 rate.
 
@@ -267,13 +267,11 @@ reset:
 
 1. Assert ``rst_n``, and ``s_axi_aresetn`` with the control fabric.
 2. Release ``rst_n``.
-3. Send the sync strobe from the third ``clk_core`` edge after that.
+3. Send the sync strobe from the fourth ``clk_core`` edge after that.
 4. Release ``s_axi_aresetn`` on a clk_half edge of the fabric.
 
-Steps 2 and 4 may come in either order. While the block is in reset every
-register-port flop that ``s_axi_aresetn`` releases already holds its reset value
-at its input, so a release before the strobe, while clk_half may still be out
-of phase, does no harm. The register port opens eight core cycles after the
+Step 4 must come before step 2 or after step 3, because clk_half runs at an
+arbitrary phase between them. The register port opens eight core cycles after the
 strobe, or at the release of ``s_axi_aresetn`` if that is later. ``in_ready``
 rises once the memory initialization sweep of 512 core cycles is done.
 Configuration written before the first beat is accepted applies from the first

@@ -100,6 +100,8 @@ d       clk_half                            clk_qtr
 3       one cycle of 3 core cycles          one cycle of 7 core cycles
 ======  ==================================  ==================================
 
+Out-of-phase strobes must be at least 16 core cycles apart.
+
 ``sync_in`` must be high for exactly one ``clk_core`` cycle. A strobe held for
 n cycles suppresses every divided edge while it is high and sets the phase from
 its last cycle.
@@ -113,7 +115,9 @@ Ingress
 =======
 
 A beat is accepted at a clk_qtr edge with ``in_valid`` and ``in_ready`` both
-high. ``in_ready`` does not depend on ``in_valid``. After an acceptance
+high. ``in_ready`` does not depend on ``in_valid``. The source need not hold a
+beat that is not yet accepted. The block takes ``in_data`` and ``in_tone`` as
+they stand at the accepting edge. After an acceptance
 ``in_ready`` is low for at least three clk_qtr cycles, so the block accepts at
 most one beat per four clk_qtr cycles (16 core cycles). ``in_ready`` is high
 only when all of these hold:
@@ -317,7 +321,7 @@ which ``rst_n`` is high, and S is the first edge from R+2 on that samples
 ``sync_in`` high. A strobe at R+1 also counts when the phase counter was not in
 reset (``s_axi_aresetn`` high), and earlier strobes never count. The core domain
 leaves reset after edge R+1, the clk_half domain after S+4 and the clk_qtr
-domain after S+8.
+domain after S+8. After both resets a strobe at R+2 may be lost.
 
 
 rst_n alone
@@ -380,6 +384,7 @@ configuration registers hold their reset values.
 Only ``s_axi_aresetn`` sets the configuration registers to their reset values,
 so it must be asserted at power-up together with ``rst_n``, as AXI requires of
 the port reset. After ``rst_n`` alone at power-up the configuration is unknown.
+``s_axi_aresetn`` must be released before ``rst_n`` or after S.
 
 
 Where requests meet
@@ -462,9 +467,10 @@ The testbench prints two figures, and both must be 16 or less:
 - ``FIGURE solve_cycles N``: core cycles per completed solve. The sustained run
   sends a gapless stream (one beat per 16 core cycles) with TONE_COUNT = 512 for
   at least three symbols. The bench reads SOLVE_COUNT twice, both times after
-  the first symbol and before the stream ends. N is the number of core cycles
-  between the two reads' accepting edges, divided by the difference of the two
-  counts.
+  the first symbol and before the stream ends. The two reads' accepting edges
+  are a whole number of 16 II core cycles apart (II from the specification,
+  section Weight solver). N is the number of core cycles between them, divided
+  by the difference of the two counts.
 - ``FIGURE latency_cycles N``: the largest number of core cycles from a beat's
   ingress acceptance edge to its egress transfer edge over the run, with
   ``out_ready`` held high. It is exactly 16 without contention.

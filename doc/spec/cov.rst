@@ -237,7 +237,7 @@ Register      Range    Reset  Limit
 AVG_COV       1 to 8   4      R uses 8 bits of each draw, because at step 3
                               sigma_t^2 takes bits [12:8] of unit A's. 0 would
                               make R a single outer product.
-AVG_COUP      1 to 13  4      13-bit draw, sigma_t^2 adder of 16 + k bits
+AVG_COUP      1 to 13  13     13-bit draw, sigma_t^2 adder of 16 + k bits
 ============  =======  =====  ===================================================
 
 The register port clamps writes to these ranges. The model's convergence test
