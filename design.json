@@ -79,6 +79,7 @@
       "+test=cases +case=strong_group,v_scale",
       "+test=silence +case=silence",
       "+test=cases +case=power_spread,defaults,avg_coup_change,sigma_total",
+      "+test=cases +case=q_floor_after_silent,q_floor_below",
       "+test=sync_stretch"
     ]
   },

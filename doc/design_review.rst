@@ -644,3 +644,51 @@ were fixed for each.
        with the same ID. The next ECO starts from its database and is signed
        off at both grades.
      - the next ECO, nothing in release 1.4
+
+
+Faults in release 1.4's RTL (release 1.5)
+=========================================
+
+Two faults of release 1.4's RTL were found after its release. Both are mended
+in the RTL of release 1.5, which is laid out again and signed off at both
+grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R32
+     - The solver tests a tone's q floor with the q_bias of the tone taken one
+       interval earlier, because the schedule's q_bias chain loaded its first
+       copy from the input stage's register at the edge at which that
+       register loads. A tone after a tone with receive samples and no
+       transmit never writes its weights, and a tone whose p^H A^-1 p lies
+       far below 2^-10 after an ordinary tone writes them.
+     - serious
+     - The schedule generator takes q_bias, like the tone and the take flag,
+       as a register of the input stage, whose register is copy 0 of the
+       chain. Both schedules are written again. The tone, the take flag, the
+       keep flag and the normalized values were checked for the same fault.
+     - solver unit bench (``tests/cases/solver_q_floor``, with a core reset
+       between two tones), block bench cases ``q_floor_after_silent`` and
+       ``q_floor_below``
+   * - R33
+     - ``s_axi_aresetn`` alone cleared the configuration registers between
+       edges while the ingress copies them at a symbol start, so a symbol
+       could take a mix of old and reset bits (TONE_COUNT 0 or 812, LOADING
+       14, AVG_COUP 14 or 15). ``rst_n`` alone cleared the status registers
+       between edges while the register port reads them.
+     - serious
+     - The configuration registers and the write state that they sample are
+       cleared at clk_half edge A+2 from a synchronized copy of
+       ``s_axi_aresetn``, and the status registers at core edge F+2 from a
+       copy of the core reset. Both clear at once only while both resets
+       are low (ports and registers, section Resets).
+     - control benches ``regs``, ``port_reset`` and ``status_reset``, gain
+       unit bench; the edges are zero-delay simulations, and no simulation
+       shows a mix of bits

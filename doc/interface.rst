@@ -339,9 +339,13 @@ registers alone:
   completes with its response. A write among them is stored and answered OKAY,
   even when it is carried out while ``rst_n`` is low.
 - The configuration registers keep their values, including writes carried out
-  while ``rst_n`` is low. The status registers read their reset values while
-  the core is in reset.
-- ``out_gain`` returns to 0x010.
+  while ``rst_n`` is low.
+- The status registers take their reset values at ``clk_core`` edge F+2, where
+  F is the first ``clk_core`` edge that samples ``rst_n`` low, and keep them until
+  the core leaves reset. A status read accepted after F+2 returns the reset
+  values, and one accepted at or before F+2 returns the status as it stood,
+  including an update that was under way when ``rst_n`` fell.
+- ``out_gain`` returns to 0x010 at once.
 
 After ``rst_n`` rises, the ports open as follows:
 
@@ -361,15 +365,22 @@ s_axi_aresetn alone
 -------------------
 
 ``s_axi_aresetn`` resets the register port alone: its handshake state and the
-configuration registers. While it is low every AXI ready and valid output is 0,
-and a transfer in progress is dropped without a response. The datapath keeps
-the configuration it took at the last symbol start, takes the reset values at
-the next one, and runs on without a break. Status registers are not reset.
+configuration registers. It must stay low across at least two clk_half edges.
+While it is low every AXI ready and valid output is 0, and a transfer in
+progress is dropped without a response. Status registers are not reset.
+
+The configuration registers take their reset values at clk_half edge A+2,
+where A is the first clk_half edge that samples ``s_axi_aresetn`` low. Until then
+they keep their values, and a write whose address and data were both held when
+``s_axi_aresetn`` fell may still be stored, without a response. A symbol whose
+first beat is accepted after A+2 takes the reset values, and one accepted at or
+before A+2 takes the configuration as it stood. The datapath runs on without a
+break.
 
 The AXI ready outputs rise at the first clk_half edge at which
 ``s_axi_aresetn`` is high. A master that drives a valid from that edge, as
 AXI4 allows, is accepted at the next edge. A read then returns the
-configuration reset values and the live status.
+configuration reset values and the live status, and a write is stored.
 
 
 Both resets

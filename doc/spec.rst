@@ -296,7 +296,7 @@ netlist:
 ==================  ======  =========================  ======================
 Unit                Gates   Flip-flops behind a gate   Enables
 ==================  ======  =========================  ======================
-``u_solver``        112     3,830 of 5,659             slot bits of the
+``u_solver``        112     3,823 of 5,653             slot bits of the
                                                        interval, one gate per
                                                        value chain
 ``u_cov``           27      995 of 1,803               decodes of the tone
@@ -304,7 +304,7 @@ Unit                Gates   Flip-flops behind a gate   Enables
 ``u_gain``          22      722 of 916                 pipeline valid flags
                                                        and done pulses
 ``u_combiner``      2       105 of 351                 decodes of the step
-``u_regs``          6       116 of 144                 write and read accepts
+``u_regs``          6       116 of 149                 write and read accepts
 ``u_ingress``       5       201 of 205                 beat accept
 ``u_egress``        2       82 of 96                   queue loads
 ==================  ======  =========================  ======================
@@ -340,6 +340,15 @@ register port can accept a write at the two clk_half edges before its ready
 outputs close after ``rst_n`` falls, and such a write is stored, because no
 configuration register is in reset while the port is open. The first beat
 after the reset starts a symbol and takes the kept configuration.
+
+A reset must not clear a register between edges while a domain that it leaves
+running samples that register. The datapath samples the configuration, so
+``s_axi_aresetn`` alone clears the configuration registers, and the write state
+that they sample, at clk_half edges from a synchronized copy. The register port
+reads the status registers, so ``rst_n`` alone clears them at a clk_core edge
+from a copy of the core reset. Both clear at once only while both resets are
+low. The AXI outputs and the read side of the port still fall at once with
+``s_axi_aresetn``, because only flops that it clears at once sample them.
 
 The clk_half and clk_qtr domains leave reset only after the first ``sync_in``
 that follows the core reset, so no port opens at an unknown divider phase, and

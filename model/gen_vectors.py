@@ -278,6 +278,12 @@ class Run:
         self.records.append((gap, tone, x, s, h, result))
         return result
 
+    def beat_samples(self, tone, x, s, gap=0):
+        """A beat with the given samples in place of the channel's."""
+        result = self.block.beat(tone, x, s, gap)
+        self.records.append((gap, tone, x, s, None, result))
+        return result
+
     def symbol(self, tones, transmit=True, gap=0, before_gain=False):
         self.symbol_marks.append(len(self.records))
         results = []
@@ -476,6 +482,43 @@ def case_v_scale(seed=316):
     return run, []
 
 
+# The solver tests a tone's p^H A^-1 p against its floor with the tone's own q_bias. In each case a tone
+# follows a tone whose q_bias is far from its own, so that a test with its neighbour's q_bias decides it the
+# other way, and a later beat of the tone shows whether its weights were written.
+def phasors(level, step):
+    return [(round(level * math.cos(step * k)), round(level * math.sin(step * k))) for k in range(4)]
+
+
+def case_q_floor_after_silent():
+    # Tone 20 has receive samples and no transmit, so its p is zero against a large R. Tone 21 is ordinary,
+    # its weights are written, and its next beat is nulled. Tones 40 and 41 repeat this after an ordinary beat.
+    writes = [(sfs_model.ADDR_AVG_COUP, 1), (sfs_model.ADDR_TONE_COUNT, 512)]
+    run = Run("q_floor_after_silent", 117, writes)
+    first = [(1500, 0), (-700, 1200), (300, -1400), (-1100, -900)]
+    second = [(1500, 0), (401, 1445), (-1285, 773), (-1089, -1032)]
+    for tone, s in ((20, (0, 0)), (40, (900, -300))):
+        run.beat_samples(tone, first, s)
+        run.beat_samples(tone + 1, second, (1000, 500))
+        run.beat_samples(tone + 1, second, (1000, 500), gap=visible_slots())
+    return run, []
+
+
+def case_q_floor_below():
+    # Tone T learns a strong receive-only signal, T + 1 is ordinary, and T's next beat leaves p at one LSB
+    # against a diagonal near 9,000, so p^H A^-1 p is near 2^-14. T keeps its weights (w = e0), which its
+    # last beat shows as y = 4 x0. The dither rounds p to zero in the third trial, which holds T all the same.
+    writes = [(sfs_model.ADDR_AVG_COUP, 11), (sfs_model.ADDR_AVG_COV, 8), (sfs_model.ADDR_LOADING, 2),
+              (sfs_model.ADDR_TONE_COUNT, 512)]
+    run = Run("q_floor_below", 118, writes)
+    first = phasors(1500, 1.9)
+    for tone in (100, 200, 300, 400):
+        run.beat_samples(tone, first, (0, 0))
+        run.beat_samples(tone + 1, phasors(1200, 0.8), (800, 600))
+        run.beat_samples(tone, [(1, 0), (0, 0), (0, 0), (0, 0)], (1354, -645))
+        run.beat_samples(tone, first, (5, 5), gap=visible_slots())
+    return run, []
+
+
 BLOCK_CASES = {
     "sustained": case_sustained,
     "defaults": case_defaults,
@@ -493,6 +536,8 @@ BLOCK_CASES = {
     "avg_coup_max": case_avg_coup_max,
     "avg_coup_change": case_avg_coup_change,
     "sigma_total": case_sigma_total,
+    "q_floor_after_silent": case_q_floor_after_silent,
+    "q_floor_below": case_q_floor_below,
 }
 
 

@@ -1081,7 +1081,10 @@ def write_rtl(mults, path):
     for row in INPUT_ORDER:
         for column, name in enumerate(row):
             sources[name] = ("unit", "in_pivot_floor" if name == "pivot_floor" else f"in_values[{column}]")
-    sources["q_bias"] = ("unit", "in_q_bias")
+    # The input stage registers q_bias, tone and the take flag at the end of INPUT_WRITE, so that register is
+    # copy 0 of each and the chain's first register is copy 1. The values and the pivot floor come straight
+    # from the input stage's shifters and are loaded into copy 0 at the end of their write time.
+    sources["q_bias"] = ("input", "in_q_bias")
     for meta, _ in META_VALUES:
         sources[meta] = ("input", f"in_{meta}")
     for unit, time, output, group in extractions:

@@ -50,6 +50,8 @@ module sfs #(
   logic         rst_core_n;
   logic         rst_half_n;
   logic         rst_qtr_n;
+  logic         rst_all_n;      // low only while rst_n and s_axi_aresetn are both low
+  logic         status_run;
 
   // CONFIGURATION AND STATUS
   logic [1:0]   cfg_ctrl;
@@ -168,7 +170,9 @@ module sfs #(
     .clk_qtr       (clk_qtr),
     .rst_core_n    (rst_core_n),
     .rst_half_n    (rst_half_n),
-    .rst_qtr_n     (rst_qtr_n)
+    .rst_qtr_n     (rst_qtr_n),
+    .rst_all_n     (rst_all_n),
+    .status_run    (status_run)
   );
 
   // REGISTER PORT
@@ -308,6 +312,8 @@ module sfs #(
   ) u_solver (
     .clk_core_g     (clk_core_g),
     .rst_core_n     (rst_core_n),
+    .rst_all_n      (rst_all_n),
+    .status_run     (status_run),
     .scan_en        (scan_en),
     .hold_valid     (hold_valid),
     .hold_tone      (hold_tone),
@@ -358,6 +364,8 @@ module sfs #(
   sfs_gain u_gain (
     .clk_core      (clk_core_g),
     .rst_core_n    (rst_core_n),
+    .rst_all_n     (rst_all_n),
+    .status_run    (status_run),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),

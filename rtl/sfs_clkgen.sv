@@ -11,7 +11,9 @@ module sfs_clkgen (
   output logic clk_qtr,
   output logic rst_core_n,
   output logic rst_half_n,
-  output logic rst_qtr_n
+  output logic rst_qtr_n,
+  output logic rst_all_n,
+  output logic status_run
 );
 
   logic       clk_root;
@@ -88,6 +90,23 @@ module sfs_clkgen (
     .scan_mode (scan_mode),
     .rst_out_n (rst_core_n)
   );
+
+  // STATUS CLEAR
+  // The status registers are read by the register port, which rst_n alone leaves running, so they take
+  // their reset values at a clk_core edge from this copy of the core reset and not at once.
+  logic status_meta;
+
+  assign rst_all_n = rst_phase_n;
+
+  always_ff @(posedge clk_core_g or negedge rst_phase_n) begin
+    if (!rst_phase_n) begin
+      status_meta <= 1'b0;
+      status_run <= 1'b0;
+    end else begin
+      status_meta <= rst_core_n;
+      status_run <= status_meta;
+    end
+  end
 
   // DIVIDED DOMAIN RESETS
   // The divided domains wait for the first strobe after the core reset ends,

@@ -2,6 +2,8 @@
 module sfs_gain (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         rst_all_n,
+  input  logic         status_run,
   input  logic         scan_en,
 
   input  logic         beat_valid,
@@ -715,8 +717,13 @@ module sfs_gain (
   logic        load_output;
   logic        clk_output;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // The two pulses ahead of the status registers are cleared with them and not at once by rst_n, so that
+  // an update cut short by rst_n reaches them as a whole or not at all.
+  always_ff @(posedge clk_core or negedge rst_all_n) begin
+    if (!rst_all_n) begin
+      final_pulse <= 1'b0;
+      limit_pulse <= 1'b0;
+    end else if (!status_run) begin
       final_pulse <= 1'b0;
       limit_pulse <= 1'b0;
     end else begin
@@ -786,7 +793,10 @@ module sfs_gain (
     end
   end
 
-  assign load_output = limit_pulse | ~rst_core_n;
+  // STATUS REGISTERS
+  // Read by the register port, which rst_n alone leaves running, so they take their reset values at a
+  // clk_core edge by status_run.
+  assign load_output = limit_pulse | ~status_run;
 
   sfs_clock_gate u_gate_output (
     .clk         (clk_core),
@@ -795,8 +805,12 @@ module sfs_gain (
     .gclk        (clk_output)
   );
 
-  always_ff @(posedge clk_output or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_output or negedge rst_all_n) begin
+    if (!rst_all_n) begin
+      gain <= RESET_GAIN;
+      residual <= 16'd0;
+      symbol_count <= 32'd0;
+    end else if (!status_run) begin
       gain <= RESET_GAIN;
       residual <= 16'd0;
       symbol_count <= 32'd0;

@@ -76,8 +76,15 @@ module sfs_regs #(
   localparam logic [11:0] RESET_GAIN_STEP  = 12'h010;
 
   logic        rst_either_n;
+  logic        reset_seen_n;
+  logic        reset_meta_n;
+  logic        reset_sync_n;
+  logic        port_clear;
+  logic        open_clear;
   logic        open_meta;
   logic        port_open;
+  logic        port_live;
+  logic        response_due;
 
   logic        aw_full;
   logic [5:0]  aw_index;
@@ -112,12 +119,41 @@ module sfs_regs #(
   logic        clk_gain_step;
   logic        clk_read_data;
 
+  // PORT RESET
+  // The datapath samples the configuration registers, so s_axi_aresetn alone must not clear them between
+  // clk_half edges. They and the write state that they sample are cleared at clk_half edges from a
+  // synchronized copy of s_axi_aresetn, from the third edge after its fall to the third after its release,
+  // and at once only while both resets are low. A write carried out at such an edge is still stored. The
+  // AXI outputs and the read side still fall at once, because only they sample each other.
+  assign rst_either_n = rst_half_n | s_axi_aresetn;
+
+  always_ff @(posedge clk_half or negedge s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
+      reset_seen_n <= 1'b0;
+    end else begin
+      reset_seen_n <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_half or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      reset_meta_n <= 1'b0;
+      reset_sync_n <= 1'b0;
+    end else begin
+      reset_meta_n <= reset_seen_n;
+      reset_sync_n <= reset_meta_n;
+    end
+  end
+
+  assign port_clear = ~reset_sync_n;
+  assign open_clear = port_clear & ~s_axi_aresetn;
+
   // PORT OPEN
   // The rst_n side is sampled through two flops before it closes the ready
   // outputs, so that they never change between clk_half edges. The first
   // flop is cleared only when both resets are low, which covers power-up.
-  assign rst_either_n = rst_half_n | s_axi_aresetn;
-
+  // port_open drives the ready outputs and port_live the write state, which
+  // must not sample a flop that s_axi_aresetn clears at once.
   always_ff @(posedge clk_half or negedge rst_either_n) begin
     if (!rst_either_n) begin
       open_meta <= 1'b0;
@@ -134,30 +170,42 @@ module sfs_regs #(
     end
   end
 
+  always_ff @(posedge clk_half or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      port_live <= 1'b0;
+    end else if (open_clear) begin
+      port_live <= 1'b0;
+    end else begin
+      port_live <= open_meta;
+    end
+  end
+
   assign s_axi_awready = port_open & ~aw_full;
   assign s_axi_wready = port_open & ~w_full;
   assign s_axi_arready = port_open & ~s_axi_rvalid;
 
-  assign aw_accept = s_axi_awvalid & s_axi_awready;
-  assign w_accept = s_axi_wvalid & s_axi_wready;
+  assign aw_accept = s_axi_awvalid & port_live & ~aw_full;
+  assign w_accept = s_axi_wvalid & port_live & ~w_full;
   assign ar_accept = s_axi_arvalid & s_axi_arready;
 
   // WRITE HOLDING REGISTERS
-  assign write_go = aw_full & w_full & ~s_axi_bvalid;
+  // A valid that falls with s_axi_aresetn can be taken at edge A, the first that sees the reset, so no
+  // write is carried out from the edge after A until the first synchronizer stage sees the release.
+  assign write_go = aw_full & w_full & ~response_due & reset_meta_n;
 
-  always_ff @(posedge clk_half or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge clk_half or negedge rst_either_n) begin
+    if (!rst_either_n) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
     end else begin
       if (aw_accept) begin
         aw_full <= 1'b1;
-      end else if (write_go) begin
+      end else if (write_go | port_clear) begin
         aw_full <= 1'b0;
       end
       if (w_accept) begin
         w_full <= 1'b1;
-      end else if (write_go) begin
+      end else if (write_go | port_clear) begin
         w_full <= 1'b0;
       end
     end
@@ -206,57 +254,82 @@ module sfs_regs #(
   // Numeric fields saturate to their range, so every stored value is legal.
   // Only the port's own reset clears them: a write accepted while rst_n is
   // closing the port must still be stored.
-  always_ff @(posedge clk_half or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  logic write_ctrl;
+  logic write_avg_cov;
+  logic write_avg_coup;
+  logic write_loading;
+
+  assign write_ctrl = write_go & (aw_index == IDX_CTRL);
+  assign write_avg_cov = write_go & (aw_index == IDX_AVG_COV);
+  assign write_avg_coup = write_go & (aw_index == IDX_AVG_COUP);
+  assign write_loading = write_go & (aw_index == IDX_LOADING);
+
+  always_ff @(posedge clk_half or negedge rst_either_n) begin
+    if (!rst_either_n) begin
       cfg_ctrl <= 2'd0;
       cfg_avg_cov <= RESET_AVG_COV;
       cfg_avg_coup <= RESET_AVG_COUP;
       cfg_loading <= RESET_LOADING;
-    end else if (write_go) begin
-      case (aw_index)
-        IDX_CTRL: begin
-          cfg_ctrl <= write_merged[1:0];
+    end else begin
+      if (write_ctrl) begin
+        cfg_ctrl <= write_merged[1:0];
+      end else if (port_clear) begin
+        cfg_ctrl <= 2'd0;
+      end
+      if (write_avg_cov) begin
+        if (write_merged < AVG_COV_MIN) begin
+          cfg_avg_cov <= 4'(AVG_COV_MIN);
+        end else if (write_merged > AVG_COV_MAX) begin
+          cfg_avg_cov <= 4'(AVG_COV_MAX);
+        end else begin
+          cfg_avg_cov <= write_merged[3:0];
         end
-        IDX_AVG_COV: begin
-          if (write_merged < AVG_COV_MIN) begin
-            cfg_avg_cov <= 4'(AVG_COV_MIN);
-          end else if (write_merged > AVG_COV_MAX) begin
-            cfg_avg_cov <= 4'(AVG_COV_MAX);
-          end else begin
-            cfg_avg_cov <= write_merged[3:0];
-          end
+      end else if (port_clear) begin
+        cfg_avg_cov <= RESET_AVG_COV;
+      end
+      if (write_avg_coup) begin
+        if (write_merged < AVG_COUP_MIN) begin
+          cfg_avg_coup <= 4'(AVG_COUP_MIN);
+        end else if (write_merged > AVG_COUP_MAX) begin
+          cfg_avg_coup <= 4'(AVG_COUP_MAX);
+        end else begin
+          cfg_avg_coup <= write_merged[3:0];
         end
-        IDX_AVG_COUP: begin
-          if (write_merged < AVG_COUP_MIN) begin
-            cfg_avg_coup <= 4'(AVG_COUP_MIN);
-          end else if (write_merged > AVG_COUP_MAX) begin
-            cfg_avg_coup <= 4'(AVG_COUP_MAX);
-          end else begin
-            cfg_avg_coup <= write_merged[3:0];
-          end
+      end else if (port_clear) begin
+        cfg_avg_coup <= RESET_AVG_COUP;
+      end
+      if (write_loading) begin
+        if (write_merged < LOADING_MIN) begin
+          cfg_loading <= 4'(LOADING_MIN);
+        end else if (write_merged > LOADING_MAX) begin
+          cfg_loading <= 4'(LOADING_MAX);
+        end else begin
+          cfg_loading <= write_merged[3:0];
         end
-        IDX_LOADING: begin
-          if (write_merged < LOADING_MIN) begin
-            cfg_loading <= 4'(LOADING_MIN);
-          end else if (write_merged > LOADING_MAX) begin
-            cfg_loading <= 4'(LOADING_MAX);
-          end else begin
-            cfg_loading <= write_merged[3:0];
-          end
-        end
-        default: begin
-        end
-      endcase
+      end else if (port_clear) begin
+        cfg_loading <= RESET_LOADING;
+      end
     end
   end
 
   // The four wide registers have a gate each, opened by a write to the
-  // register's index. A gate also opens while s_axi_aresetn is low, because
-  // a reset that is low from time zero has no falling edge in simulation.
-  assign load_tone_count = (write_go & (aw_index == IDX_TONE_COUNT)) | ~s_axi_aresetn;
-  assign load_gain_min = (write_go & (aw_index == IDX_GAIN_MIN)) | ~s_axi_aresetn;
-  assign load_gain_max = (write_go & (aw_index == IDX_GAIN_MAX)) | ~s_axi_aresetn;
-  assign load_gain_step = (write_go & (aw_index == IDX_GAIN_STEP)) | ~s_axi_aresetn;
+  // register's index and by the port clear. A gate also opens while both
+  // resets are low, because a reset that is low from time zero has no falling
+  // edge in simulation.
+  logic write_tone_count;
+  logic write_gain_min;
+  logic write_gain_max;
+  logic write_gain_step;
+
+  assign write_tone_count = write_go & (aw_index == IDX_TONE_COUNT);
+  assign write_gain_min = write_go & (aw_index == IDX_GAIN_MIN);
+  assign write_gain_max = write_go & (aw_index == IDX_GAIN_MAX);
+  assign write_gain_step = write_go & (aw_index == IDX_GAIN_STEP);
+
+  assign load_tone_count = write_tone_count | port_clear | ~rst_either_n;
+  assign load_gain_min = write_gain_min | port_clear | ~rst_either_n;
+  assign load_gain_max = write_gain_max | port_clear | ~rst_either_n;
+  assign load_gain_step = write_gain_step | port_clear | ~rst_either_n;
 
   sfs_clock_gate u_gate_tone_count (
     .clk         (clk_half),
@@ -286,8 +359,10 @@ module sfs_regs #(
     .gclk        (clk_gain_step)
   );
 
-  always_ff @(posedge clk_tone_count or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge clk_tone_count or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      cfg_tone_count <= RESET_TONE_COUNT;
+    end else if (!write_tone_count) begin
       cfg_tone_count <= RESET_TONE_COUNT;
     end else if (write_merged == 32'd0) begin
       cfg_tone_count <= 10'd1;
@@ -298,8 +373,10 @@ module sfs_regs #(
     end
   end
 
-  always_ff @(posedge clk_gain_min or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge clk_gain_min or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      cfg_gain_min <= RESET_GAIN_MIN;
+    end else if (!write_gain_min) begin
       cfg_gain_min <= RESET_GAIN_MIN;
     end else if (write_merged == 32'd0) begin
       cfg_gain_min <= 12'd1;
@@ -310,16 +387,20 @@ module sfs_regs #(
     end
   end
 
-  always_ff @(posedge clk_gain_max or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge clk_gain_max or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      cfg_gain_max <= RESET_GAIN_MAX;
+    end else if (!write_gain_max) begin
       cfg_gain_max <= RESET_GAIN_MAX;
     end else begin
       cfg_gain_max <= merged_high12 ? 12'hFFF : write_merged[11:0];
     end
   end
 
-  always_ff @(posedge clk_gain_step or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge clk_gain_step or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      cfg_gain_step <= RESET_GAIN_STEP;
+    end else if (!write_gain_step) begin
       cfg_gain_step <= RESET_GAIN_STEP;
     end else begin
       cfg_gain_step <= merged_high12 ? 12'hFFF : write_merged[11:0];
@@ -327,6 +408,17 @@ module sfs_regs #(
   end
 
   // WRITE RESPONSE
+  // response_due follows bvalid for the write state, and is cleared with it.
+  always_ff @(posedge clk_half or negedge rst_either_n) begin
+    if (!rst_either_n) begin
+      response_due <= 1'b0;
+    end else if (write_go) begin
+      response_due <= 1'b1;
+    end else if (s_axi_bready | port_clear) begin
+      response_due <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_half or negedge s_axi_aresetn) begin
     if (!s_axi_aresetn) begin
       s_axi_bvalid <= 1'b0;

@@ -4,6 +4,8 @@ module sfs_solver #(
 ) (
   input  logic         clk_core_g,
   input  logic         rst_core_n,
+  input  logic         rst_all_n,
+  input  logic         status_run,
   input  logic         scan_en,
   input  logic         hold_valid,
   input  logic [8:0]   hold_tone,
@@ -149,17 +151,34 @@ module sfs_solver #(
   assign wt_wr_data = packed_weights;
 
   // SOLVE COUNT
+  // The count is a status register, cleared at a clk_core edge by status_run. It counts a solve one cycle
+  // after its completion, from a register that rst_n does not clear at once, so that a completion cut short
+  // by rst_n reaches the count as a whole or not at all.
+  logic count_pulse;
+  logic load_count;
   logic clk_count;
+
+  always_ff @(posedge clk_core_g or negedge rst_all_n) begin
+    if (!rst_all_n) begin
+      count_pulse <= 1'b0;
+    end else begin
+      count_pulse <= complete & status_run;
+    end
+  end
+
+  assign load_count = count_pulse | ~status_run;
 
   sfs_clock_gate u_gate_count (
     .clk         (clk_core_g),
-    .enable      (complete),
+    .enable      (load_count),
     .test_enable (scan_en),
     .gclk        (clk_count)
   );
 
-  always_ff @(posedge clk_count or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_count or negedge rst_all_n) begin
+    if (!rst_all_n) begin
+      solve_count <= '0;
+    end else if (!status_run) begin
       solve_count <= '0;
     end else begin
       solve_count <= solve_count + 32'd1;

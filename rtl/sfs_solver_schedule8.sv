@@ -1532,8 +1532,8 @@ module sfs_solver_schedule8 (
     .gclk        (clk_q_bias)
   );
 
+  assign q_bias_copy[0] = in_q_bias;
   always_ff @(posedge clk_q_bias) begin
-    q_bias_copy[0] <= in_q_bias;
     q_bias_copy[1] <= q_bias_copy[0];
     q_bias_copy[2] <= q_bias_copy[1];
     q_bias_copy[3] <= q_bias_copy[2];

@@ -88,6 +88,13 @@ Instance           Clock           Asynchronous input         Shifts in    Outpu
 ``u_sync_qtr``     ``clk_qtr``     ``rst_n``                  ``div_run``  ``rst_qtr_n``, S+8
 =================  ==============  =========================  ===========  =============================
 
+The phase counter's reset also leaves the module as ``rst_all_n``, which is low
+only while both resets are low. ``status_run`` is ``rst_core_n`` taken through
+two more clk_core_g flops, which ``rst_all_n`` clears. It falls at core edge
+F+1, with F the first edge that samples ``rst_n`` low, and rises at R+3. The
+status registers use it as a synchronous clear, because the register port,
+which ``rst_n`` alone leaves running, reads them.
+
 ``div_run`` is a clk_core_g flop cleared by ``rst_core_n`` and set by
 ``sync_q``. It therefore rises one edge after the first strobe that ``sync_q``
 takes while the core domain is out of reset. With S that strobe's sampling
@@ -198,6 +205,12 @@ The ready outputs are gated by ``port_open``, the second of two clk_half flops:
 - ``port_open`` samples ``open_meta`` and is cleared asynchronously by
   ``s_axi_aresetn``.
 
+``port_live`` is a copy of ``port_open`` for the accepting logic of the write
+channels, which must not sample a flop that ``s_axi_aresetn`` clears at once.
+It samples ``open_meta`` too, and is cleared by the port clear while
+``s_axi_aresetn`` is low. The read channel takes ``port_open`` itself, because
+only flops that ``s_axi_aresetn`` clears at once sample it.
+
 ``rst_half_n`` falls at any time when ``rst_n`` falls, and the two flops
 synchronize that fall, so the ready outputs close at the second clk_half edge
 after it and never between edges. They open at the second clk_half edge after
@@ -209,18 +222,37 @@ edge at which ``s_axi_aresetn`` is high.
 Reset of each register group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========================================  =========================================
-Registers                                   Cleared asynchronously by
-==========================================  =========================================
-AW and W held flags, ``s_axi_bvalid``,      ``s_axi_aresetn``
-``s_axi_bresp``, ``s_axi_rvalid``,
-``s_axi_rdata``, ``s_axi_rresp``,
-``port_open``
-``open_meta``                               ``rst_half_n`` and ``s_axi_aresetn``
-                                            both low
-Configuration registers                     ``s_axi_aresetn``
-Held address, data and strobes              none (used only while flagged)
-==========================================  =========================================
+The datapath samples the configuration registers at clk_qtr edges, and the
+configuration write samples the AW and W held flags and ``response_due``. None
+of these may change between edges while the datapath runs, so for
+``s_axi_aresetn`` alone they are cleared at clk_half edges by the port clear.
+``reset_seen_n`` falls at once with ``s_axi_aresetn`` and rises at the first
+edge at which it is high, and ``reset_meta_n`` and ``reset_sync_n`` take it
+through two flops. The port clear is ``~reset_sync_n``. It acts at the edges
+from A+2 (A the first edge that samples ``s_axi_aresetn`` low) to the third
+edge after the release, and a write carried out at one of those edges is still
+stored, so that a write accepted right after the release is kept. No write is
+carried out while ``reset_meta_n`` is low, from A+1 to the second edge after
+the release, because the write channels may take a valid that falls with
+``s_axi_aresetn`` at A. The AXI
+outputs fall at once, because only flops that ``s_axi_aresetn`` clears at once
+sample them.
+
+==========================================  ==================================  ======================
+Registers                                   Cleared asynchronously by           Port clear
+==========================================  ==================================  ======================
+``s_axi_bvalid``, ``s_axi_bresp``,          ``s_axi_aresetn``                   no
+``s_axi_rvalid``, ``s_axi_rdata``,
+``s_axi_rresp``, ``port_open``,
+``reset_seen_n``
+``open_meta``, ``reset_meta_n``,            ``rst_half_n`` and                  no
+``reset_sync_n``                            ``s_axi_aresetn`` both low
+AW and W held flags, ``response_due``,      ``rst_half_n`` and                  yes
+configuration registers                     ``s_axi_aresetn`` both low
+``port_live``                               ``rst_half_n`` and                  while ``s_axi_aresetn``
+                                            ``s_axi_aresetn`` both low          is low
+Held address, data and strobes              none (used only while flagged)      no
+==========================================  ==================================  ======================
 
 ``rst_half_n`` reaches only ``open_meta``, so ``rst_n`` alone leaves a transfer
 that was accepted to complete with its response and leaves the configuration as
@@ -232,10 +264,11 @@ does not need new configuration either, because the ingress copies the
 ``cfg_*`` values into its ``sym_*`` registers with the first beat after the
 reset, which always starts a symbol.
 
-The status inputs come from core registers that ``rst_core_n`` clears, so a
-read while the core is in reset returns the status reset values. Clearing the
-configuration only with ``s_axi_aresetn`` makes that reset a power-up
-requirement, which the ports and registers document states.
+The status inputs come from core registers that ``status_run`` clears at core
+edge F+2, so a read accepted after that edge returns the status reset values
+while the core is in reset. Clearing the configuration only with
+``s_axi_aresetn`` makes that reset a power-up requirement, which the ports and
+registers document states.
 
 
 Clock gates
@@ -243,30 +276,30 @@ Clock gates
 
 The banks of 8 bits or more that load on a condition are clocked through an
 ``sfs_clock_gate`` with ``scan_en`` as its test enable, and have no load
-multiplexer. A gate of registers with a reset also opens while
-``s_axi_aresetn`` is low, because a reset that is low from time zero has no
-falling edge in simulation and would otherwise wait for a clock edge through
+multiplexer. A gate of configuration registers also opens for the port clear
+and while both resets are low, because a reset that is low from time zero has
+no falling edge in simulation and would otherwise wait for a clock edge through
 the gate.
 
 ======================  ===================================  =====  ============================================
 Gate                    Registers                            Bits   Enable
 ======================  ===================================  =====  ============================================
 ``u_gate_write_data``   ``w_data``, ``w_strb``               36     ``w_accept``, ``s_axi_wvalid`` and
-                                                                    ``s_axi_wready``
+                                                                    ``port_live`` with W not held
 ``u_gate_tone_count``   ``cfg_tone_count``                   10     ``write_go`` and a decode of ``aw_index``,
-                                                                    or reset
+                                                                    or the port clear
 ``u_gate_gain_min``     ``cfg_gain_min``                     12     ``write_go`` and a decode of ``aw_index``,
-                                                                    or reset
+                                                                    or the port clear
 ``u_gate_gain_max``     ``cfg_gain_max``                     12     ``write_go`` and a decode of ``aw_index``,
-                                                                    or reset
+                                                                    or the port clear
 ``u_gate_gain_step``    ``cfg_gain_step``                    12     ``write_go`` and a decode of ``aw_index``,
-                                                                    or reset
+                                                                    or the port clear
 ``u_gate_read_data``    ``s_axi_rdata``, ``s_axi_rresp``     34     ``ar_accept``, ``s_axi_arvalid`` and
                                                                     ``s_axi_arready``, or reset
-All gates                                                    116    of the unit's 144 flip-flops
+All gates                                                    116    of the unit's 149 flip-flops
 ======================  ===================================  =====  ============================================
 
-``write_go`` is a gate of the held flags and ``s_axi_bvalid``. The enables of
+``write_go`` is a gate of the held flags, ``response_due`` and ``reset_meta_n``. The enables of
 the held data and the read data take an AXI input, which arrives 9 ns into the
 16.7 ns clk_half cycle. ``aw_index`` (6 bits) and the four narrow
 configuration registers (``cfg_ctrl``, ``cfg_avg_cov``, ``cfg_avg_coup``,

@@ -44,6 +44,8 @@ Port                       Dir     Bits   Meaning
 =========================  ======  =====  ===============================================
 ``clk_core``               in      1      clk_core_g
 ``rst_core_n``             in      1      core reset, asynchronous assertion
+``rst_all_n``              in      1      low only while both block resets are low
+``status_run``             in      1      synchronous clear of the status registers
 ``beat_valid``             in      1      ingress beat valid, C0 to C4
 ``beat_data``              in      120    only s (bits 119:96) is used
 ``beat_first``             in      1      the beat starts a symbol
@@ -181,6 +183,13 @@ every symbol end, so RESIDUAL and SYMBOL_COUNT change on the same edge as
 apart. These figures assume the dividers stay in phase, since a ``sync_in``
 strobe that stretches a clk_qtr cycle also delays ``out_gain``.
 
+``gain``, ``residual`` and ``symbol_count`` are status registers, which the
+register port reads while ``rst_n`` alone holds the core in reset. They and
+the two pulses ahead of them (``final_pulse`` and ``limit_pulse``) are cleared
+at a core edge by ``status_run`` and at once only by ``rst_all_n``. An update
+under way when ``rst_n`` falls is then either made whole or cleared, and never
+cut short between edges.
+
 
 Clock gates
 ~~~~~~~~~~~
@@ -217,7 +226,7 @@ Gate                            Registers                                       
                                                                                         or reset
 ``u_gate_final``                ``final_*``                                      67     ``target_done``, register of ``u_target``
 ``u_gate_limited``              ``limited``                                      12     ``final_pulse``, register
-``u_gate_output``               ``gain``, ``residual``, ``symbol_count``         60     ``limit_pulse`` (register), or reset
+``u_gate_output``               ``gain``, ``residual``, ``symbol_count``         60     ``limit_pulse`` (register), or the status clear
 ``u_sqrt.u_gate_step``          ``pending``, ``remainder``, ``root``             49     ``start`` or ``steps`` not 0, register and a
                                                                                         compare of a counter
 ``u_ratio.u_gate_divisor``      ``divisor``                                      12     ``start``, register ``root_done``

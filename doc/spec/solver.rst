@@ -289,8 +289,8 @@ output frame time (where the tone's chain shifts in that time, the slot picks
 its copy), and the combiner blocks at most one cycle per beat, so the write is
 always taken from the store before the next tone's values arrive. Assertions
 check that a request is never blocked twice in a row and that a new request
-never meets a waiting one. ``solve_count`` counts at the output frame time for
-every valid tone.
+never meets a waiting one. ``solve_count`` counts every valid tone one cycle
+after its output frame time.
 
 
 Product count
@@ -433,13 +433,15 @@ At M = 8 the reciprocals start at 6, 25, 43, 61 and 89, the diagonal scale at
 
 Each value is kept only from its write to its last read. A value written at
 frame time W and read at T is found in copy (T - W - 1) div II of its chain,
-and the chain shifts at offset W mod II. A product issued at frame time t
+and the chain shifts at offset W mod II. q_bias, the tone and the take flag are
+registered by the input stage itself at the end of frame time 4, so that
+register is copy 0 of their chains and the store holds copies 1 on. A product issued at frame time t
 reaches the accumulator at t + 2, where the first product of a group also
 loads the base and the rounding term, whose shift is registered at t + 1. The
 result of the last product at t is shifted and written at t + 3, so it is
 readable at t + 4. The im lane of a complex product ends one product earlier,
 and it goes through the unit's one shifter at t + 2. At M = 7 the chains hold
-3,325 bits, and the signed-off netlist has 5,659 registers in the solver.
+3,318 bits.
 
 
 Clock gates
@@ -452,8 +454,11 @@ interval, at the slot bit of its write offset, so the schedule generator gives
 each chain its own gate ``u_gate_<chain>``, with the value's name as the chain's
 (``a10_i`` for a10.i). The four dv shifts share ``u_gate_dv`` and the exponent
 and mantissa of 1/D_3 share ``u_gate_inv3``, as each of them is under 8 bits.
-The valid chain and the solve count keep their asynchronous reset, which acts
-while the gate is closed. The input stage's copy of the holding register takes
+The valid chain keeps its asynchronous reset, which acts while the gate is
+closed. ``solve_count`` is a status register: ``status_run`` clears it at a
+core edge (control unit, section Reset synchronizers), and it counts from
+``count_pulse``, a copy of ``complete`` that ``rst_n`` does not clear at once,
+so that a count under way when ``rst_n`` falls is made whole or not at all. The input stage's copy of the holding register takes
 one gate per group of at most 64 flip-flops, so that no gated branch of the
 clock tree is deeper than the others.
 
@@ -467,10 +472,10 @@ Gate                                Registers                                   
 ``u_input.g_coupling[1]``           ``p_q[111:56]``                              56      ``slot[0]``, a register
 ``.u_gate_coupling``
 ``u_input.u_gate_flags``            ``tone``, ``keep``, ``q_bias``               17      ``slot[4]``, a register
-``u_gate_count``                    ``solve_count``                              32      ``complete``, the output slot bit ANDed
-                                                                                         with the tone's copy of the valid flag
-``u_schedule.u_gate_<chain>``       the value chains, 104 gates at M = 7         3,405   ``slot[W mod II]``, a register
-``u_schedule.u_gate_<chain>``       the value chains, 104 gates at M = 8         4,088   ``slot[W mod II]``, a register
+``u_gate_count``                    ``solve_count``                              32      ``count_pulse``, a register, or the
+                                                                                         status clear
+``u_schedule.u_gate_<chain>``       the value chains, 104 gates at M = 7         3,398   ``slot[W mod II]``, a register
+``u_schedule.u_gate_<chain>``       the value chains, 104 gates at M = 8         4,081   ``slot[W mod II]``, a register
 ==================================  ===========================================  ======  ==========================================
 
 A chain holds 8 to 119 bits at M = 7 and 9 to 136 at M = 8. The banks under
@@ -479,8 +484,8 @@ stage (``valid_q`` and ``valid``), ``wt_wr_valid``, the last keep flag of the
 schedule and the 6-bit ``extract_shift`` of every unit. The other registers
 load in every cycle. No bank was left on its multiplexer for a long enable.
 
-Counted from the RTL, 3,837 of the solver's 5,726 flip-flops are behind a gate
-at M = 7, and 4,520 of 6,571 at M = 8.
+Counted from the RTL, 3,830 of the solver's 5,720 flip-flops are behind a gate
+at M = 7, and 4,513 of 6,565 at M = 8.
 
 
 Latency and weight visibility

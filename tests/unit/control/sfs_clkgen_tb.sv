@@ -14,6 +14,8 @@ module sfs_clkgen_tb;
   wire  rst_core_n;
   wire  rst_half_n;
   wire  rst_qtr_n;
+  wire  rst_all_n;
+  wire  status_run;
 
   int errors = 0;
   int strobe_edge = -1000;
@@ -71,6 +73,30 @@ module sfs_clkgen_tb;
 
   always @(posedge clk_core_g) core_g_edges++;
 
+  // STATUS CLEAR MONITOR
+  // status_run is rst_core_n as it stood two clk_core edges earlier, and falls
+  // at once only with rst_all_n.
+  logic [1:0] core_seen = 2'b00;
+  logic [1:0] all_seen = 2'b00;
+  int status_checks = 0;
+
+  always @(posedge clk_core_g) begin
+    logic expected;
+    core_seen = {core_seen[0], rst_core_n};
+    all_seen = {all_seen[0], rst_all_n};
+    #0.5;
+    if (!scan_mode) begin
+      expected = core_seen[1] & all_seen[1] & all_seen[0] & rst_all_n;
+      if (status_run !== expected) fail($sformatf("status_run=%b, expected %b", status_run, expected));
+      status_checks++;
+    end
+  end
+
+  always @(negedge rst_all_n) begin
+    #0.1;
+    if (status_run !== 1'b0) fail("status_run still high after rst_all_n fell");
+  end
+
   // STIMULUS TASKS
   task automatic edges(input int n);
     repeat (n) @(posedge clk_core);
@@ -104,6 +130,30 @@ module sfs_clkgen_tb;
     if (rst_qtr_n !== qtr) fail($sformatf("rst_qtr_n=%b %s", rst_qtr_n, when));
   endtask
 
+  task automatic expect_status(input bit all, input bit run, input string when);
+    if (rst_all_n !== all) fail($sformatf("rst_all_n=%b %s", rst_all_n, when));
+    if (status_run !== run) fail($sformatf("status_run=%b %s", status_run, when));
+  endtask
+
+  // rst_all_n rises at the second edge that samples its reset input high, and status_run two edges after
+  // rst_core_n.
+  task automatic expect_status_rise(input int release_edge, input bit all_rises);
+    fork
+      if (all_rises) begin
+        @(posedge rst_all_n);
+        if (edge_index() != release_edge + 2) begin
+          fail($sformatf("rst_all_n released %0d edges after its reset", edge_index() - release_edge));
+        end
+      end
+      begin
+        @(posedge status_run);
+        if (edge_index() != release_edge + 4) begin
+          fail($sformatf("status_run rose %0d edges after rst_n", edge_index() - release_edge));
+        end
+      end
+    join
+  endtask
+
   task automatic expect_release(input int strobe_at);
     int k;
     @(posedge rst_half_n);
@@ -128,14 +178,21 @@ module sfs_clkgen_tb;
     edges(20);
     if (half_edges + qtr_edges != count) fail("divided clocks run with both resets low");
     expect_resets(0, 0, 0, "at power-up");
+    expect_status(0, 0, "at power-up");
 
     // RST_N RELEASE: CORE AFTER TWO EDGES, DIVIDED DOMAINS WAIT FOR A STROBE
     release_edge = edge_index();
     rst_n = 1'b1;
-    @(posedge rst_core_n);
-    k = edge_index();
-    if (k != release_edge + 2) fail($sformatf("rst_core_n released %0d edges after rst_n", k - release_edge));
+    fork
+      expect_status_rise(release_edge, 1'b1);
+      begin
+        @(posedge rst_core_n);
+        k = edge_index();
+        if (k != release_edge + 2) fail($sformatf("rst_core_n released %0d edges after rst_n", k - release_edge));
+      end
+    join
     #1;
+    expect_status(1, 1, "after rst_n release");
     edges(40);
     if (half_edges == 0 || qtr_edges == 0) fail("divided clocks stopped after rst_n release");
     expect_resets(1, 0, 0, "before the first strobe");
@@ -165,6 +222,7 @@ module sfs_clkgen_tb;
     count = half_edges;
     edges(30);
     expect_resets(1, 1, 1, "with s_axi_aresetn low");
+    expect_status(1, 1, "with s_axi_aresetn low");
     if (half_edges - count < 14) fail("clk_half slowed with s_axi_aresetn low");
     s_axi_aresetn = 1'b1;
     edges(5);
@@ -174,8 +232,13 @@ module sfs_clkgen_tb;
     rst_n = 1'b0;
     #0.1;
     expect_resets(0, 0, 0, "just after rst_n fell");
+    expect_status(1, 1, "just after rst_n fell");
     count = half_edges;
-    edges(20);
+    edges(1);
+    expect_status(1, 1, "one edge after rst_n fell");
+    edges(1);
+    expect_status(1, 0, "two edges after rst_n fell");
+    edges(18);
     if (half_edges - count < 9) fail("clk_half stopped with rst_n alone low");
 
     // A strobe while rst_n is low moves the phase but releases nothing.
@@ -183,8 +246,10 @@ module sfs_clkgen_tb;
     edges(20);
     release_edge = edge_index();
     rst_n = 1'b1;
-    edges(40);
+    expect_status_rise(release_edge, 1'b0);
+    edges(36);
     expect_resets(1, 0, 0, "after rst_n without a later strobe");
+    expect_status(1, 1, "after rst_n alone");
     fork
       strobe(1'b1);
       expect_release(edge_index() + 1);
@@ -195,6 +260,8 @@ module sfs_clkgen_tb;
     // BOTH LOW AGAIN: DIVIDERS STOP, S_AXI_ARESETN ALONE RESTARTS THEM
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
+    #0.1;
+    expect_status(0, 0, "just after both resets fell");
     edges(3);
     count = half_edges + qtr_edges;
     edges(20);
@@ -202,11 +269,21 @@ module sfs_clkgen_tb;
     strobe_edge = -1000;
     last_half = -1000;
     last_qtr = -1000;
+    release_edge = edge_index();
     s_axi_aresetn = 1'b1;
-    edges(20);
+    fork
+      begin
+        @(posedge rst_all_n);
+        if (edge_index() != release_edge + 2) fail($sformatf("rst_all_n released %0d edges after s_axi_aresetn", edge_index() - release_edge));
+      end
+      edges(20);
+    join
     if (half_edges + qtr_edges == count) fail("divided clocks still stopped after s_axi_aresetn release");
+    expect_status(1, 0, "with rst_n alone low after both resets");
+    release_edge = edge_index();
     rst_n = 1'b1;
-    edges(10);
+    expect_status_rise(release_edge, 1'b0);
+    edges(6);
     fork
       strobe(1'b1);
       expect_release(edge_index() + 1);
@@ -227,11 +304,13 @@ module sfs_clkgen_tb;
     rst_n = 1'b0;
     #0.1;
     expect_resets(0, 0, 0, "in scan mode with rst_n low");
+    if (rst_all_n !== 1'b1) fail("rst_all_n fell in scan mode with s_axi_aresetn high");
     #5;
     rst_n = 1'b1;
     #0.1;
     expect_resets(1, 1, 1, "in scan mode with rst_n high");
 
+    if (status_checks < 500) fail($sformatf("status_run checked at only %0d edges", status_checks));
     if (errors != 0) $fatal(1, "TEST FAIL sfs_clkgen: %0d errors", errors);
     $display("TEST PASS sfs_clkgen");
     $finish;

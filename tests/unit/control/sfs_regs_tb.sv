@@ -316,13 +316,13 @@ module sfs_regs_tb;
   endtask
 
   // First transfer offered in the first cycle with ready high must be taken at that cycle's end.
-  task automatic first_access(input string when);
+  task automatic first_access(input string when, input logic [7:0] addr = 8'h10, input logic [31:0] data = 32'd7);
     bit b_seen;
     bit r_seen;
     s_axi_awvalid = 1'b1;
-    s_axi_awaddr = 8'h10;
+    s_axi_awaddr = addr;
     s_axi_wvalid = 1'b1;
-    s_axi_wdata = 32'd7;
+    s_axi_wdata = data;
     s_axi_wstrb = 4'hF;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = 8'h00;
@@ -351,7 +351,7 @@ module sfs_regs_tb;
       if (r_seen) s_axi_rready = 1'b0;
     end
     if (!(b_seen && r_seen)) fail($sformatf("first transfer got no response %s", when));
-    model_write(8'h10, 32'd7, 4'hF);
+    model_write(addr, data, 4'hF);
   endtask
 
   task automatic test_power_up();
@@ -703,39 +703,79 @@ module sfs_regs_tb;
 
   endtask
 
-  task automatic test_aresetn_alone();
-      logic [31:0] data;
-      logic [1:0] resp;
-      logic [7:0] addr;
-      logic [1:0] wresp;
-      int mark;
-    // S_AXI_ARESETN ALONE: handshake and configuration reset, rst_half_n untouched
-    // A read response still waiting for rready is dropped by this reset.
-    write_check(8'h08, 32'd400);
-    s_axi_arvalid = 1'b1;
-    s_axi_araddr = 8'h08;
+  // Non-reset values in every configuration register
+  task automatic write_config(input int variant);
+    write_check(8'h04, 32'(1 + variant % 3));
+    write_check(8'h08, 32'(100 + variant));
+    write_check(8'h0C, 32'(8 - variant % 3));
+    write_check(8'h10, 32'(1 + variant % 5));
+    write_check(8'h14, 32'(12 - variant % 4));
+    write_check(8'h18, 32'(12'h020 + variant));
+    write_check(8'h1C, 32'(12'h800 - variant));
+    write_check(8'h20, 32'(12'h100 + variant));
+    check_config("after the configuration writes");
+  endtask
+
+  // S_AXI_ARESETN ALONE
+  // The ready and valid outputs drop at once and the configuration keeps its
+  // values through clk_half edge A+1, A being the first edge that samples the
+  // reset low. It takes its reset values at A+2, and a write at the earliest
+  // edge after the release is stored.
+  task automatic aresetn_pulse(input real fall_delay, input int low_edges, input logic [7:0] first_addr,
+                               input logic [31:0] first_data, input bit read_pending);
+    int first_low;
+    string when;
+    if (read_pending) begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = 8'h08;
+      @(posedge clk_half);
+      if (!s_axi_arready) fail("read not accepted before s_axi_aresetn");
+      #9;
+      s_axi_arvalid = 1'b0;
+    end
     @(posedge clk_half);
-    if (!s_axi_arready) fail("read not accepted before s_axi_aresetn");
-    #9;
-    s_axi_arvalid = 1'b0;
-    @(posedge clk_half);
-    #1;
-    if (!s_axi_rvalid) fail("read response missing before s_axi_aresetn");
+    #(fall_delay);
+    if (read_pending && !s_axi_rvalid) fail("read response missing before s_axi_aresetn");
     s_axi_aresetn = 1'b0;
-    model_reset_config();
+    first_low = edge_now() + 1;
     #0.1;
     check_config("just after s_axi_aresetn fell");
-    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) fail("port active with s_axi_aresetn low");
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) fail("port active just after s_axi_aresetn fell");
     if (rst_half_n !== 1'b1) fail("rst_half_n moved");
+    for (int offset = 0; offset < low_edges; offset++) begin
+      @(posedge clk_half);
+      #1;
+      when = $sformatf("after clk_half edge A+%0d", offset);
+      if (edge_now() - first_low != offset) fail($sformatf("edge count lost %s", when));
+      if (offset == 2) model_reset_config();
+      check_config(when);
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) fail($sformatf("port active %s", when));
+    end
+    s_axi_aresetn = 1'b1;
+    expect_open(edge_now() + 1, "after s_axi_aresetn");
+    if (low_edges == 2) begin
+      model_reset_config();
+      check_config("after clk_half edge A+2, the first edge after the release");
+    end
+    #8;
+    first_access($sformatf("after s_axi_aresetn, %0d edges low", low_edges), first_addr, first_data);
     repeat (3) @(posedge clk_half);
     #1;
-    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) fail("port active with s_axi_aresetn low");
-    s_axi_aresetn = 1'b1;
-    mark = edge_now();
-    expect_open(mark + 1, "after s_axi_aresetn");
-    #8;
-    first_access("after s_axi_aresetn");
+    check_config("three edges after the first write");
     read_all("after s_axi_aresetn");
+  endtask
+
+  task automatic test_aresetn_alone();
+    logic [7:0] first_addr [8];
+    logic [31:0] first_data [8];
+    first_addr = '{8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20};
+    first_data = '{32'd2, 32'd77, 32'd3, 32'd7, 32'd11, 32'h033, 32'h1A0, 32'h044};
+
+    // Falls early and late in the clk_half cycle, each with the earliest write to one register
+    for (int i = 0; i < 8; i++) begin
+      write_config(i);
+      aresetn_pulse(i % 2 ? 15.0 : 1.0, 2 + i % 3, first_addr[i], first_data[i], i % 3 == 0);
+    end
 
   endtask
 

@@ -6,6 +6,8 @@ module sfs_gain_tb;
 
   logic         clk_core = 1'b0;
   logic         rst_core_n = 1'b0;
+  logic         rst_all_n = 1'b0;     // both block resets low at power-up
+  logic         status_run;
   logic         beat_valid = 1'b0;
   logic [119:0] beat_data = '0;
   logic         beat_first = 1'b0;
@@ -25,6 +27,20 @@ module sfs_gain_tb;
   sfs_gain dut (.*);
 
   always #4 clk_core = ~clk_core;
+
+  // STATUS CLEAR
+  // The block's clock generator gives status_run as rst_core_n two clk_core edges late.
+  logic status_meta;
+
+  always @(posedge clk_core or negedge rst_all_n) begin
+    if (!rst_all_n) begin
+      status_meta <= 1'b0;
+      status_run <= 1'b0;
+    end else begin
+      status_meta <= rst_core_n;
+      status_run <= status_meta;
+    end
+  end
 
   logic [103:0] beats [MAX_BEATS];
   logic [79:0]  expect_lines [MAX_EVENTS];
@@ -71,6 +87,7 @@ module sfs_gain_tb;
     int c0;
     after_edge(4);
     rst_core_n = 1'b1;
+    rst_all_n = 1'b1;
     c0 = 12;
     for (int n = 0; n < beat_count; n++) begin
       spacing = int'(beats[n][103:96]);
@@ -133,6 +150,33 @@ module sfs_gain_tb;
     end
   end
 
+  // RST_N ALONE
+  // The core reset falls between edges while the other block reset stays high. The status outputs keep
+  // their values through edge F+1, F being the first edge that samples the reset low, and are reset at F+2.
+  task automatic check_rst_n_alone();
+    logic [59:0] held;
+    logic [59:0] expected;
+    int first_low;
+    held = {gain, residual, symbol_count};
+    if (held === {12'h010, 16'd0, 32'd0}) begin
+      $display("FAIL: status at its reset values before rst_n, the reset edge cannot be checked");
+      errors++;
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    first_low = edge_index() + 1;
+    repeat (4) begin
+      @(negedge clk_core);
+      expected = edge_index() >= first_low + 2 ? {12'h010, 16'd0, 32'd0} : held;
+      if ({gain, residual, symbol_count} !== expected) begin
+        $display("FAIL edge F+%0d of rst_n alone: gain %03h residual %04h count %0d, expected %03h %04h %0d",
+                 edge_index() - first_low, gain, residual, symbol_count,
+                 expected[59:48], expected[47:32], expected[31:0]);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
     wait (stimulus_done);
     if (event_count == 0) begin
@@ -143,6 +187,7 @@ module sfs_gain_tb;
       $display("FAIL: %0d of %0d symbol ends checked", next_event, event_count);
       errors++;
     end
+    check_rst_n_alone();
     if (errors == 0) begin
       $display("PASS gain unit: %0d beats, %0d symbol ends, GAIN_DELAY %0d", beat_count, event_count, GAIN_DELAY);
     end else begin
