@@ -85,9 +85,9 @@ export SPARE_DENSE_UNITS = u_regs.* u_gain.* u_clkgen.* u_ingress.sym_* u_ingres
 # square kept free at clk_core for the clock root.
 export SPARE_CLEARANCE = 10
 export SPARE_ROOT_KEEP_OUT = 40
-# The grid above gives this many groups on release 1.4's placement (75 on release 1.3's); the layout fails
-# on any other count.
-export SPARE_GROUPS = 77
+# The grid above gives this many groups on release 1.5's placement (77 on release 1.4's, 75 on release
+# 1.3's); the layout fails on any other count.
+export SPARE_GROUPS = 78
 
 # REVISION CELLS
 # Tie-high and tie-low pairs of the ID register's revision field, one pair a bit.
@@ -123,10 +123,11 @@ export CTS_LEAF_RC = 1.042 1.042 0.1344 0.1211
 # Liberty's fanout limit of 8 binds the clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-# SRAM pairs whose clock pins get a buffer of their own behind their feed. On release 1.4's tree the
+# SRAM clock pins that get a buffer of their own behind their feed. On release 1.4's tree the
 # south-west and west pairs, nearest the root, came 0.16 to 0.19 ns ahead of the north-west pair and
-# took the skew over every sink to 0.599 ns at slow.
-export SRAM_CLOCK_RETARD = u_coup_mem* u_cov_mem2* u_cov_mem3*
+# took the skew over every sink to 0.599 ns at slow. On release 1.5's tree u_wt_mem1 alone came 0.10 ns
+# ahead of every other SRAM pin and set the skew over every sink at 0.548 ns.
+export SRAM_CLOCK_RETARD = u_coup_mem* u_cov_mem2* u_cov_mem3* u_wt_mem1*
 # Each register clock gate drives one buffer of this size, which drives its branch.
 export CTS_GATE_BUFFER = sg13g2_buf_8
 # The specification's limits over every sink of the three functional clocks, in ns; the cts and eco

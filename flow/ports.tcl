@@ -208,6 +208,39 @@ proc port_branch_from_buffer {port pattern} {
         }
     }
 
+    # Other loads of the gate, such as logic that shares its inversion of the port, move to a copy of the
+    # gate, so that the gate drives the delay cell alone.
+    set gate_output ""
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate_output $iterm
+        }
+    }
+    set others {}
+    foreach iterm [[$gate_output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$delay_cell getName]} {
+            lappend others $iterm
+        }
+    }
+    if {[llength $others] > 0} {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_branch"]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set copy_net [odb::dbNet_create $block "[$gate getName]_branch_net"]
+        [$copy findITerm [[$gate_output getMTerm] getName]] connect $copy_net
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[$gate getLocation]
+        $copy setPlacementStatus PLACED
+        global_connect
+        puts "port branch: [llength $others] other loads of [$gate getName] moved to [$copy getName]"
+    }
+
     # The chip's hold on the port counts on this branch's delay at the fast corner, and the clear's
     # recovery at the slow corner has about twice as much to spare. The gates on either side of the
     # delay cell take their smallest size, which adds about 25 ps at fast and 50 ps at slow.
