@@ -76,10 +76,9 @@
       "+test=symbols +case=repeat_lost,tones_1,tones_512",
       "+test=startup +case=startup",
       "+test=cases +case=low_level,avg_extremes,avg_coup_9,avg_coup_max",
-      "+test=cases +case=strong_group,v_scale",
+      "+test=cases +case=strong_group,v_scale,q_floor_after_silent,q_floor_below",
       "+test=silence +case=silence",
       "+test=cases +case=power_spread,defaults,avg_coup_change,sigma_total",
-      "+test=cases +case=q_floor_after_silent,q_floor_below",
       "+test=sync_stretch"
     ]
   },
