@@ -365,8 +365,42 @@ SRAMs included, and its share of the core.
      - 0 (antennas 0)
      - as the row above
      - `release_1_4.rst`
+   * - release 1.5's RTL (q floor, reset clears at edges), 76 spare groups
+     - 56,381 cells (synthesis)
+     - GDS
+     - +0.006 (recovery), SRAM read +0.184, skew 0.548 ns
+     - none
+     - +0.081 fast
+     - none
+     - not read
+     - 53% band, outline and pins as release 1.3
+     - `release_1_5.rst`
+   * - no write while the port sees its reset, the clear's delay cell branch alone, 78 spare groups
+     - 56,487 cells (synthesis)
+     - GDS
+     - +0.081 (recovery), SRAM read +0.094, skew 0.548 ns
+     - none
+     - +0.093 fast
+     - none
+     - not read
+     - 53.14%, outline and pins as release 1.3
+     - `release_1_5.rst`
+   * - ``u_wt_mem1``'s clock pin behind a buffer of its own (release 1.5)
+     - 56,487 cells (synthesis)
+     - GDS
+     - +0.090 (recovery), SRAM read +0.101, skew 0.432 ns, window +0.085
+     - none
+     - +0.065 fast
+     - none
+     - 0 (antennas 0)
+     - as the row above
+     - `release_1_5.rst`
 
-The last five rows are release 1.4, the 133 MHz speed grade, each a full layout to GDS read by
+The last three rows are release 1.5, each a full layout to GDS read by sign-off's timing at 7.5 ns:
+the mended RTL, the write held off while the port sees its reset together with the reset clear's branch
+split from the other loads of its gate, and the weight SRAM's clock pin delayed (`release_1_5.rst`).
+
+The five rows before them are release 1.4, the 133 MHz speed grade, each a full layout to GDS read by
 sign-off's timing at 7.5 ns: release 1.3.1's function laid out as before, the same laid out against
 7.5 ns, the reset's clear repaired, release 1.3's outline kept, and the SRAM clocks balanced
 (`release_1_4.rst`).
