@@ -1,5 +1,5 @@
 #!/bin/sh
-# Builds and runs the control unit testbenches: run.sh [clkgen|regs|ingress|egress|freeze|port_reset|status_reset|core_reset_solve ...]
+# Builds and runs the control unit testbenches: run.sh [clkgen|regs|ingress|egress|freeze|port_reset|status_reset|core_reset_solve|port_release ...]
 # Verilator always runs. SIM_RUN (tools/simulate.sh) runs each bench in the
 # four-state simulator as well.
 set -u
@@ -10,7 +10,7 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 seed=${SEED:-1}
-benches=${*:-clkgen regs ingress egress freeze port_reset status_reset core_reset_solve}
+benches=${*:-clkgen regs ingress egress freeze port_reset status_reset core_reset_solve port_release}
 failed=""
 
 mkdir -p "$out"
@@ -23,7 +23,7 @@ for bench in $benches; do
     regs)    rtl="sfs_clock_gate sfs_revision sfs_regs" ; cells=3 ;;
     ingress) rtl="sfs_clock_gate sfs_ingress sfs_egress" ; cells=3 ;;
     egress)  rtl="sfs_clock_gate sfs_egress" ; cells=3 ;;
-    freeze|port_reset|status_reset|core_reset_solve)
+    freeze|port_reset|status_reset|core_reset_solve|port_release)
              rtl=$(sed -n 's|^rtl/\(.*\)\.sv$|\1|p' "$root/rtl/files.f") ; cells=2 ;;
     *) echo "unknown bench $bench"; exit 2 ;;
   esac
