@@ -692,3 +692,36 @@ grades.
      - control benches ``regs``, ``port_reset`` and ``status_reset``, gain
        unit bench; the edges are zero-delay simulations, and no simulation
        shows a mix of bits
+
+
+Fault in release 1.5's RTL (release 1.6)
+========================================
+
+One fault of release 1.5's RTL was found after its release. It is mended in
+the RTL of release 1.6, which is laid out again and signed off at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - The port clear of ``s_axi_aresetn`` acted up to the third clk_half
+       edge after the release, while the port opens at the first. A write
+       whose address and data were accepted at different edges from the
+       second edge on lost its first held flag at the third. The write was
+       never carried out or answered, and the master waited for its response
+       for ever. This held after ``s_axi_aresetn`` alone and after both
+       resets with ``s_axi_aresetn`` released after S.
+     - serious
+     - The port clear ends at the second edge after the release, where a
+       handshake takes priority over it. It now acts only while
+       ``reset_meta_n`` is low, when no write is carried out, so it never
+       meets a held flag, a response or a configuration write of the open
+       port. The status clear of ``rst_n`` was checked for the same fault.
+       It ends at core edge R+3, and no beat is accepted before R+514.
+     - control bench ``port_release``

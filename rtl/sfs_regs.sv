@@ -122,9 +122,11 @@ module sfs_regs #(
   // PORT RESET
   // The datapath samples the configuration registers, so s_axi_aresetn alone must not clear them between
   // clk_half edges. They and the write state that they sample are cleared at clk_half edges from a
-  // synchronized copy of s_axi_aresetn, from the third edge after its fall to the third after its release,
-  // and at once only while both resets are low. A write carried out at such an edge is still stored. The
-  // AXI outputs and the read side still fall at once, because only they sample each other.
+  // synchronized copy of s_axi_aresetn, from the third edge after its fall to the second after its release,
+  // and at once only while both resets are low. The port opens at the first edge after the release, so the
+  // clear ends where the first handshake can be taken, which has priority over it, and no write is carried
+  // out while it acts. The AXI outputs and the read side still fall at once, because only they sample each
+  // other.
   assign rst_either_n = rst_half_n | s_axi_aresetn;
 
   always_ff @(posedge clk_half or negedge s_axi_aresetn) begin
@@ -145,7 +147,7 @@ module sfs_regs #(
     end
   end
 
-  assign port_clear = ~reset_sync_n;
+  assign port_clear = ~reset_meta_n & ~reset_sync_n;
   assign open_clear = port_clear & ~s_axi_aresetn;
 
   // PORT OPEN
@@ -190,7 +192,7 @@ module sfs_regs #(
 
   // WRITE HOLDING REGISTERS
   // A valid that falls with s_axi_aresetn can be taken at edge A, the first that sees the reset, so no
-  // write is carried out from the edge after A until the first synchronizer stage sees the release.
+  // write is carried out from the edge after A until reset_meta_n has taken the release.
   assign write_go = aw_full & w_full & ~response_due & reset_meta_n;
 
   always_ff @(posedge clk_half or negedge rst_either_n) begin

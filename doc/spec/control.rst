@@ -228,13 +228,14 @@ of these may change between edges while the datapath runs, so for
 ``s_axi_aresetn`` alone they are cleared at clk_half edges by the port clear.
 ``reset_seen_n`` falls at once with ``s_axi_aresetn`` and rises at the first
 edge at which it is high, and ``reset_meta_n`` and ``reset_sync_n`` take it
-through two flops. The port clear is ``~reset_sync_n``. It acts at the edges
-from A+2 (A the first edge that samples ``s_axi_aresetn`` low) to the third
-edge after the release, and a write carried out at one of those edges is still
-stored, so that a write accepted right after the release is kept. No write is
-carried out while ``reset_meta_n`` is low, from A+1 to the second edge after
-the release, because the write channels may take a valid that falls with
-``s_axi_aresetn`` at A. The AXI
+through two flops. The port clear is ``~reset_meta_n & ~reset_sync_n``. It
+acts at the edges from A+2 (A the first edge that samples ``s_axi_aresetn``
+low) to the second edge after the release. The port opens at the first edge
+after the release, so its first handshake comes at the second, where it takes
+priority over the clear. No write is carried out while ``reset_meta_n`` is
+low, from A+1 to the second edge after the release, because the write channels
+may take a valid that falls with ``s_axi_aresetn`` at A. The clear therefore
+never meets a write or its response. The AXI
 outputs fall at once, because only flops that ``s_axi_aresetn`` clears at once
 sample them.
 
@@ -473,41 +474,57 @@ Unit testbenches
 ----------------
 
 The testbenches in ``tests/unit/control`` check the four control units alone
-and the FREEZE_WEIGHTS path through the block, and
+and, through the whole block, the FREEZE_WEIGHTS path and the resets, and
 ``tests/unit/control/run.sh`` builds and runs them (a few seconds each). The
 clock generator's testbench and the block testbench use the kit's cell models,
 and the block testbench also uses the memory model.
 
-===================  ==========================================================
-Testbench            Checks
-===================  ==========================================================
-``sfs_clkgen_tb``    divided edges at S+2k and S+4k after a strobe at each of
-                     the four phases, no divided cycle ever shortened, both
-                     resets low stopping the dividers, ``rst_n`` alone keeping
-                     them at their phase, core release two edges after
-                     ``rst_n``, divided release at S+4 and S+8 and not before
-                     a strobe after the core reset, ``s_axi_aresetn`` alone,
-                     scan mode clocks and reset bypass
-``sfs_regs_tb``      reset values, read and write of every register, clamps,
-                     byte strobes, SLVERR, random traffic against a register
-                     model, read and write of one register at one edge, skewed
-                     AW and W, response backpressure, ``rst_n`` alone with a
-                     read and a write in flight and the configuration kept, a
-                     write whose AW and W are taken at the two edges after
-                     ``rst_n`` falls and which is stored, ``s_axi_aresetn``
-                     alone, both resets, an access in the first cycle after
-                     each reset, AXI outputs that change only at clk_half
-                     edges, and the stored AVG_COUP (writes of 0, 9, 13, 14
-                     and 15) and ID against values given outright
-``sfs_ingress_tb``   symbol rules against a model (full symbol, repeated beat,
-                     lost beat, TONE_COUNT 1 and 512, configuration taken with
-                     the first beat), one beat per slot, ``init_done``, credit
-                     under egress backpressure with no beat lost, reset in
-                     mid-traffic
-``sfs_egress_tb``    order and stability under random backpressure, push and
-                     pop at one edge, full queue, ``out_gain`` per edge, reset
-``sfs_freeze_tb``    the whole block with FREEZE_WEIGHTS alternating per symbol
-                     and the next symbol one slot after the last beat, at every
-                     position of the solver grid: each tone is written exactly
-                     when its own symbol has FREEZE_WEIGHTS clear
-===================  ==========================================================
+===========================  ==========================================================
+Testbench                    Checks
+===========================  ==========================================================
+``sfs_clkgen_tb``            divided edges at S+2k and S+4k after a strobe at each of
+                             the four phases, no divided cycle ever shortened, both
+                             resets low stopping the dividers, ``rst_n`` alone keeping
+                             them at their phase, core release two edges after
+                             ``rst_n``, divided release at S+4 and S+8 and not before
+                             a strobe after the core reset, ``s_axi_aresetn`` alone,
+                             scan mode clocks and reset bypass
+``sfs_regs_tb``              reset values, read and write of every register, clamps,
+                             byte strobes, SLVERR, random traffic against a register
+                             model, read and write of one register at one edge, skewed
+                             AW and W, response backpressure, ``rst_n`` alone with a
+                             read and a write in flight and the configuration kept, a
+                             write whose AW and W are taken at the two edges after
+                             ``rst_n`` falls and which is stored, ``s_axi_aresetn``
+                             alone, both resets, an access in the first cycle after
+                             each reset, AXI outputs that change only at clk_half
+                             edges, and the stored AVG_COUP (writes of 0, 9, 13, 14
+                             and 15) and ID against values given outright
+``sfs_ingress_tb``           symbol rules against a model (full symbol, repeated beat,
+                             lost beat, TONE_COUNT 1 and 512, configuration taken with
+                             the first beat), one beat per slot, ``init_done``, credit
+                             under egress backpressure with no beat lost, reset in
+                             mid-traffic
+``sfs_egress_tb``            order and stability under random backpressure, push and
+                             pop at one edge, full queue, ``out_gain`` per edge, reset
+``sfs_freeze_tb``            the whole block with FREEZE_WEIGHTS alternating per symbol
+                             and the next symbol one slot after the last beat, at every
+                             position of the solver grid: each tone is written exactly
+                             when its own symbol has FREEZE_WEIGHTS clear
+``sfs_port_reset_tb``        the whole block with ``s_axi_aresetn`` alone falling
+                             early and late around A: configuration reset values at
+                             A+2 and not before, a symbol starting on either side of
+                             A+2, and the datapath running on
+``sfs_status_reset_tb``      the whole block with ``rst_n`` alone falling early and
+                             late: status reads at the first two clk_half edges after
+                             the fall, before and after F+2
+``sfs_core_reset_solve_tb``  the whole block with a receive-only tone, then ``rst_n``
+                             alone, then an ordinary tone, whose weights are written
+                             once and null its next beat
+``sfs_port_release_tb``      the whole block with a write driven from the first
+                             clk_half edge after the release of ``s_axi_aresetn``
+                             alone and of both resets (``s_axi_aresetn`` from S+2 to
+                             S+40), W 0 to 3 cycles after AW and AW 1 to 3 cycles
+                             after W: acceptance at the documented edges, an OKAY
+                             response and the value read back
+===========================  ==========================================================
