@@ -85,9 +85,9 @@ export SPARE_DENSE_UNITS = u_regs.* u_gain.* u_clkgen.* u_ingress.sym_* u_ingres
 # square kept free at clk_core for the clock root.
 export SPARE_CLEARANCE = 10
 export SPARE_ROOT_KEEP_OUT = 40
-# The grid above gives this many groups on release 1.5's placement (77 on release 1.4's, 75 on release
-# 1.3's); the layout fails on any other count.
-export SPARE_GROUPS = 78
+# The grid above gives this many groups on release 1.6's placement (78 on release 1.5's, 77 on release
+# 1.4's, 75 on release 1.3's); the layout fails on any other count.
+export SPARE_GROUPS = 75
 
 # REVISION CELLS
 # Tie-high and tie-low pairs of the ID register's revision field, one pair a bit.
