@@ -45,27 +45,27 @@ set_load 0.020 [all_outputs]
 # measured alone on the routed database with the hand-off's own extraction. A port's budget then differs
 # from the sign-off's by the two registers' distances from the mean at most.
 # Mean arrival and the reference pin's arrival in ns, at slow_1p08V_125C, fast_1p32V_m40C, typ_1p20V_25C:
-#   clk_core (8741 registers): mean 2.063, 0.880, 1.310; pin 2.063, 0.881, 1.310; 1.3 ps off at most
-#   clk_half (151 registers): mean 1.964, 0.801, 1.218; pin 1.964, 0.803, 1.219; 1.6 ps off at most
-#   clk_qtr (303 registers): mean 1.969, 0.820, 1.233; pin 1.973, 0.822, 1.235; 3.4 ps off at most
+#   clk_core (8741 registers): mean 2.072, 0.903, 1.330; pin 2.071, 0.902, 1.330; 0.9 ps off at most
+#   clk_half (151 registers): mean 2.019, 0.834, 1.254; pin 2.023, 0.836, 1.256; 3.8 ps off at most
+#   clk_qtr (303 registers): mean 1.997, 0.854, 1.266; pin 1.998, 0.853, 1.265; 0.6 ps off at most
 
 # INGRESS (clk_qtr)
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[3]$_DFF_P_/CLK}] -max 15.0 [get_ports {in_valid in_data[*] in_tone[*]}]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {in_valid in_data[*] in_tone[*]}]
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[3]$_DFF_P_/CLK}] -max 14.0 [get_ports in_ready]
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[3]$_DFF_P_/CLK}] -min 0.0 [get_ports in_ready]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[53]$_DFF_P_/CLK}] -max 15.0 [get_ports {in_valid in_data[*] in_tone[*]}]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[53]$_DFF_P_/CLK}] -min 0.0 [get_ports {in_valid in_data[*] in_tone[*]}]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[53]$_DFF_P_/CLK}] -max 14.0 [get_ports in_ready]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[53]$_DFF_P_/CLK}] -min 0.0 [get_ports in_ready]
 
 # EGRESS (clk_qtr)
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[3]$_DFF_P_/CLK}] -max 14.0 [get_ports {out_valid out_data[*] out_tone[*] out_gain[*]}]
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {out_valid out_data[*] out_tone[*] out_gain[*]}]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[3]$_DFF_P_/CLK}] -max 15.0 [get_ports out_ready]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[3]$_DFF_P_/CLK}] -min 0.0 [get_ports out_ready]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[53]$_DFF_P_/CLK}] -max 14.0 [get_ports {out_valid out_data[*] out_tone[*] out_gain[*]}]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[53]$_DFF_P_/CLK}] -min 0.0 [get_ports {out_valid out_data[*] out_tone[*] out_gain[*]}]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[53]$_DFF_P_/CLK}] -max 15.0 [get_ports out_ready]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_ingress.beat_data[53]$_DFF_P_/CLK}] -min 0.0 [get_ports out_ready]
 
 # REGISTER PORT (clk_half)
-set_input_delay -clock clk_half -reference_pin [get_pins {u_regs.cfg_gain_max[1]$_DFF_PP0_/CLK}] -max 9.0 [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_regs.cfg_gain_max[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_regs.cfg_gain_max[1]$_DFF_PP0_/CLK}] -max 8.0 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_regs.cfg_gain_max[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_regs.cfg_gain_min[4]$_DFF_PP1_/CLK}] -max 9.0 [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_regs.cfg_gain_min[4]$_DFF_PP1_/CLK}] -min 0.0 [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_regs.cfg_gain_min[4]$_DFF_PP1_/CLK}] -max 8.0 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_regs.cfg_gain_min[4]$_DFF_PP1_/CLK}] -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 
 # s_axi_aresetn also clears the phase counter's reset synchronizer together with rst_n. That clear is
 # asynchronous to clk_core and released through the synchronizer, so it is bounded by the 9 ns port budget
@@ -78,8 +78,8 @@ set_false_path -hold -from [get_ports s_axi_aresetn] -to [get_cells u_clkgen.u_s
 # sync_in is launched by a clk_core register of the chip and captured by an ordinary clk_core register
 # at the next rising edge. 4.0 ns are left to the chip's wiring at both grades, since the wiring does not
 # shrink with the period.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.y1_r_copy[2][6]$_DFF_P_/CLK}] -max 4.0 [get_ports sync_in]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.y1_r_copy[2][6]$_DFF_P_/CLK}] -min 0.0 [get_ports sync_in]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][8]$_DFF_P_/CLK}] -max 4.0 [get_ports sync_in]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][8]$_DFF_P_/CLK}] -min 0.0 [get_ports sync_in]
 
 # rst_n is asserted asynchronously and released through the reset synchronizers, so no clock edge
 # applies to it. Half a core period keeps its assertion at every synchronizer within one core cycle.
@@ -90,7 +90,7 @@ set_false_path -hold -from [get_ports rst_n]
 # TEST
 # The chip leaves the scan pins idle in functional mode. After stitching they reach the first and last flop of
 # each chain, so they keep half a core period each way and every port stays timed in both modes.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.y1_r_copy[2][6]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.y1_r_copy[2][6]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.y1_r_copy[2][6]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.y1_r_copy[2][6]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][8]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][8]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][8]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][8]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]

@@ -32,22 +32,22 @@ set_load 0.020 [all_outputs]
 # measured alone on the routed database with the hand-off's own extraction. A port's budget then differs
 # from the sign-off's by the two registers' distances from the mean at most.
 # Mean arrival and the reference pin's arrival in ns, at slow_1p08V_125C, fast_1p32V_m40C, typ_1p20V_25C:
-#   scan_clk (9195 registers): mean 2.189, 0.928, 1.382; pin 2.188, 0.928, 1.382; 0.7 ps off at most
+#   scan_clk (9195 registers): mean 2.171, 0.942, 1.387; pin 2.171, 0.943, 1.388; 1.7 ps off at most
 
 # TEST
 # The tester drives and strobes the chains at 25 MHz. A quarter of the period on each side leaves the
 # chip's pads and wiring 30 ns of the 40 ns cycle.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.z0_i_copy[0][9]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.z0_i_copy[0][9]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.z0_i_copy[0][9]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.z0_i_copy[0][9]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][0]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][0]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][0]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][0]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
 # The tester holds or strobes these with the same scan_clk timing as the chain pins.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.z0_i_copy[0][9]$_DFF_P_/CLK}] -max 10.0 [get_ports {sync_in in_valid in_data[*] in_tone[*] out_ready s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.z0_i_copy[0][9]$_DFF_P_/CLK}] -min 0.0 [get_ports {sync_in in_valid in_data[*] in_tone[*] out_ready s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.z0_i_copy[0][9]$_DFF_P_/CLK}] -max 10.0 [get_ports {in_ready out_valid out_data[*] out_tone[*] out_gain[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.z0_i_copy[0][9]$_DFF_P_/CLK}] -min 0.0 [get_ports {in_ready out_valid out_data[*] out_tone[*] out_gain[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][0]$_DFF_P_/CLK}] -max 10.0 [get_ports {sync_in in_valid in_data[*] in_tone[*] out_ready s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][0]$_DFF_P_/CLK}] -min 0.0 [get_ports {sync_in in_valid in_data[*] in_tone[*] out_ready s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][0]$_DFF_P_/CLK}] -max 10.0 [get_ports {in_ready out_valid out_data[*] out_tone[*] out_gain[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.g_schedule.u_schedule.v1_i_copy[0][0]$_DFF_P_/CLK}] -min 0.0 [get_ports {in_ready out_valid out_data[*] out_tone[*] out_gain[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 
 # RESET
 # In scan mode rst_n bypasses the synchronizers and clears every register directly. The tester holds it
