@@ -8,16 +8,17 @@ clock and the chip's sync strobe, makes its own half-rate and quarter-rate
 clocks from them, and expects its neighbours to be phased by the same strobe.
 The ports themselves are specified in the ports and registers document.
 
-Release 1.5 serves both speed grades of the chip with one layout: grade 120
+Release 1.6 serves both speed grades of the chip with one layout: grade 120
 runs ``clk_core`` at 120 MHz and grade 133 at 133.33 MHz (7.5 ns), with the
 divided clocks at a half and a quarter of it. The GDS, the abstract, the
 netlist and the parasitics are the same for both. The timing models and the
 constraints are given for each grade (section Views and constraints). Release
-1.5 supersedes release 1.4 and keeps its register map and ID (0x53465303). It
-mends the solver's q floor, which judged each tone with the previous tone's
-scale, and clears the configuration and status registers at the edges that the
-ports and registers document gives in section Resets. Release 1.4 superseded
-release 1.3.1 with the same function.
+1.6 supersedes release 1.5 and keeps its register map and ID (0x53465303). It
+stores and answers a write whose address and data are accepted at different
+edges right after the release of ``s_axi_aresetn``, which release 1.5 dropped
+without a response. Release 1.5 superseded release 1.4, whose solver judged a
+tone's q floor with the previous tone's scale and whose resets cleared the
+configuration and status registers between edges.
 
 
 Clock and sync strobe
@@ -94,7 +95,7 @@ service, start-up and changes, in the model's channel with its 16-QAM donor
 at -14 dBFS per antenna. Every figure is a model figure.
 
 The block takes AVG_COUP 1 to 13. A write of 14 or 15 stores 13 and a write of
-0 stores 1. Releases 1.3.1 to 1.5 reset AVG_COUP to 13 and read ID 0x53465303.
+0 stores 1. Releases 1.3.1 to 1.6 reset AVG_COUP to 13 and read ID 0x53465303.
 Releases 1.1 to 1.3 reset it to 4 and read ID 0x53465302, and release 1.0.1
 reads ID 0x53465301 and stores 8 for writes of 9 to 15, so software that
 writes 0xF to AVG_COUP gets 13 from release 1.1 on and 8 on release 1.0.1. At
@@ -340,7 +341,7 @@ No difference is recorded.
 Spare cells and revision field
 ==============================
 
-The block carries 78 groups of spare cells for fixes in metal alone, fixed on
+The block carries 75 groups of spare cells for fixes in metal alone, fixed on
 a grid over the standard-cell area and denser beside the register port, the
 gain unit, the clock and reset logic and the ingress control (specification,
 section Spare cells and revision field). Every input of a spare is tied to its
@@ -352,8 +353,8 @@ The ID register's low byte comes from eight pairs of tie cells beside the read
 multiplexer, so that a metal fix can set the revision. Release 1.3.1 was such
 a fix on release 1.3's layout. Release 1.4 took its function into the RTL,
 so the revision cells read 0x03 as laid out and every spare is unused. The
-tables below are generated from release 1.5's final DEF, whose placement
-gives 78 groups. The next metal-only fix starts from this layout and is
+tables below are generated from release 1.6's final DEF, whose placement
+gives 75 groups. The next metal-only fix starts from this layout and is
 signed off at both grades.
 
 .. include:: spares.rst
@@ -448,12 +449,12 @@ constraints:
   derate, while their setup and hold arcs do. The chip's derate must be applied
   to the model's arcs as to its own cells.
 - The budgets hold with the chip's port registers clocked within a window
-  around the block's reference registers. In func mode that is up to 0.34 ns
-  earlier or 0.32 ns later at the slow corner, and up to 85 ps earlier or
-  75 ps later at the fast corner, at both grades. Both fast-corner limits come
-  from hold, of ``s_axi_aresetn`` into the block and of ``scan_out`` into the
-  chip. In shift mode the fast corner allows 0.15 ns earlier and 51 ps later,
-  set by ``s_axi_aresetn`` and ``s_axi_rvalid``. The window takes the chip's
+  around the block's reference registers. In func mode that is up to 0.36 ns
+  earlier or 0.31 ns later at the slow corner, and up to 83 ps earlier or
+  90 ps later at the fast corner, at both grades. Both fast-corner limits come
+  from hold, of ``s_axi_aresetn`` into the block and of ``out_data`` into the
+  chip. In shift mode the fast corner allows 0.13 ns earlier and 33 ps later,
+  set by ``scan_in`` and ``out_data``. The window takes the chip's
   launching register as having no clock-to-output, which it adds to the hold
   margin of every input. Outputs are judged at the 20 fF load of the
   constraints.

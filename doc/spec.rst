@@ -589,18 +589,18 @@ and reset logic's group 60 to 110 um west of the root cells.
 =========================================  ==============
 Item                                       Value
 =========================================  ==============
-Groups (47 on the base grid, 31 fine)      78
-Spare cells                                1,326
-Spare area                                 15,285 um2
-Share of the placed standard-cell area     1.37%
+Groups (47 on the base grid, 28 fine)      75
+Spare cells                                1,275
+Spare area                                 14,697 um2
+Share of the placed standard-cell area     1.32%
 =========================================  ==============
 
-The table gives release 1.5's placement. The floorplan check still takes the
-synthesized cells and SRAMs at 53% of the core (53.14% on release 1.5) and
+The table gives release 1.6's placement. The floorplan check still takes the
+synthesized cells and SRAMs at 53% of the core (53.03% on release 1.6) and
 reports the spares' share beside it. The
 place stage fails when the grids give another count than the setting
 (``SPARE_GROUPS``), so that the table of groups below stays true of the
-layout. It is generated from release 1.5's final DEF, and the integration
+layout. It is generated from release 1.6's final DEF, and the integration
 check compares it with the layout.
 
 .. include:: spares.rst
@@ -915,8 +915,9 @@ Area
 ----
 
 The synthesis at 7.5 ns comes first. It gave 56,232 cells and 897,631 um2 at
-release 1.4 and gives 56,487 cells and 901,463 um2 at release 1.5, 7,803 um2
-above release 1.3's 893,660 um2 and within the floorplan check's band of
+release 1.4, 56,487 cells and 901,463 um2 at release 1.5, and gives 56,137
+cells and 897,443 um2 at release 1.6, 3,783 um2 above release 1.3's
+893,660 um2 and within the floorplan check's band of
 53 +- 0.5% (about 22,000 um2). Release 1.3's outline, pins and grid are
 therefore kept, and no difference is recorded against release 1.3's abstract
 (integration notes, section Outline and pins against release 1.3). Sizing the

@@ -395,8 +395,21 @@ SRAMs included, and its share of the core.
      - 0 (antennas 0)
      - as the row above
      - `release_1_5.rst`
+   * - release 1.6's RTL (port clear ends at the second edge after the release), 75 spare groups
+     - 56,137 cells (synthesis)
+     - GDS
+     - +0.028 (recovery), SRAM read +0.125, skew 0.511 ns, window +0.083
+     - none
+     - +0.092 fast
+     - none at the physical capacity; 326 gcell edges over the adjusted capacity by 365 tracks
+     - 0 (antennas 0)
+     - 53.03%, outline and pins as release 1.3
+     - `release_1_6.rst`
 
-The last three rows are release 1.5, each a full layout to GDS read by sign-off's timing at 7.5 ns:
+The last row is release 1.6, a full layout to GDS with release 1.5's settings, read by sign-off's
+timing at 7.5 ns (`release_1_6.rst`).
+
+The three rows before it are release 1.5, each a full layout to GDS read by sign-off's timing at 7.5 ns:
 the mended RTL, the write held off while the port sees its reset together with the reset clear's branch
 split from the other loads of its gate, and the weight SRAM's clock pin delayed (`release_1_5.rst`).
 

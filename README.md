@@ -7,40 +7,40 @@ below unity. It is a flat block on IHP SG13G2 with eight 512x64 SRAMs, taken fro
 layout serves two speed grades of the chip: `clk_core` at 120 MHz (grade 120, signed off as `sfs`) and at 133.33 MHz
 (grade 133, signed off as `sfs_133`).
 
-![Layout of sfs, release 1.5](runs/sfs_layout.png)
+![Layout of sfs, release 1.6](runs/sfs_layout.png)
 
 ## Targets and results
 
-Figures come from the release run of release 1.5: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 7250a12 with an empty build folder, which builds the layout once and signs it off at both grades, recorded in
-[release_1_5.rst](runs/release_1_5.rst). The figures of earlier releases are in
-[release_1_4.rst](runs/release_1_4.rst), [release_1_3.rst](runs/release_1_3.rst), [release_1_2.rst](runs/release_1_2.rst),
+Figures come from the release run of release 1.6: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 73be71a with an empty build folder, which builds the layout once and signs it off at both grades, recorded in
+[release_1_6.rst](runs/release_1_6.rst). The figures of earlier releases are in
+[release_1_5.rst](runs/release_1_5.rst), [release_1_4.rst](runs/release_1_4.rst), [release_1_3.rst](runs/release_1_3.rst), [release_1_2.rst](runs/release_1_2.rst),
 [release_1_1.rst](runs/release_1_1.rst) and [release_1_0_1.rst](runs/release_1_0_1.rst).
 
 | Target | Specification | Grade 120 (`sfs`) | Grade 133 (`sfs_133`) | From |
 |---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% derate | met; clk_core 8.333 / 7.5 ns, uncertainty 0.25 ns | +0.090 ns (recovery of the reset's clear into the phase synchronizer, bounded at 12 ns), +0.934 ns on setup paths (SRAM read) | +0.090 ns recovery, +0.101 ns (SRAM read of `u_coup_mem0` into `u_cov.dout`); 42 of 42 slack items | sign-off |
+| Setup at slow (1.08 V, 125 C), 5% derate | met; clk_core 8.333 / 7.5 ns, uncertainty 0.25 ns | +0.028 ns (recovery of the reset's clear into the phase synchronizer, bounded at 12 ns), +0.958 ns on setup paths (SRAM read) | +0.028 ns recovery, +0.125 ns (SRAM read of `u_cov_mem3` into `u_cov.dout`); 42 of 42 slack items | sign-off |
 | Divided and test clocks | clk_half and clk_qtr at a half and a quarter of clk_core, scan_clk 25 MHz | timed in func and shift, 16 of 16 clock items | the same | sign-off |
-| Hold | met at slow and fast, 50 ps uncertainty | +0.065 ns (fast, an SRAM address), 42 of 42 slack items | the same | sign-off |
+| Hold | met at slow and fast, 50 ps uncertainty | +0.092 ns (fast, covariance blend and field), 42 of 42 slack items | the same | sign-off |
 | Electrical | slew, capacitance and fanout limits of the kit | 19 of 19 items | 19 of 19 items | sign-off |
-| Port budgets | 15 ns in and 14 ns out on clk_qtr, 9 ns in and 8 ns out on clk_half, at both grades | met; the hand-off timing models meet every budget at both corners, with a window of 85 ps earlier and 75 ps later at fast for the chip's port registers | the same | sign-off, hand-off model check |
-| Clock insertion, every sink | 2.7 ns at most | 2.334 ns (slow) | the same layout | project clock check |
-| Clock skew, every sink | 0.6 ns; goal 0.54 ns at slow | 0.432 / 0.296 / 0.217 ns at slow / typical / fast for clk_core with its SRAM pins (SRAM lead 0.211 ns at slow), 0.282 ns over registers | the same layout | project clock check |
-| Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges, gate enables among the endpoints, none untimed; clk_qtr to clk_core +1.456 ns over 593 endpoints; the reset's clear of the phase synchronizer is bounded at 12 ns | the same pairs at 7.5, 15 and 30 ns; clk_qtr to clk_core +0.623 ns | crossing report per grade |
+| Port budgets | 15 ns in and 14 ns out on clk_qtr, 9 ns in and 8 ns out on clk_half, at both grades | met; the hand-off timing models meet every budget at both corners, with a window of 83 ps earlier and 90 ps later at fast for the chip's port registers | the same | sign-off, hand-off model check |
+| Clock insertion, every sink | 2.7 ns at most | 2.366 ns (slow) | the same layout | project clock check |
+| Clock skew, every sink | 0.6 ns; goal 0.54 ns at slow | 0.511 / 0.347 / 0.270 ns at slow / typical / fast for clk_core with its SRAM pins (SRAM lead 0.207 ns at slow), 0.277 ns over registers | the same layout | project clock check |
+| Crossings among functional clocks | timed at their intended edge pairs, no exception | six pairs timed at their intended edges, gate enables among the endpoints, none untimed; clk_qtr to clk_core +1.452 ns over 597 endpoints; the reset's clear of the phase synchronizer is bounded at 12 ns | the same pairs at 7.5, 15 and 30 ns; clk_qtr to clk_core +0.619 ns | crossing report per grade |
 | Latency (latency_cycles) | 16 core cycles at most | 16 | 16 | bench run `workload` |
 | Throughput (solve_cycles) | one tone per 16 core cycles | 15.984 | 15.984 | bench run `workload` |
 | Weight visibility | within the 160 cycles of the locked vectors | 155 cycles (WT_VISIBLE) | the same | model test |
-| Power | (recorded only); project goals 64.0 mW (120) and 71.5 mW (133) | 61.76 mW on the workload at typical, glitches not counted: clock 10.14, sequential 28.30, combinational 21.44, macro 1.89 mW | 68.61 mW on the workload at 7.5 ns: clock 11.26, sequential 31.44, combinational 23.81, macro 2.10 mW | sign-off |
-| Utilization | 53% at the start | 53.14% at the floorplan, 60.5% routed | the same layout | floorplan check, sign-off |
+| Power | (recorded only); project goals 64.0 mW (120) and 71.5 mW (133) | 62.87 mW on the workload at typical, glitches not counted: clock 10.57, sequential 28.91, combinational 21.50, macro 1.89 mW | 69.84 mW on the workload at 7.5 ns: clock 11.74, sequential 32.11, combinational 23.89, macro 2.10 mW | sign-off |
+| Utilization | 53% at the start | 53.03% at the floorplan, 60.4% routed | the same layout | floorplan check, sign-off |
 | Outline | 1.25:1, wider than tall; die-area goal 4,360,000 um2 | die 2,281.92 x 1,825.74 um, 1.2499:1, release 1.3's outline and pins, no difference recorded | the same layout | floorplan check, outline check |
-| Static IR drop | 3% per rail at most | 0.120% (1.44 mV) on VDD, 0.070% on VSS, with ideal supplies at the TopMetal1 pins | 0.133% (1.60 mV) on VDD, 0.078% on VSS | sign-off |
+| Static IR drop | 3% per rail at most | 0.087% (1.05 mV) on VDD, 0.063% on VSS, with ideal supplies at the TopMetal1 pins | 0.097% (1.16 mV) on VDD, 0.070% on VSS | sign-off |
 | DRC and LVS | no violation | 0 markers on the kit's main and extra rules (862 rules), LVS 10 of 10 (density rules not run, SRAMs as black boxes) | the same, run again on the same GDS | sign-off |
-| Final netlist against the RTL | equal | rtl check 7 of 7 items, 8,758 of 9,188 register next states proved and 430 left to random runs with no difference; the equivalence checker proves the hand-off netlist equal to the RTL | the same | sign-off, project equivalence proof |
-| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 99.0% branches (488 of 493), 30 of 30 and 20 of 20 mutants | the same | sign-off |
-| Cells | about 33,000 estimated by the requirements; the plan corrects it to about 68,000 (specification, section Size); project goal 57,300 synthesized | 56,487 after synthesis (sign-off's count 56,479), 72,913 placed with the spare cells | the same | cell report, sign-off |
-| Spare cells | 1 to 2% of the standard-cell area | 78 groups of 17 cells, ties and revision cells present and in place | the same layout | floorplan check, integration check |
+| Final netlist against the RTL | equal | rtl check 7 of 7 items, 8,757 of 9,188 register next states proved and 431 left to random runs with no difference; the equivalence checker proves the hand-off netlist equal to the RTL | the same | sign-off, project equivalence proof |
+| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 99.0% branches (488 of 493), 30 of 30 and 18 of 20 mutants (the two survivors fail the control benches `regs` and `port_reset`) | the same | sign-off |
+| Cells | about 33,000 estimated by the requirements; the plan corrects it to about 68,000 (specification, section Size); project goal 57,300 synthesized | 56,137 after synthesis (sign-off's count 56,129), 72,884 placed with the spare cells | the same | cell report, sign-off |
+| Spare cells | 1 to 2% of the standard-cell area | 75 groups of 17 cells, ties and revision cells present and in place | the same layout | floorplan check, integration check |
 | SRAMs | eight 512x64 | eight | eight | sign-off |
-| Hold delay cells | about 550 planned | 981 (1,156 at release 1.4), spares left out | the same layout | final DEF |
+| Hold delay cells | about 550 planned | 948 (981 at release 1.5), spares left out | the same layout | final DEF |
 | Loop gain after combining | at least 15 dB below unity | as release 1.3.1: met where the transmit signal is independent of the donor; in the repeater's own loop with G held after learning, 300 and 512 tones at AVG_COUP 13 met over an hour in the fast model (worst hourly fit -21.5 and -18.6 dB); not during learning, after a change of the coupling or of G (see Open) | the same function | fast model, model tests |
 
 The cell count of the requirements was a planning estimate of about 33,000 cells that counted two or three of the
@@ -49,40 +49,40 @@ the synthesized size. The sign-off's size check passes against the locked limits
 
 ## Status
 
-Release 1.5 is commit 7250a12: release 1.4 with two faults of its RTL mended (the solver's q floor, and the clears of
-both resets), laid out again for both speed grades. Its release run on a clean clone (`make signoff
-SIGNOFF_FLAGS=--record`, 43 minutes) gave **SIGNOFF PASS** for `sfs` at 120 MHz (30 checks passed; frozen, levels,
-faults and record do not apply) and **SIGNOFF PASS** for `sfs_133` at 133.33 MHz (30 checks passed), and every project
-check passed at each grade in the same run: the clock check at three corners, the scan shift through all eight chains
-(128 of 128 bits intact in each), the floorplan check, the four-state check, the hand-off views read back (abstract,
-each grade's timing models against its constraints, the netlist proved equal to the RTL), each grade's hand-off SDC
-timed alone against its sign-off's slacks, the crossing report at each grade, the integration tables and the outline
-check against release 1.3's abstract. Its final DEF is byte for byte the working build's, and the sign-off's rebuilt
-check found the committed hand-off views equal to the run's at both grades. The release bars, each with its own output folder on the release run's build of 7250a12, gave
-SIGNOFF PASS for `sfs` (`signoff run signoff/sfs.toml --release`, 31 passed, record 17 of 17) and for `sfs_133`
-(`signoff run signoff/sfs_133.toml --release`, 31 passed, record 17 of 17). CI passed on a clean clone of 7250a12; the
-commits after it add a test bench of the q floor across a core reset, renew the record and change documents only.
+Release 1.6 is commit 73be71a: release 1.5 with a fault of its register port's reset mended, laid out again for both
+speed grades. Its release run on a clean clone (`make signoff SIGNOFF_FLAGS=--record`, 50 minutes, with CI beside it) gave **SIGNOFF
+PASS** for `sfs` at 120 MHz (30 checks passed; frozen, levels, faults and record do not apply) and **SIGNOFF PASS** for
+`sfs_133` at 133.33 MHz (30 checks passed), and every project check passed at each grade in the same run: the clock
+check at three corners, the scan shift through all eight chains (128 of 128 bits intact in each), the floorplan
+check, the four-state check, the hand-off views read back (abstract, each grade's timing models against its
+constraints, the netlist proved equal to the RTL), each grade's hand-off SDC timed alone against its sign-off's
+slacks, the crossing report at each grade, the integration tables and the outline check against release 1.3's
+abstract. The sign-off's rebuilt check found the committed hand-off views equal to the run's at both grades. The release bars, each with its own output folder on the release run's build of 73be71a,
+gave SIGNOFF PASS for `sfs` (`signoff run signoff/sfs.toml --release`, 31 passed, record 17 of 17) and for `sfs_133`
+(`signoff run signoff/sfs_133.toml --release`, 31 passed, record 17 of 17). CI passed on a clean clone of 73be71a; the commits after it
+renew the record and change documents only.
 
-Closed in release 1.5:
+Closed in release 1.6:
 
-- The solver's q floor judged each tone with the previous tone's q_bias, so a tone after a tone with receive samples
-  and no transmit never wrote its weights, and a tone far below the floor after an ordinary tone wrote them. The
-  schedule generator now takes q_bias as a register of the input stage; new solver unit and block cases fail on
-  release 1.4's schedules and pass.
-- `s_axi_aresetn` alone no longer clears the configuration registers between edges, and `rst_n` alone no longer
-  clears the status registers between edges: they take their reset values at clk_half edge A+2 and core edge F+2
-  (ports and registers, section Resets). New control benches of both edges fail on release 1.4's RTL and pass.
-- The documents' corrections: AVG_COUP's reset value in the covariance unit, the spacing of out-of-phase strobes, an
-  offered beat need not be held, the SOLVE_COUNT reads of the solve_cycles figure, the order of the resets' release,
-  the earliest strobe after both resets, and the chip's share of the `sync_in` budget.
+- After the release of `s_axi_aresetn`, alone or after both resets, the port clear acted up to the third clk_half
+  edge while the port opens at the first, so a write whose address and data were accepted at different edges lost
+  its first held flag and was never carried out or answered. The port clear now ends at the second edge after the
+  release, where a handshake takes priority over it, and acts only while no write can be carried out (control
+  specification, section Reset of each register group). The new control bench `port_release` fails 84 times on
+  release 1.5's RTL and passes; the status clear of `rst_n` was checked for the same fault and ends long before the
+  first beat can be accepted.
 
 Open:
 
 - The reset's clear into the phase synchronizer is the tightest setup item at both grades: its recovery at slow
-  (+0.090 ns) and the chip's hold window on `s_axi_aresetn` at fast (85 ps) share one branch, whose delay cell sets
-  the one against the other. Both are met, with little to give either way.
-- The SRAM reads hold +0.101 ns at 7.5 ns with three SRAM clock groups delayed to keep the skew within its goal
-  (0.432 ns, 108 ps to spare). Either figure can only be bought from the other.
+  (+0.028 ns, +0.090 ns at release 1.5) and the chip's hold window on `s_axi_aresetn` at fast (83 ps) share one
+  branch, whose delay cell sets the one against the other. Both are met, with little to give either way.
+- The SRAM reads hold +0.125 ns at 7.5 ns with three SRAM clock groups delayed to keep the skew within its goal
+  (0.511 ns, 29 ps to spare, set by `u_wt_mem0`'s clock pin, which comes 42 ps ahead of the next SRAM's). Either
+  figure can only be bought from the other.
+- The sign-off's control draw of mutants leaves two of 20 alive (90%, limit 70%): both change the port clear, and
+  the locked block bench does not look at each clk_half edge of it. The control benches `regs` and `port_reset` fail
+  on each of them (run record Release 1.6).
 - The resets' clears are shown at their edges by zero-delay simulations of the RTL. No check shows that no register
   takes a mix of old and reset bits, since the sign-off does not judge reset-domain crossings and no simulation of
   the RTL shows a clear landing within a flop's aperture.
@@ -93,7 +93,7 @@ Open:
 - The loop gain in the repeater's own loop. When the transmit reference is the repeater's own output, the loop
   gain left after nulling does not depend on G but on the coupling average: about 1 / sqrt(2^(AVG_COUP + 1) - 1) rms
   per tone. No rule on G can hold it at a target, so the host holds G (GAIN_MIN = GAIN_MAX) and sets AVG_COUP long.
-  In the fast model 300 and 512 tones at AVG_COUP 13 meet the bound over an hour, and releases 1.3.1 to 1.5 reset
+  In the fast model 300 and 512 tones at AVG_COUP 13 meet the bound over an hour, and releases 1.3.1 to 1.6 reset
   AVG_COUP to 13. It stays open in these cases: while the weights learn after a reset (the worst tone peaks at -4 dB
   at a held G of 0x100 and above unity at 0x400, and at -12.1 to -14.6 dB in the stepped bring-up from 0x040), after a
   change of the coupling (at 13 one seed kept a tone above -15 dB for more than 3.5 s), after a step of G (1.5 to 2.6 s
@@ -109,22 +109,43 @@ Open:
 - Power is given without glitches, because the workload's activity comes from a simulation without cell delays.
 - The timing models carry no derate on their clock-to-output and clock-tree arcs, and they can't express the divided
   clocks' edges; the integration notes give the multicycles and the derate that the chip's constraints must add. In
-  shift mode the fast-corner window allows the chip's registers only 51 ps later than the reference (`s_axi_rvalid`).
-- The rtl check's proof leaves 430 of 9,188 register next states of the netlist to random runs; the equivalence
+  shift mode the fast-corner window allows the chip's registers only 33 ps later than the reference (`out_data`).
+- The rtl check's proof leaves 431 of 9,188 register next states of the netlist to random runs; the equivalence
   checker proves the hand-off netlist equal to the RTL in full.
 - Outside the solver, gates of banks with an asynchronous reset also open while the reset is asserted, so that the
   unit testbenches, which hold the reset from time zero, reset them.
 - Branch coverage is 99.0% (488 of 493); five branches of the combiner and the solver's input stage are not reached.
-- The next metal-only ECO starts from release 1.5's database and must be signed off at both grades. The ECO stages
+- The next metal-only ECO starts from release 1.6's database and must be signed off at both grades. The ECO stages
   in the tree (`flow/func_eco.mk` with `eco/release_1_1.patch`, and `flow/metal_eco.mk` with
   `eco/release_1_3_1.patch` and `signoff/sfs_eco.toml`) describe one grade and the layouts of releases 1.0.1 and 1.3;
   they run at the commits of releases 1.1 (3cabb85) and 1.3.1 (718e390), and neither `make signoff` nor CI runs
   them (`make test` runs only the cases of the metal ECO's edit finder).
 
+## Release 1.6
+
+Release 1.6 supersedes release 1.5 with the same register map, ID (0x53465303), outline, pins and cycle counts. Its
+RTL mends one fault of the register port, and its layout is new.
+
+- Register port: the port clear, which `s_axi_aresetn` drives through the port's synchronizer, is now
+  `~reset_meta_n & ~reset_sync_n`. It still starts at clk_half edge A+2 and now ends at the second edge after the
+  release instead of the third. The ready outputs still rise at the first edge after the release and a valid from
+  that edge is still accepted at the next, so a write whose address and data are accepted apart is carried out once
+  both are held and answered OKAY.
+- Tests: the whole-block control bench `port_release` drives a write from the first edge after the release with W 0
+  to 3 cycles after AW and AW 1 to 3 cycles after W, after `s_axi_aresetn` alone and after both resets with
+  `s_axi_aresetn` released from S+2 to S+40 (63 trials). It fails 84 times on release 1.5's RTL in both simulators.
+- Layout: 56,137 synthesized cells at 53.03%, so release 1.3's outline, pins and grid stay; 75 spare groups. The flow
+  ran once with release 1.5's settings and met every class at both grades. Power on the workload rose to 62.87 mW at
+  grade 120 and 69.84 mW at grade 133, within the goals of 64.0 and 71.5 mW.
+
+The figures, the test before and after, the mutants and the worst paths by class against release 1.5 are in the run
+record [release_1_6.rst](runs/release_1_6.rst), and the layout run in [runs/README.rst](runs/README.rst).
+
 ## Release 1.5
 
-Release 1.5 supersedes release 1.4 with the same register map, ID (0x53465303), outline and pins. Its RTL mends two
-faults, and its layout is new.
+Release 1.5 is commit 7250a12, superseded by release 1.6; in a clean checkout of 7250a12 with `build/` empty,
+`make signoff` rebuilds it and signs it off at both grades. It superseded release 1.4 with the same register map, ID
+(0x53465303), outline and pins. Its RTL mended two faults, and its layout was new.
 
 - Solver: the schedule's q_bias chain loaded its first copy from the input stage's register at the edge at which
   that register loads, so the diagonal scale read the previous tone's q_bias. `model/solver.py` now takes q_bias, like
@@ -135,9 +156,9 @@ faults, and its layout is new.
   that falls with the reset is never stored. The status registers clear at core edge F+2 from a copy of the core
   reset, and SOLVE_COUNT counts one cycle after a solve's output frame time. Both clear at once only while both
   resets are low, and the AXI outputs still fall at once.
-- Layout: 56,487 synthesized cells at 53.14%, so release 1.3's outline, pins and grid stay; 78 spare groups. The ECO
-  stage gives the reset clear's delay cell a gate of its own, and `u_wt_mem1`'s clock pin hangs behind a buffer of its
-  own, which took the skew over every sink from 0.548 to 0.432 ns at slow.
+- Layout: 56,487 synthesized cells at 53.14%, so release 1.3's outline, pins and grid stayed; 78 spare groups. The
+  ECO stage gives the reset clear's delay cell a gate of its own, and `u_wt_mem1`'s clock pin hangs behind a buffer
+  of its own, which took the skew over every sink from 0.548 to 0.432 ns at slow. Release 1.6 keeps both.
 
 The solver unit vectors `tests/cases/solver/tones.hex` were written again by their generator, which they no longer
 matched. The figures, the tests before and after and the layout runs are in the run record
